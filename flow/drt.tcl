@@ -12,14 +12,15 @@ set start_time [clock seconds]
 set_thread_count 8
 
 # The detailed router leaves its guides where a lower layer is cheaper, so
-# the trunk is routed first and alone, in a session of its own, with M2 to
-# M5 blocked everywhere but within 0.3 um of the trunk's own pins
+# the trunk is routed first and alone, in sessions of its own, with M2 to
+# M5 blocked everywhere but within 0.3 um of the trunk's pins
 # (Requirements, 5). The other nets are set aside meanwhile as special nets
 # without guides, and the access points of the global route stage are used
 # as they are. In one session, the second route then found the restored
 # guides unconnected (DRT-0218).
 if {[info exists ::env(MOC_TRUNK_PASS)]} {
-  moc_read_db $moc_build/5_grt.odb
+  set round $::env(MOC_TRUNK_PASS)
+  moc_read_db [expr {$round == 1 ? "$moc_build/5_grt.odb" : "$moc_build/6_trunk_[expr {$round - 1}].odb"}]
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
@@ -98,16 +99,119 @@ if {[info exists ::env(MOC_TRUNK_PASS)]} {
     }
   }
 
-  # One round only: a second round for the nets that left M6 and M7, with
-  # only their own pins open, met 2,575 shorts against the blockages
-  # around the kept nets' pin stacks and was given up.
-  set windows [pin_windows $trunk 0.3]
-  set blockages [block_lower_layers $windows]
-  puts "drt: trunk over [llength $trunk] nets, [llength $blockages] blockages"
-  detailed_route -no_pin_access -output_drc $reports/trunk_drc.rpt -droute_end_iter 64 -verbose 1
-  foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
+  # Trunk nets with a wire off M6 and M7 outside 1 um of their own pins,
+  # as the clock-trunk rule reads them
+  proc off_layer_nets {nets} {
+    set found {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net $nets {
+      if {[$net getWire] eq "NULL"} continue
+      set windows [pin_windows [list $net] 1.0]
+      set off 0
+      $paths begin [$net getWire]
+      while {!$off && [$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape isVia] || [[$shape getTechLayer] getName] in {M6 M7}} continue
+          set inside 0
+          foreach window $windows {
+            lassign $window x1 y1 x2 y2
+            if {$x1 <= [$shape xMin] && $y1 <= [$shape yMin] && [$shape xMax] <= $x2 && [$shape yMax] <= $y2} {
+              set inside 1
+              break
+            }
+          }
+          if {!$inside} {
+            set off 1
+            break
+          }
+        }
+      }
+      if {$off} {
+        lappend found $net
+      }
+    }
+    return $found
   }
+
+  # Round 1: the whole trunk. Round 2: the nets that still left M6 and M7
+  # after it, with their neighbours' wires taken up and their neighbours'
+  # pins closed. A driver and a load a row or two apart had been joined by a
+  # short M3 or M5 wire through the windows of other tree cells' pins
+  # (routed run of 9fc415d). A neighbour is a trunk net with a window that
+  # meets an offender's. Round 3: the neighbours, with every window open.
+  set reroute_file $reports/trunk_reroute.txt
+  switch $round {
+    1 {
+      set route $trunk
+      set open $trunk
+    }
+    2 {
+      set offenders [off_layer_nets $trunk]
+      set offender_windows [pin_windows $offenders 0.3]
+      set neighbours {}
+      foreach net $trunk {
+        if {$net in $offenders} continue
+        set near 0
+        foreach window [pin_windows [list $net] 0.3] {
+          lassign $window x1 y1 x2 y2
+          foreach other $offender_windows {
+            lassign $other ox1 oy1 ox2 oy2
+            if {$x1 <= $ox2 && $ox1 <= $x2 && $y1 <= $oy2 && $oy1 <= $y2} {
+              set near 1
+              break
+            }
+          }
+          if {$near} break
+        }
+        if {$near} {
+          lappend neighbours $net
+        }
+      }
+      puts "drt: [llength $offenders] trunk nets off M6/M7 after round 1: [lmap net $offenders {$net getName}]"
+      puts "drt: [llength $neighbours] neighbours: [lmap net $neighbours {$net getName}]"
+      set stream [open $reroute_file w]
+      puts $stream [join [lmap net $neighbours {$net getName}] \n]
+      close $stream
+      set route $offenders
+      set open [lmap net $trunk {expr {$net in $neighbours ? [continue] : $net}}]
+      # the neighbours wait for round 3 as special nets without wires or guides
+      set neighbour_guides [moc_save_guides $neighbours]
+      foreach net $neighbours {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        $net setSpecial
+        foreach guide [$net getGuides] {
+          odb::dbGuide_destroy $guide
+        }
+      }
+      lappend others {*}$neighbours
+      lappend guides {*}$neighbour_guides
+    }
+    3 {
+      set stream [open $reroute_file]
+      set route [lmap name [split [string trim [read $stream]] \n] {$block findNet $name}]
+      close $stream
+      set open $trunk
+    }
+  }
+  if {$round == 1 || [llength $route]} {
+    foreach net $route {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set blockages [block_lower_layers [pin_windows $open 0.3]]
+    puts "drt: trunk round $round over [llength $route] nets, [llength $blockages] blockages"
+    detailed_route -no_pin_access -output_drc $reports/trunk_drc_$round.rpt -droute_end_iter 64 -verbose 1
+    foreach blockage $blockages {
+      odb::dbObstruction_destroy $blockage
+    }
+  }
+  puts "drt: [llength [off_layer_nets $trunk]] trunk nets off M6/M7 after round $round"
   foreach net $trunk {
     $net clearSpecial
   }
@@ -115,12 +219,17 @@ if {[info exists ::env(MOC_TRUNK_PASS)]} {
     $net clearSpecial
   }
   moc_restore_guides $guides
-  write_db $moc_build/6_trunk.odb
+  write_db $moc_build/6_trunk_$round.odb
   exit
 }
-set ::env(MOC_TRUNK_PASS) 1
-exec openroad -no_init -no_splash -threads 8 -exit [info script] > $reports/trunk.log 2>@1
+# each round in a session of its own: a second detailed_route in one
+# session routed the first round's nets again, its blockages unseen
+foreach round {1 2 3} {
+  set ::env(MOC_TRUNK_PASS) $round
+  exec openroad -no_init -no_splash -threads 8 -exit [info script] > $reports/trunk_$round.log 2>@1
+}
 unset ::env(MOC_TRUNK_PASS)
+file copy -force $moc_build/6_trunk_3.odb $moc_build/6_trunk.odb
 # the trunk alone, held to the clock-trunk rule; a failure is reported, not fatal here
 catch {exec openroad -python -no_init -no_splash scripts/check_rules.py --rule clock_trunk $moc_build/6_trunk.odb} rule
 set stream [open $reports/trunk_rule.txt w]
