@@ -14,7 +14,7 @@ STAGE = $(PYTHON) flow/stage.py
 RTL = rtl/moc_pkg.sv $(filter-out rtl/moc_pkg.sv,$(wildcard rtl/moc*.sv))
 TECH = flow/setup.tcl flow/geometry.json flow/padding.tcl
 
-.PHONY: all test model cases bench macros synth floorplan place early-synth early-place check-place faults xcheck scan-flush cts grt drt finish eco views check-routed routed-report signoff clean
+.PHONY: all test model cases bench macros synth floorplan place early-synth early-place check-place faults xcheck scan-flush cts grt drt finish eco views check-routed routed-report signoff ir-spec clean
 
 all: place
 
@@ -128,6 +128,17 @@ test: model macros xcheck
 
 signoff: finish views routed-report scan-flush
 	signoff run signoff/moc.toml
+	$(MAKE) ir-spec
+
+# Static drop with the requirements' macro powers, which sign-off adds to the
+# macros' Liberty power: cell powers from sign-off's power run. With the
+# macros at sign-off's workload powers the same check must fail.
+ir-spec:
+	$(OPENROAD) -no_init -no_splash -threads $(BE_THREADS) -exit flow/ir_final.tcl
+	-env MOC_IR_MACROS=workload $(OPENROAD) -no_init -no_splash -threads $(BE_THREADS) -exit flow/ir_final.tcl \
+	  > $(MOC_BUILD)/reports/final/ir_workload.log 2>&1
+	grep -qx "IR FAIL: .*" $(MOC_BUILD)/reports/final/ir_workload.txt || \
+	  { echo "ir-spec: the workload macro powers did not fail the check"; exit 1; }
 
 clean:
 	rm -rf $(MOC_BUILD) build/signoff build/orfs
