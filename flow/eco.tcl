@@ -63,8 +63,10 @@ proc flavour_of {master} {
 }
 proc swap_flavour {inst flavour} {
   lassign [flavour_of [[$inst getMaster] getName]] stem old
+  # the synthesis list bars the scan flops (SDF*), which the scan stage
+  # swaps in itself; a scan flop may still change flavour
   foreach pattern $::dont_use {
-    if {[string match $pattern $stem$flavour]} {
+    if {[string match $pattern $stem$flavour] && ![string match SDF* $stem]} {
       return 0
     }
   }
@@ -78,16 +80,23 @@ proc swap_flavour {inst flavour} {
 }
 
 # the core cell behind a pin that a flavour swap may change: no tree cell,
-# flop, clock gate or latch
-proc swappable_cell {pin} {
-  if {[catch {get_full_name [get_cells -of_objects $pin]} name] || $name eq ""} {
+# clock gate or latch, and a flop only where asked (a launching flop, for hold)
+proc swappable_cell {pin {flops 0}} {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq ""} {
     return NULL
   }
-  set inst [$::block findInst $name]
+  # by the timer's object: a name with brackets is escaped in the database
+  set inst [sta::sta_to_db_inst $cell]
   if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
     return NULL
   }
-  if {[string match clock_* $name] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match clock_* $name] || [regexp {^(ICG|DHL|DLL)} $master]} {
+    return NULL
+  }
+  if {!$flops && [regexp {^(SDF|DFF)} $master]} {
     return NULL
   }
   return $inst
@@ -148,9 +157,11 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   if {!$changed} break
 }
 
-# Hold: the cell that drives a failing endpoint, or the one before it, one
-# flavour slower where setup through it keeps 30 ps. The timer's path points
-# crashed on hold paths here, so the netlist is walked instead.
+# Hold: the cell that drives a failing endpoint, or one up to three cells
+# before it, the launching flop included, one flavour slower where setup
+# through it keeps 30 ps. Short hold paths often hold only RVT gates, so the
+# flop's slower clock-to-output is the one delay left to add. The timer's
+# path points crashed on hold paths here, so the netlist is walked instead.
 proc driver_of {pin} {
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} {
@@ -167,26 +178,44 @@ proc slower_driver {pin depth} {
   if {$driver eq ""} {
     return 0
   }
-  set inst [swappable_cell $driver]
+  set inst [swappable_cell $driver 1]
   if {$inst eq "NULL"} {
     return 0
   }
   set parts [flavour_of [[$inst getMaster] getName]]
   set setup [get_property $driver slack_max]
+  # a slower flop also needs more setup time at its own inputs
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+      set input_setup [get_property $input slack_max]
+      if {$input_setup ne "INF" && $input_setup < $setup} {
+        set setup $input_setup
+      }
+    }
+  }
   if {[llength $parts] && [lindex $parts 1] ne "R" && $setup ne "INF" && $setup >= 30} {
     set slower [lindex $::flavours [expr {[lsearch $::flavours [lindex $parts 1]] + 1}]]
     if {[swap_flavour $inst $slower]} {
       return 1
     }
   }
-  if {$depth > 0} {
-    foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
-      if {[slower_driver $input [expr {$depth - 1}]]} {
-        return 1
-      }
+  if {$depth == 0 || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  # on along the input with the least hold slack, the failing path's
+  set worst ""
+  set worst_slack INF
+  foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+    set slack [get_property $input slack_min]
+    if {$slack ne "INF" && ($worst_slack eq "INF" || $slack < $worst_slack)} {
+      set worst $input
+      set worst_slack $slack
     }
   }
-  return 0
+  if {$worst eq ""} {
+    return 0
+  }
+  return [slower_driver $worst [expr {$depth - 1}]]
 }
 for {set pass 1} {$pass <= 5} {incr pass} {
   set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
@@ -196,7 +225,7 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   foreach endpoint $endpoints {
     set pin [get_pins -quiet $endpoint]
     if {$pin ne ""} {
-      incr changed [slower_driver $pin 1]
+      incr changed [slower_driver $pin 3]
     }
   }
   incr swaps_hold $changed
