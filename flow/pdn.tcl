@@ -8,7 +8,12 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: rails, M5 and M6 straps, M8 straps over the M6 ones, M9 straps as the block's pins
+# Core grid: rails, M5 and M6 straps, M8 straps over the M6 ones, M9 straps
+# as the block's pins. The M5 offset puts two pairs of straps in each gap
+# between the remap banks: with one pair, the rails' far ends there were
+# 5 um from a strap and dropped 2.6% at the requirements' powers (routed
+# run of 9fc415d). M9 straps every 5.4 um halve the drop along the pins to
+# the feeds.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 foreach layer [dict get $geometry power rails layers] {
   add_pdn_stripe -grid core -layer $layer -width [grid_value rails width_um] \
