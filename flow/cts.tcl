@@ -19,12 +19,14 @@ set leaf_gate ICGx8DC_ASAP7_75t_SL
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set repeater_buffer BUFx12f_ASAP7_75t_SL
 
-# A leaf cluster holds at most 32 sinks and 16 fF of clock pin load within
-# 40 um of half perimeter. A tile buffer drives at most 8 leaf drivers and
-# macro clock pins (25 fF each) within 40 fF.
-set leaf_sinks 32
-set leaf_load 16.0
-set leaf_span 40.0
+# A leaf cluster holds at most 24 sinks and 12 fF of clock pin load within
+# 32 um of half perimeter: clusters of 32 sinks and 16 fF gave clock-pin
+# slews up to 67.8 ps at TT against 60 once routed (routed run of 9fc415d).
+# A tile buffer drives at most 8 leaf drivers and macro clock pins (25 fF
+# each) within 40 fF.
+set leaf_sinks 24
+set leaf_load 12.0
+set leaf_span 32.0
 set trunk_fanout 8
 set trunk_load 40.0
 set trunk_tile 20.0
@@ -393,8 +395,11 @@ set_dont_use $dont_use
 # are freed for hold repair: they give more delay per cell than a BUFx2
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 
-# repair at SS and FF together; fakeram inputs need 50 ps of hold at every corner
-repair_design
+# Repair at SS and FF together; fakeram inputs need 50 ps of hold at every
+# corner. Slews are held 40% under the Liberty limit of 320 ps: a weak gate
+# left with 289 ps on a long net took the routed run of 9fc415d 51 ps over
+# setup, and routing pushed 23 pins over the limit.
+repair_design -slew_margin 40
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_passes 10
 
