@@ -65,15 +65,19 @@ proc restore_trunk {} {
 }
 route_trunk
 
-# Without -allow_congestion the router stops with an error when overflow remains.
-global_route -congestion_report_file $reports/congestion_first.rpt -congestion_iterations 100
+# Without -allow_congestion the router stops with an error when overflow
+# remains. The worst 10% of nets by slack get preference while overflow is
+# worked off.
+global_route -congestion_report_file $reports/congestion_first.rpt -congestion_iterations 100 \
+  -critical_nets_percentage 10
 
 # Setup repair on the first routes' parasitics: what the tree left and what
 # the routes add. The design is then routed again from scratch, since the
 # router's incremental mode stopped on a corrupt edge count (GRT-0228) here.
-# Hold is left to the ECO stage on extracted parasitics: on these, hold
-# repair legalized the whole design after every few buffers, 3,251 endpoints
-# at about six minutes a pass.
+# Hold waits for the final routes, where only real misses are repaired: with
+# a margin, hold repair legalized the whole design after every few buffers,
+# 3,251 endpoints at about six minutes a pass. Slews are held 40% under the
+# limit here as at the tree.
 set config [open flow/orfs/config.mk]
 # a line that ends in a backslash continues on the next
 if {![regexp -line {^\s*(?:override\s+)?(?:export\s+)?DONT_USE_CELLS\s*=\s*(.*)$} [regsub -all {\\\n} [read $config] " "] -> dont_use]} {
@@ -82,7 +86,7 @@ if {![regexp -line {^\s*(?:override\s+)?(?:export\s+)?DONT_USE_CELLS\s*=\s*(.*)$
 close $config
 set_dont_use $dont_use
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 40
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 moc_apply_padding
 detailed_placement
@@ -94,15 +98,21 @@ foreach net $trunk_nets {
 }
 pin_access
 route_trunk
-global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 \
+  -critical_nets_percentage 10 -verbose
 
 # Setup repair again on the routes that the detailed router will follow,
 # rerouting only what it changed: the fresh route gave -228 ps where the
-# first routes had been repaired to +0.5 ps.
+# first routes had been repaired to +0.5 ps. Hold misses on these routes are
+# repaired without margin.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+repair_design -slew_margin 40
+# Buffer removal is left out here: with it, this repair took the worst
+# slack from -115.6 to -331.2 ps, and from -143.5 to -229.9 ps with the
+# slew margin.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+repair_timing -hold -hold_margin 0 -max_passes 5
 # the trunk's cells stay where its guides reach them
 set locked {}
 foreach net $trunk_nets {
@@ -120,7 +130,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose -report_file_name $reports/check_placement.json
-global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt -congestion_iterations 100
+global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt -congestion_iterations 100 \
+  -critical_nets_percentage 10
 restore_trunk
 write_guides $moc_build/route.guide
 
