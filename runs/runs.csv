@@ -4,3 +4,4 @@ cts-4360a25,4360a25,4_cts (placed database of place-a17c414; flow/cts.tcl of the
 place-3c439e4,3c439e4,3_place (clean clone by .ci/run),+11.9,0,not timed (ideal clocks),0,not run,10042,0.515,runs/place-3c439e4.rst
 cts-ad89f58,ad89f58,4_cts (placement of the 50% outline),+8.8,0,+8.2 (FF),not run,not run,,0.511,runs/cts-ad89f58.rst
 route-9fc415d,9fc415d,signoff (whole run on 6_final),-51.4,-59.2,-7.9 (FF),0,0 (signoff drc passes),11194,0.545,runs/route-9fc415d.rst
+route-76ee65a,76ee65a,signoff (whole run on 6_final),-86.1,-305.3,-10.3 (FF),0,1 marker (V1.S.2),11364,0.549,runs/route-76ee65a.rst
