@@ -127,6 +127,25 @@ The scan flush passes on all 16 chains of the final netlist.
 Wire length (detailed route): M2 125.4 mm, M3 237.7 mm, M4 221.0 mm, M5
 93.9 mm, M6 119.2 mm, M7 11.4 mm; 808.7 mm in all.
 
+With the requirements' macro powers our drop check reads 2.47% VDD and
+1.96% VSS (``route-76ee65a/ir_requirements.txt``). The VDD misses are 12
+nodes at one row end beside remap bank 5, where two clock tile buffers
+sit. With the macros at sign-off's workload powers it reads 4.65% and
+5.21% and fails, as it must (``route-76ee65a/ir_workload.txt``). Sign-off's
+own figure fell from 7.7% and 14.1% to 5.2% and 5.9%.
+
+Sign-off
+--------
+
+The whole run (``route-76ee65a/signoff.txt``) ended in SIGNOFF FAIL on one
+DRC marker without a pending row: V1.S.2, the corner-to-corner spacing of
+two V1 cuts, between the pin via of ``clock_tile_151_output`` and a VDD rail
+via array at (137.37, 88.93). The detailed router's rules do not have this
+corner rule. 25 checks pass, clocks and faults among them (the clock-trunk
+fault is now caught); ir, slack and electrical are open. With the marker given its row in ``signoff/pending``, a second whole run
+gave SIGNOFF OPEN: 25 checks pass; ir, drc, slack and electrical are open
+(``route-76ee65a/signoff_second.txt``).
+
 Against 9fc415d, setup is worse (-86.1 ps on 23 endpoints after the ECO,
 against -51.4 ps on 3), while hold, slew, clock slew, the trunk rule and the
 drop at the requirements' powers improved. The setup misses are the
