@@ -193,7 +193,9 @@ if {[info exists ::env(MOC_TRUNK_PASS)]} {
     }
     3 {
       set stream [open $reroute_file]
-      set route [lmap name [split [string trim [read $stream]] \n] {$block findNet $name}]
+      set route [lmap name [split [string trim [read $stream]] \n] {
+        expr {$name eq "" ? [continue] : [$block findNet $name]}
+      }]
       close $stream
       set open $trunk
     }
