@@ -23,7 +23,10 @@ limit.
 Layout figures come from the routed run of the stage scripts of 76ee65a
 (ECO of a4a69b5, which 76ee65a includes; record `runs/route-76ee65a.rst`),
 and the function figures from `.ci/run` in a clean clone of ad89f58. The
-first routed run (9fc415d) is in `runs/route-9fc415d.rst`.
+first routed run (9fc415d) is in `runs/route-9fc415d.rst`. Commit aeffafa
+changed only how the detailed route treats a first trunk round that leaves
+no net off M6/M7, which this run did not have; the route stages were not
+rerun for it.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
