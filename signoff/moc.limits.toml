@@ -68,3 +68,9 @@ load_ff = 4
 [[goal]]
 figure = "bench_wg_cycles"
 max = 40
+
+# Outline fixed at RTL freeze: 50% starting utilization of the L by the frozen RTL's
+# synthesized cells and the 14 macros gives a 308.88 x 154.44 um bounding box (Requirements, 4).
+[[goal]]
+figure = "die_area_um2"
+max = 47704
