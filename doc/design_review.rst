@@ -6,7 +6,10 @@ requirements and the plan and working concrete cases through them. A second
 review of the plan added cases R2-1 to R2-5. Each row gives the failing case,
 its severity, the change made, and the test or run that covers it. A run
 named in the last column is a run of the top-level testbench (tb/moc_tb.sv)
-unless it names a flow stage. The state column says what the newest run showed and names its commit.
+unless it names a flow stage. The state column says what the newest run
+showed and names its commit. The newest is the routed run of 76ee65a
+(``runs/route-76ee65a.rst``), whose whole sign-off ran every bench run on
+the frozen RTL and on both netlists.
 
 First review
 ------------
@@ -29,7 +32,7 @@ First review
      - A write register per ring bank, so writes use the two banks the read
        leaves free, and a record queue of eight beats.
      - ``workload`` (wg_cycles at most 40 over 40 workgroups)
-     - passes, 36.41 cycles (a17c414)
+     - passes, 36.41 cycles (76ee65a)
    * - DR-2
      - Workgroup A (124 triangles), then B (8), then C's triangles riding on
        A's records: C needs the bitmap that A still holds, and the beat that
@@ -38,14 +41,14 @@ First review
      - Interface rule: no triangle of *n+2* before the last record beat of
        *n*. The triangle and record parts of a beat are taken independently.
      - ``short_after_long``, watchdog
-     - passes (a17c414)
+     - passes (76ee65a)
    * - DR-3
      - Two-deep staging holds a slot from its first write to its last
        rewrite read, so the period is at least 41.8 cycles.
      - medium
      - Staging is a 128-row circular buffer freed row by row.
      - ``workload``
-     - passes, 36.41 cycles (a17c414)
+     - passes, 36.41 cycles (76ee65a)
    * - DR-4
      - Records follow the last triangle beat at once, so the packer may read
        a vertex that only the last beat marks as unmarked.
@@ -53,7 +56,7 @@ First review
      - The packer waits for its workgroup's marks-done before reading the
        bitmap.
      - ``last_beat_marks``
-     - passes (a17c414)
+     - passes (76ee65a)
    * - DR-5
      - A configuration packet between a workgroup's triangles and its
        records is held until the workgroup leaves, which needs the records
@@ -62,7 +65,7 @@ First review
      - Packets are taken at once into a pending register; ``R`` and the
        ring base travel with the next workgroup.
      - ``rpv_config``, watchdog
-     - passes (a17c414)
+     - passes (76ee65a)
    * - DR-6
      - A reset of this block alone misframes later workgroups, because
        framing counts last flags.
@@ -71,7 +74,7 @@ First review
        unit; a block-only reset is not supported. Every reset leaf has depth
        three.
      - ``reset_sweep``
-     - passes (a17c414)
+     - passes (76ee65a)
    * - DR-7
      - With ring positions fixed by the prefix sum, a workgroup whose records
        end early moves the write pointer over unread slots.
@@ -79,7 +82,7 @@ First review
      - The ring is a FIFO in stream order and triangles carry the new index,
        not a ring slot.
      - ``short_records``
-     - passes (a17c414)
+     - passes (76ee65a)
    * - DR-8
      - Bitmap flops are not reset and marks are ORed, so the first workgroup
        after reset keeps every vertex.
@@ -87,20 +90,20 @@ First review
      - A workgroup's first triangle beat loads its marks.
      - ``reset_mid_triangles``, gate simulation from all ones
      - passes on RTL, the synthesized and the final netlist (sign-off
-       ``gatesim``, routed run of 9fc415d)
+       ``gatesim``, 22 of 22, 76ee65a)
    * - DR-9
      - 256 records in the ring make 8-bit pointers equal, so a full ring
        reads as empty.
      - medium
      - Pointers with a wrap bit and a 9-bit occupancy.
      - ``full_ring``
-     - passes (a17c414)
+     - passes (76ee65a)
    * - DR-10
      - DR-1 and DR-3 together give about 45 cycles a workgroup.
      - high
      - As DR-1 and DR-3.
      - ``workload``
-     - passes, 36.41 cycles (a17c414)
+     - passes, 36.41 cycles (76ee65a)
    * - DR-11
      - A 20 um ring channel had to hold half of the packer and ring logic
        and 1,536 wires in its mouth.
@@ -108,7 +111,10 @@ First review
      - Rotation in the stage above the banks, so each channel carries only
        its banks' own bits; channels of at least 35 um.
      - placement: density per channel, global-route overflow at the mouths
-     - met at placement: channels 5.5 to 6.1% dense, no overflow (a17c414)
+     - met: channels 5.7 and 6.3% dense at placement, no overflow at global
+       route (76ee65a). The pack-to-ring write-data nets still detour
+       around the ring banks, and setup misses there by up to 86.1 ps
+       (open, ``runs/route-76ee65a.rst``)
    * - DR-12
      - One gate per enable puts the large input and output registers under
        gates three to four levels deep, about 60 ps off the free leaves.
@@ -116,17 +122,21 @@ First review
      - Gates cloned to one leaf cluster each, at the depth of the free
        leaves; every gated net listed to the tree builder.
      - clock tree stage, all-sink skew script, signoff ``clocks``
-     - met on the routed run of 9fc415d: 657 gate clones at the free
-       leaves' depth, 69.1 ps skew over all 15,070 sinks at SS on extracted
-       parasitics (``runs/route-9fc415d.rst``)
+     - met on the routed run of 76ee65a: 48 gates cloned to 800 gated
+       leaves at the free leaves' depth, 75.2 ps skew over all 15,070 sinks
+       at SS on extracted parasitics, signoff ``clocks`` passes
    * - DR-13
      - Between reserved M7 tracks only a 0.032 um strap fits, so the grid
        drops 2.2 to 3% with 50 um point feeds.
      - high
      - M8 straps over the M6 straps, joined by dense V6-M7-V7 stacks on
        free tracks; no long M7 straps.
-     - floorplan: grid-only static analysis with point sources
-     - met: 0.85% VDD, 1.12% VSS (a17c414)
+     - floorplan: grid-only static analysis with point sources; routed:
+       own static drop check (``make ir-spec``) with the requirements'
+       macro powers
+     - open: the grid alone drops 0.73% VDD and 0.99% VSS at the floorplan,
+       but the routed block drops 2.47% VDD and 1.96% VSS, with 12 VDD
+       nodes over 2% at a row end beside remap bank 5 (76ee65a)
    * - DR-14
      - An 80 um remap row centred on the inner corner lands half in the
        notch or on the ring.
@@ -134,7 +144,7 @@ First review
      - The row runs east-west along the north-west quarter's south side,
        rewrite at its middle.
      - placement: the arbitration path in the placed timing report
-     - met: +176.0 ps at placement (3c439e4)
+     - met: +160.6 ps at placement (76ee65a)
 
 Second review
 -------------
@@ -159,7 +169,7 @@ Second review
        valid lane if nothing remains. The ring holds back a workgroup's
        final records until the packer reports its end.
      - ``limits``, ``short_records``, ``reset_mid_triangles``
-     - passes (a17c414)
+     - passes (76ee65a)
    * - R2-2
      - ``R`` changes between workgroups inside the block, but no clip-unit
        signal carries it, so the clip unit groups records wrongly.
@@ -167,7 +177,7 @@ Second review
      - Registered output ``clip_rec_rpv`` (``R - 1``) with every record
        beat, in the pin order before the outline freeze.
      - ``rpv_config``
-     - passes (a17c414)
+     - passes (76ee65a)
    * - R2-3
      - A workgroup of 600 surviving triangles fills staging before its last
        beat, so psum never starts and the block hangs.
@@ -175,7 +185,7 @@ Second review
      - Triangles after the 256th valid lane, and records after the
        ``256 * R``-th, are dropped; last flags are honoured.
      - ``limits``
-     - passes (a17c414)
+     - passes (76ee65a)
    * - R2-4
      - A packet that only changes ``R`` also carries the base field; and a
        base whose workgroup keeps no record has no first record write.
@@ -184,7 +194,7 @@ Second review
        restarts the ring, and an unapplied restart passes on to the next
        workgroup that writes a record.
      - ``rpv_config``
-     - passes, including restarts that meet (c2d7dba)
+     - passes, including restarts that meet (76ee65a)
    * - R2-5
      - A one-cycle reset lets the exporter's next beat be taken while the
        delayed internal reset is still coming, and then erased.
@@ -193,4 +203,4 @@ Second review
        so that ``exp_ready`` and both clip valids are low before ``rst_n``
        rises.
      - ``reset_sweep``
-     - passes (a17c414)
+     - passes (76ee65a)

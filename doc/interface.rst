@@ -225,6 +225,7 @@ Only the fields whose set bit is high change. Other bits are ignored.
    A new ``R`` applies from the first workgroup whose first triangle beat
    comes after the packet, and stays with that workgroup until its last
    record has left. Workgroups that started earlier keep their own ``R``.
+   When two packets set ``R`` before that beat, the later one applies.
 
 Ring base
    Every packet with bit 29 set restarts the ring, even when the base is
@@ -292,6 +293,83 @@ The ring holds 256 records. A workgroup may keep more (up to 1,024 at
 Order between the streams is free: the triangle and record beats of a
 workgroup may leave in any order relative to each other, and each stream
 stalls only on its own ready.
+
+Requests that meet
+------------------
+
+Wherever two requests can meet on one resource in a cycle, the outcome is
+fixed as below. None of these outcomes changes the content or the order of
+either output stream, only when beats are taken and when they leave, so a
+bench can check the streams against the reference model whatever the
+timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Export beat
+     - Triangles of workgroup *n+1* and records of *n* in one beat
+     - One handshake takes both parts. ``exp_ready`` is high only when the
+       receiver's triangle queue (four beats) and the record queue both have
+       room for one more beat after the current one, so a full record queue
+       also holds back triangles, and the reverse.
+   * - Configuration and workgroups
+     - A packet and the workgroups around it
+     - Fields apply as in Configuration packets. Each field of a later
+       packet replaces the earlier value before it applies, one field at a
+       time, as selected by its set bit. A packet never changes a workgroup
+       whose first triangle beat came before it, except for the watermark.
+   * - Remap slot and bitmap
+     - A new workgroup's first triangle beat while its slot or bitmap is in
+       use
+     - The beat waits in the triangle queue until slot ``s`` (of four) and
+       bitmap ``s mod 2`` (of two) are free. A slot is free once rewrite has
+       read the slot's last lookup, and a bitmap once the prefix sum and the
+       packer have both read it. When the queue is full, ``exp_ready`` falls.
+       The block does not check the first exporter rule: a workgroup *n+2*
+       whose triangles come before *n*'s records can stall the port for good
+       (*Design review*, DR-2).
+   * - Remap bank, one cycle of lookups
+     - Up to twelve lookups (four triangles, three indices each) on eight
+       banks
+     - Lookups are ordered lane by lane, and index 0, 1, 2 within a
+       triangle. In each bank the oldest pending lookup drives the address,
+       every pending lookup of the same word (same slot and address) gets
+       the same read, and lookups of other words in that bank retry in the
+       next cycle. The four triangles move on together once all twelve are
+       granted, so triangles leave in stream order.
+   * - Remap bank, write and read
+     - The prefix sum writing a slot while rewrite reads another
+     - Both go ahead in the same cycle, on the write and read ports. They
+       never meet on one address, because a slot is read only after its
+       last word is written and rewritten only after rewrite has released
+       it.
+   * - Ring bank
+     - A record read and a record write on one single-port bank
+     - The read takes the bank. The write waits in that bank's write
+       register and goes in at the first cycle in which the bank is not
+       read. One exception keeps a record burst moving: while fewer than
+       16 written records wait to be read, a read waits for as long as any
+       write register is full. A read is issued only for slots that are
+       already written, so it never returns a record that is still in a
+       write register.
+   * - Ring space
+     - The record queue and the ring's free slots
+     - The packer takes a beat from the record queue only while the ring's
+       free slots, less four for the beat that it already holds, stay at
+       the watermark or above. While it waits, the queue fills and
+       ``exp_ready`` falls, as in the first row.
+   * - Two output streams
+     - ``clip_tri_ready`` and ``clip_rec_ready``
+     - Independent. Each stream stalls only on its own ready, and the order
+       between the streams is free.
+   * - Reset
+     - ``rst_n`` and a transfer on any port
+     - See Reset. No port takes a transfer while the logic behind it is in
+       reset.
 
 Reset
 -----

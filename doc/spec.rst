@@ -9,10 +9,15 @@ both, renumbers the surviving vertices densely, rewrites the triangles'
 indices to the new numbers, and hands triangles and records to the clip unit
 next to it. The chip has twelve of these blocks, one per geometry cluster.
 
-The block runs at 1.1 GHz on ASAP7 and is about 48,000 standard cells and 14
-SRAM macros on an L-shaped outline. Its ports and everything seen at them
-are specified in *Interface of moc*; this document gives the internal
-structure, the budgets and the physical plan.
+The block runs at 1.1 GHz on ASAP7 with 14 SRAM macros on an L-shaped
+outline. It was planned at about 48,000 standard cells, and synthesis of
+the frozen RTL gives 58,247 at ``TL = 4`` (see Measured size). Its ports and
+everything seen at them are specified in *Interface of moc*. This document
+gives the internal structure, the budgets and the physical plan with its
+floorplan and clock tree. Measured figures come from the routed run of the
+stage scripts of 76ee65a (``runs/route-76ee65a.rst``) unless another run is
+named, and a report path such as ``reports/floorplan/outline.rpt`` is one
+of that run's build reports.
 
 Data flow
 ---------
@@ -87,8 +92,153 @@ Units
      - Slot and bitmap ownership, reset tree
      - 2,000
 
-The first synthesis corrects these estimates; the README gives the counts of
-each run.
+Measured size
+~~~~~~~~~~~~~
+
+The planned units add up to 46,500 cells, and the requirements' estimate is
+about 48,000. Synthesis of the frozen RTL (3c439e4) at ``TL = 4`` and a
+record queue of eight beats gives 58,247 cells and 8,708.0 um2 of cell area
+before the scan flops are swapped in (``reports/synth/cells.txt`` of the
+routed run of 76ee65a, written by ``scripts/synth_report.py``). That is 25%
+over the plan and 21% over the estimate. The classes below are counted by
+cell name from the same run's ``reports/synth/synth_stat.txt``. Mux cells
+are the two-level AND-OR cells with two or more wide groups (``AO22``,
+``OA22``, ``AO221``, ``OA222``, ``AO33`` and their kin), which is how the
+kit, having no mux cell, builds most selections. Inverters are mostly the
+second half of each flop, since every flop maps to ``DFFHQNx1``, whose only
+output is inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned
+     - Synthesized
+     - Flops
+     - Clock gates
+     - Mux cells
+     - Other logic
+     - Inverters
+     - Buffers, ties
+   * - ``moc_rx``
+     - 3,000
+     - 4,414
+     - 1,660
+     - 5
+     - 36
+     - 1,109
+     - 1,426
+     - 178
+   * - ``moc_tstage``
+     - 1,500
+     - 1,734
+     - 237
+     - 2
+     - 271
+     - 742
+     - 207
+     - 275
+   * - ``moc_bitmap``
+     - 4,500
+     - 5,345
+     - 905
+     - 3
+     - 1,536
+     - 1,781
+     - 631
+     - 489
+   * - ``moc_psum``
+     - 3,000
+     - 3,024
+     - 516
+     - 3
+     - 67
+     - 1,660
+     - 515
+     - 263
+   * - ``moc_rewrite``
+     - 12,000
+     - 10,534
+     - 1,100
+     - 17
+     - 499
+     - 6,772
+     - 497
+     - 1,649
+   * - ``moc_xbus``
+     - 11,000
+     - 18,143
+     - 7,453
+     - 7
+     - 1,216
+     - 6,114
+     - 2,288
+     - 1,065
+   * - ``moc_pack``
+     - 6,000
+     - 7,423
+     - 1,341
+     - 3
+     - 1,050
+     - 4,096
+     - 95
+     - 838
+   * - ``moc_ring``
+     - 3,500
+     - 7,268
+     - 1,769
+     - 8
+     - 27
+     - 3,426
+     - 1,676
+     - 362
+   * - ``moc_wgctl``, ``moc_reset``, top level, remap wrappers
+     - 2,000
+     - 362
+     - 65
+     - 0
+     - 4
+     - 138
+     - 70
+     - 85
+   * - Total
+     - 46,500
+     - 58,247
+     - 15,046
+     - 48
+     - 4,706
+     - 25,838
+     - 7,405
+     - 5,204
+
+Two units hold most of the excess.
+
+* The record queue (``moc_xbus``) is 7,143 cells over its plan. Its flops
+  are exactly the crossing register and six storage entries of 1,063 bits
+  (1,024 record bits, four lane valids, four vertex numbers of 8 bits, the
+  last flag and the sequence number), 7 x 1,063 = 7,441, and 12 pointer and
+  control flops. The plan counted little more than these flops. The queue
+  head's six-way select adds about 7,300 cells (6.9 a bit), and the flops'
+  inverted outputs 2,288 inverters.
+* The ring (``moc_ring``) is 3,768 cells over. The write register of each
+  bank (the fix of DR-1, 4 x 263 bits) and the 526-bit output register are
+  1,578 flops, each with an inverter in its path, which the plan's 3,500
+  cells could not hold beside the pointers and the read control.
+
+The receiver is 1,414 cells over, since its port register (1,136 bits) and
+its four-entry triangle queue (4 x 115 bits) alone are 1,596 of its 1,660
+flops. The packer is 1,423 over and the bitmap 845. Rewrite is 1,466 under
+its plan, and workgroup control with the reset tree far under.
+
+Nothing was added or taken out to reach a count, and the RTL carries no
+logic that does not serve the function. The size was set only through
+``TL`` and the record queue depth. On an earlier RTL (run of a17c414,
+``runs/place-a17c414.rst``) ``TL`` = 3, 4, 5 and 6 gave 62,229, 59,573,
+67,391 and 71,245 cells, so ``TL = 4`` is nearest the estimate and stays.
+A queue of seven beats took the workload to 37.7 cycles a workgroup and six
+beats to 40.7, over the target, so the queue stays at eight beats. After
+the clock tree, repair and routing the block has 67,371 cells without fill
+(``runs/route-76ee65a/l_util.txt``), of which 1,161 are clock tree cells.
 
 Staging
 ~~~~~~~
@@ -206,7 +356,10 @@ An uncontended triangle leaves within 6 cycles of its staging read: read
 (cycle 0), request registers (1), arbitration to the remap address pins (2),
 remap data merged into the result registers (3), output register (4), at the
 port in cycle 5. An assertion in ``moc_rewrite`` checks this bound in every
-simulation.
+RTL simulation: a triangle whose staging read saw no contention since (no
+lost arbitration, no wait for a remap slot, no stalled output beat) must
+leave within 6 cycles. Synthesis drops assertions, so the netlist
+simulations do not check it.
 
 Clocks, modes and test
 ----------------------
@@ -238,8 +391,8 @@ The block has one clock port, ``clk``. The constraints name its clock
 Clock gates are inferred in synthesis for every register group with an
 enable of 16 bits or more, using the kit's integrated clock gate with its
 test enable tied to ``scan_en``. The flow clones each gate so that none
-drives more than one leaf cluster (about 64 flops), and gated and free leaves
-have the same depth.
+drives more than one leaf cluster, and gated and free leaves have the same
+depth (see Clock tree).
 
 Every flop becomes a scan flop (``SDFH``, whose only output is inverted).
 Sixteen chains are stitched by location after global placement. The reset is
@@ -251,15 +404,159 @@ them.
 leaf register in each unit, so every leaf has depth three and the minimum
 reset is four cycles (*Interface of moc*, Reset).
 
+Clock tree
+----------
+
+We build the tree ourselves in ``flow/cts.tcl`` from the placed sinks, so
+that its levels are fixed by the floorplan and not by a tool's choices. All
+clock cells are SLVT, for the shortest insertion delay. From the port the
+clock passes through seven cells to every flop: the root, one repeater, three
+levels of an H-tree, a tile buffer and a leaf driver. Macro clock pins hang
+on the tile buffers, one level higher.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Count
+     - Rule
+   * - Root
+     - ``BUFx16f``
+     - 1
+     - At the L's centroid, ``(5W/12, 5H/12)`` = (128.7, 64.35) um. A root at
+       the inner corner, at equal distance from the three quadrants, gave
+       4.7 ps more skew and 21.6 ps more insertion at SS on placement
+       parasitics, from its longer port net (``runs/cts-ad89f58.rst``).
+   * - Repeaters
+     - ``BUFx12f``
+     - 3
+     - One on each branch from the root to a quadrant. The farthest quadrant
+       centre (231.66, 38.61) is 128.7 um from the root in x plus y, and a
+       trunk wire may run at most 70 um, so each branch gets
+       ``ceil(128.7 / 70) - 1`` = 1.
+   * - H-tree levels 1 to 3
+     - ``BUFx16f``
+     - 3, 12, 41
+     - Each of the L's three quadrants (154.44 x 77.22 um) is split in four,
+       three times, down to regions of at most 20 um, since
+       ``ceil(log2(154.44 / 20))`` = 3. A node drives the nodes of its four
+       subregions, and a region with no sink gets no node. Inside a quadrant the longest branch is
+       ``W/8 + H/8`` = 57.9 um, so no repeater is needed.
+   * - Tile buffers
+     - ``BUFx16f``
+     - 248
+     - In each level-3 region, one for each group of at most eight leaf
+       drivers or macro clock pins, 40 fF and 20 um.
+   * - Leaf drivers
+     - ``BUFx12f`` (free), ``ICGx8DC`` (gated)
+     - 53 free, 800 gated
+     - Clusters of at most 24 sinks, 12 fF of clock pin load and 32 um of
+       half perimeter, split along the longer side. The 539 free flops make
+       53 clusters. The 48 inferred gates, each cloned once for each of
+       its clusters, make 800 (752 clones) for the 14,507 gated flops, about
+       18 a cluster. The limits were 32 sinks and 16 fF until clock pins
+       reached 67.8 ps of slew at TT against 60 ps on the first routed
+       layout (``runs/route-9fc415d.rst``).
+
+In all the tree has 1,161 cells. Its trunk, which routes on M6 and M7
+only, is every clock net that drives a buffer or a clock gate
+(``flow/trunk.tcl``): the port net, the root and repeater nets, the 56
+H-tree nets and the 232 tile nets that feed leaf drivers, 293 nets in all
+(``runs/route-76ee65a/rules.txt``). The other 16 tile nets drive macro
+clock pins alone and route like the leaf nets.
+
+The tree may insert at most 350 ps and skew at most 80 ps over all sinks,
+macro clock pins included, at each corner (``scripts/clock_report.py``). With
+seven cells and eight nets from the port to a flop, the insertion limit
+leaves about 44 ps for each stage at SS. The skew limit is spent mostly in
+the trunk, whose three quadrant branches differ in length (77, 103 and
+129 um from the root), and in the leaf clusters, whose span and load differ.
+The late arrivals at the input of each level show both. They come from a
+one-off STA query of ``6_final.odb`` of the routed run, with the SPEF
+extracted after the ECO, 5% OCV and the flow's constraints, and its flop
+figures agree with ``runs/route-76ee65a/clock.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input of
+     - SS earliest (ps)
+     - SS latest (ps)
+     - FF earliest (ps)
+     - FF latest (ps)
+   * - Root
+     - 46.7
+     - 46.7
+     - 25.5
+     - 25.5
+   * - Repeaters
+     - 93.1
+     - 96.1
+     - 56.4
+     - 59.7
+   * - H-tree level 1
+     - 119.9
+     - 133.8
+     - 74.4
+     - 86.9
+   * - H-tree level 2
+     - 155.4
+     - 185.3
+     - 98.7
+     - 125.7
+   * - H-tree level 3
+     - 185.7
+     - 219.8
+     - 118.3
+     - 148.0
+   * - Tile buffers
+     - 211.9
+     - 255.6
+     - 135.4
+     - 173.0
+   * - Leaf drivers and gate clones
+     - 231.7
+     - 290.1
+     - 148.2
+     - 196.2
+   * - Macro clock pins
+     - 253.4
+     - 280.8
+     - 163.6
+     - 187.8
+   * - Flops
+     - 245.1
+     - 320.3
+     - 157.1
+     - 215.3
+
+So the routed tree inserts 320.3 ps at SS (29.7 ps inside the limit) and
+skews 75.2 ps (4.8 ps inside). At FF it is 215.3 and 58.3 ps. The spread
+has reached 43.7 ps at the tile inputs and 58.4 ps at the leaf drivers, and
+the leaf nets add the rest. The macros' clock pins skip the leaf level, so
+they see the clock one buffer earlier than the flops of their tile (10.1 ps
+earlier than the mean of all flops at FF), which helps the SRAM inputs'
+50 ps of hold.
+
 Timing budget
 -------------
 
 Timing is judged at the slow corner (SS, 0.63 V, 100 C) for setup and at
 the fast corner for hold, with 5% OCV on cells and nets, 10% on the macros,
 27 ps setup and 8 ps hold uncertainty. That leaves 909 - 27 = 882 ps for a
-register-to-register path before derating. Port budgets count from the mean
-clock arrival, so a port path keeps 909 - 455 - 27 = 427 ps inside the block
-at the export port and 518 ps at the clip port.
+register-to-register path before derating.
+
+Port budgets count from the mean clock arrival of the built tree: the
+constraints refer the outside budgets to the clock pin of the register
+whose arrival is nearest the mean over all registers, not to the clock
+edge at the port. A port path then keeps 909 - 455 - 27 = 427 ps inside
+the block at the export port and 909 - 364 - 27 = 518 ps at the clip port,
+plus or minus how far its own register's clock is from the mean. On the
+routed tree the mean late arrival at the flops is 280.8 ps at SS (own STA
+query), so a port register may gain up to about 40 ps or lose up to
+about 36 ps against these figures, which is why the tree keeps gated and
+free leaves at the same depth. In shift every port has 5 ns outside.
 
 Placed timing must come within 5% of the period (worst setup slack no worse
 than -45 ps) before routing starts, with scan flops, clock gates, OCV and
@@ -285,55 +582,237 @@ uncertainty in. The known hard paths, each owned by its unit:
    * - The 1,024-bit crossing, about 180 um register to register
      - ``moc_xbus``
 
-The clock tree may insert at most 350 ps and skew at most 80 ps over all
-sinks, macro clock pins included, measured by ``scripts/clock_report.py`` at
-each corner.
-
 Floorplan
 ---------
 
-The outline is an L: a bounding box of ``W x H`` with ``W = 2H``, whose
-north-east quarter belongs to the clip unit and holds no cell, wire or strap
-of ours. The L's area is ``3/4 * W * H``. At 50% utilization, with about
-7,600 um2 of macros and 9,000 um2 of cells, the L needs about 33,000 um2, so
-``H`` is about 150 um and ``W`` about 300 um. The first synthesis gives the
-real cell area, and at RTL freeze the outline is fixed at 50% utilization of
-the L from the frozen RTL's synthesized area. For the frozen RTL, 9,805 um2
-of cells (scan flops swapped in) and 7,603 um2 of macros fill 50.0% of the
-L's core at ``H`` = 154.44 um (the multiple of the 0.54 um height step nearest the
-154.52 um that 50% asks for), so the bounding box is 308.88 x 154.44 um
-(47,703.4 um2) and the L's die area 35,777.6 um2. All coordinates are derived from
-``flow/geometry.json``.
+Outline
+~~~~~~~
 
-* West edge: the export port on M4 and M6, with the receiver's input flops
-  against it.
-* North-west quarter: the staging macros near the west edge with pins
-  facing east, the bitmaps and prefix sum in the middle. The remap bank row
-  (four mirrored pairs, each pair sharing a pin channel, about 80 um) runs
-  east-west along the quarter's south side from about ``0.2 W`` to just short
-  of the inner corner, with rewrite at its middle on its north side.
-* South half: the record queue runs east from the receiver to the ring. The
-  four ring banks stand on the south edge at the east end as two mirrored
-  pairs, each pair facing a shared channel of at least 35 um. The packer's
-  rotation and the ring's read logic sit above the banks, so each channel
-  carries only its banks' own bits.
-* Inner north-facing edge (``y = H/2``, ``x`` from ``W/2`` to ``W``) on M5:
-  ``clip_tri_*`` and ``clip_tri_ready`` at the west end, ``clip_rec_*`` spread
-  over the ring banks, in the order of ``flow/pin_order.txt``.
-* South edge, just west of the bank row: ``clk``, ``rst_n`` and ``scan_*``.
-  The clock tree's root buffer stands near ``(0.42 W, 0.42 H)``.
+The outline is an L: a bounding box of ``W x H`` with ``W = 2H``, whose
+north-east quarter (``x > W/2``, ``y > H/2``) belongs to the clip unit and
+holds no cell, wire or strap of ours. The L's area is ``3/4 * W * H``, that
+is ``1.5 H^2``. The core keeps a margin of ``m`` = 1.08 um (four rows) inside
+every edge of the L, so its area is
+
+``(W - 2m)(H - 2m) - (W/2)(H/2) = 1.5 H^2 - 6 m H + 4 m^2``.
+
+The requirements fix the outline at RTL freeze from 50% starting
+utilization, so the core must be twice the area of the cells and macros.
+The plan guessed 9,000 um2 of cells and 7,600 um2 of macros, which gave
+``H`` of about 150 um. The frozen RTL gives the real figures, and
+``flow/floorplan.tcl`` works the outline out again each time it runs
+(``reports/floorplan/outline.rpt`` of the routed run of 76ee65a):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Cells after synthesis
+     - 8,708.0 um2
+   * - Scan flops swapped in: 15,046 flops from ``DFFHQNx1`` (0.2916 um2) to
+       ``SDFHx1`` (0.3645 um2)
+     - about +1,097 um2
+   * - Cells at the floorplan
+     - 9,804.6 um2
+   * - Macros: 4 x 33.25 x 46.8 + 2 x 8.36 x 33.6 + 8 x 6.08 x 16.8
+     - 6,224.4 + 561.8 + 817.2 = 7,603.3 um2
+   * - Core at 50%: 2 x (9,804.6 + 7,603.3)
+     - 34,815.9 um2
+   * - ``H`` from ``1.5 H^2 - 6.48 H + 4.67 = 34,815.9``
+     - 154.52 um
+   * - ``H`` on the 0.54 um height step (two rows, 286 steps), ``W = 2H``
+     - 154.44 um, 308.88 um
+   * - Bounding box, L die area, L core area
+     - 47,703.4 um2, 35,777.6 um2, 34,781.5 um2
+   * - Utilization of the L's core at the floorplan
+     - 50.0%
+
+The height goes to the nearest whole step, here down by 0.08 um, so the
+utilization is a little over 50% (17,407.9 / 34,781.5 = 0.5005). ``flow/geometry.json`` holds the
+height of 154.52 um, the aspect and the margin, and every coordinate below
+is derived from it. After routing the L's core holds 54.9% (11,363.8 um2 of
+cells, 142.4 um2 of taps and the macros, fill not counted,
+``runs/route-76ee65a/l_util.txt``).
+
+Macros
+~~~~~~
+
+Macros stand on a grid of 0.054 x 2.16 um, and taps keep 2 um from
+them. Their pins are on the west edge on M4, so an ``MY`` macro
+faces east and an ``R0`` macro west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Where (um, lower left)
+     - Derived from
+   * - Staging, 2 x ``fakeregfile_128x64``, ``MY``
+     - x = 16.092, y = 118.80 and 84.24
+     - 15 um east of the core's west edge (1.08), snapped up. Stacked down
+       from the core top (153.36) by 33.6 um each, snapped down to the
+       2.16 um grid. Pins face east towards the bitmaps and rewrite.
+   * - Remap banks, 8 x ``fakeregfile_32x46``, pairs ``MY`` then ``R0``
+     - x = 61.776 to 148.392, y = 79.92
+     - The row runs from ``0.2 W`` = 61.776 to 6 um short of the inner
+       corner (148.44). Its 86.66 um make four pair pitches of 21.654 um.
+       Each pair faces a shared pin channel of 9.45 um, and neighbouring
+       pairs stand back to back. ``y`` is ``H/2 + 2.16`` = 79.38, snapped
+       up to the grid, so the row's south side is 2.7 um above the middle
+       line of the L.
+   * - Ring banks, 4 x ``fakeram7_64x256``, pairs ``MY`` then ``R0``
+     - x = 104.652 to 307.8, y = 2.16
+     - Flush with the core's south and east edges. A pair is two banks of
+       33.264 um (the bank width snapped up) and a channel of 35.046 um,
+       101.574 um in all. Two pairs take 203.148 um of the 306.72 um core
+       width.
+
+The staging column, bitmaps and prefix sum fill the north-west quarter,
+with rewrite in the middle of the remap row on its north side. The
+arbitration logic is then at most half a row (43 um) from any bank. In the
+placement of the routed run the arbitration path (request registers to the
+remap address pins) has +160.6 ps of slack at SS
+(``reports/place/arbitration.rpt``).
+
+Channels
+~~~~~~~~
+
+Each ring pair's 35 um channel carries only its two banks' write and read
+bits, 2 x 512 wires, because the packer's rotation and the ring's read
+logic sit in a band above the banks (DR-11). A soft blockage keeps
+placement out of each channel except for the 8 um strips beside each
+bank's pins. In the placement of the routed run the channels are 6.3% and
+5.7% dense, the pin strips 10.4 to 12.3%, and the band above the banks (y =
+50.96 to 70.96 um) 21.0%, 22.3% with padding (``reports/place/density.txt``).
+Global routing leaves no overflow on any layer
+(``runs/route-76ee65a/congestion.txt``). The remap pairs' 9.45 um pin
+channels take each bank's 152 pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer and pitch
+   * - West, ``x = 0``
+     - The 1,137 ``exp_`` pins, north to south in the order of
+       ``flow/geometry.json``
+     - 569 on M4 and 568 on M6, alternating, spread over the 154.06 um edge,
+       one pin every 0.27 um on each layer (5.6 M4 tracks, 4.2 M6 tracks),
+       off the tracks under supply straps
+   * - Inner north-facing edge, ``y = H/2``
+     - 103 ``clip_tri_*`` pins, then 527 ``clip_rec_*`` pins, in the order
+       of ``flow/pin_order.txt``
+     - M5. Triangle pins every two tracks (0.096 um) from x = 156.44 (2 um
+       past the inner corner). Record pins spread over the ring banks under
+       the edge, x = 172.962 to 307.786, one every 0.256 um
+   * - South, ``y = 0``
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` (35 pins)
+     - M5, every ten tracks (0.48 um), from 4 um west of the ring row
+       westwards
+
+The clip-unit pin order is the clip unit's and is frozen with the outline.
 
 Power grid
 ----------
 
-Rails run on M1 and M2, straps on M5 and M6, M8 straps directly over the M6
-straps, joined to them by dense V6-M7-V7 stacks whose M7 shapes stand only on
-free tracks, and M9 straps that are the block's supply pins. The macros get
-M5 and M6 straps across their M4 pins. Static drop is judged at SS with 1.5
-mW for each ``fakeram7_64x256``, 0.8 mW for each ``fakeregfile_128x64`` and
-0.4 mW for each ``fakeregfile_32x46``, fed at points on the M9 pins at a bump
-pitch of 50 um a rail; the limit is 2% of the supply on each rail. A
-grid-only analysis runs at the floorplan stage before any cell is placed.
+Every layer of the grid runs over the whole L, never into the notch. The
+widths and pitches are those of ``flow/geometry.json``
+(``reports/floorplan/grid.rpt`` of the routed run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch a net (um)
+     - Offset (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - 0
+     - Rails along the rows
+   * - M5
+     - 0.12 (VDD and VSS 0.072 apart)
+     - 5.4
+     - 4.5
+     - Straps down to the rails
+   * - M6
+     - 0.288 (VDD and VSS 2.7 um apart)
+     - 5.4
+     - 0.513
+     - Straps
+   * - M8
+     - 1.6
+     - 5.4
+     - 0.513
+     - Laid over the M6 straps
+   * - M9
+     - 1.6 (1.1 um apart)
+     - 5.4
+     - 2.0
+     - The block's supply pins
+   * - M5 over macros
+     - 0.12
+     - 2.16
+     - 0.45
+     - Across the macros' M4 pins, 1 um halo, joined to the M6 straps
+
+M7 cannot carry straps. Its tracks are 0.064 um apart and one in four
+(1,207 tracks, 0.256 um apart) is reserved for the cluster's own nets, so
+between two reserved tracks only a 0.032 um strap fits, too narrow for the
+drop limit (DR-13). M6 is therefore joined to M8 by V6-M7-V7 stacks: where
+an M9 strap crosses an M8 strap of its net, the two M7 tracks nearest the
+M9 strap's centre among the odd tracks (two apart, so never a reserved
+one) get a short M7 piece with V6 and V7 cuts every 0.078 um, 4,706 stacks
+in all. M8 and M9 are joined with cuts every 0.114 um. The M5 offset of 4.5 um puts
+two strap pairs in each gap between the remap banks, where the rails' far
+ends were 5 um from the nearest strap with one pair (run of 9fc415d).
+
+Static drop is judged at SS (0.63 V), so 2% is 12.6 mV on each rail. The
+macros draw the requirements' powers, 4 x 1.5 + 2 x 0.8 + 8 x 0.4 = 10.8
+mW. Supply comes from bumps 50 um apart on each rail (the VDD array from
+(25, 25) um, the VSS array from (50, 25) um), each fed at a point of the
+nearest M9 strap of its net, which gives 15 feeds a rail over the L. At the
+floorplan, before any cell is placed, the cells are taken as 25 mW spread
+evenly over the rows in 17,316 loads 5.4 um apart: 15,000 flops clocked at
+1.1 GHz with 1.3 fJ each a cycle (21.5 mW) and the logic at 10% activity
+(3.5 mW). That is 35.8 mW, 56.8 mA a rail, or 3.8 mA a feed on average.
+After routing, sign-off's power run gives the cells 34.1 mW, which with the
+macros is 71.3 mA a rail and 4.75 mA a feed, so on average the grid between
+a feed and its farthest load may have about 12.6 mV / 4.75 mA = 2.7 ohm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis
+     - VDD
+     - VSS
+     - Report
+   * - Grid only at the floorplan, 25 mW of cells, requirements' macro powers
+     - 0.73%
+     - 0.99%
+     - ``reports/floorplan/ir.rpt``
+   * - Routed, cells from sign-off's power run, requirements' macro powers
+       (own check, ``flow/ir_final.tcl``)
+     - 2.47%
+     - 1.96%
+     - ``runs/route-76ee65a/ir_requirements.txt``
+   * - Routed, macros at the workload power of their Liberty (73.7 mW)
+     - 4.65%
+     - 5.21%
+     - ``runs/route-76ee65a/ir_workload.txt``
+
+The grid-only figure met the limit, but the routed block does not. VDD is
+over 2% at 12 nodes at one row end beside remap bank 5, where two clock tile
+buffers sit, so the drop limit is open (DR-13). Sign-off's own drop check
+adds the requirements' macro powers to the Liberty's and gives 5.2% and
+5.9%. Its pending row explains why it cannot judge the requirements' case.
 
 Manufacturability rules
 -----------------------
