@@ -14,7 +14,7 @@ STAGE = $(PYTHON) flow/stage.py
 RTL = rtl/moc_pkg.sv $(filter-out rtl/moc_pkg.sv,$(wildcard rtl/moc*.sv))
 TECH = flow/setup.tcl flow/geometry.json flow/padding.tcl
 
-.PHONY: all test model cases bench macros synth floorplan place early-synth early-place check-place faults xcheck scan-flush cts grt drt finish eco views check-routed routed-report signoff ir-spec clean
+.PHONY: all test model cases bench macros synth floorplan place early-synth early-place check-place faults xcheck scan-flush cts grt drt finish eco views check-views views-commit check-routed routed-report signoff ir-spec clean
 
 all: place
 
@@ -69,7 +69,7 @@ drt: grt
 	  env MOC_THREADS=$(BE_THREADS) $(OPENROAD) -no_init -threads $(BE_THREADS) -exit flow/drt.tcl
 
 eco: drt
-	$(STAGE) 6_eco --inputs $(MOC_BUILD)/6_drt.odb constraints $(TECH) flow/backend.tcl flow/eco.tcl \
+	$(STAGE) 6_eco --inputs $(MOC_BUILD)/6_drt.odb constraints $(TECH) flow/backend.tcl flow/padding.tcl flow/trunk.tcl flow/eco.tcl scripts/check_rules.py \
 	  --outputs $(MOC_BUILD)/6_eco.odb -- \
 	  env MOC_THREADS=$(BE_THREADS) $(OPENROAD) -no_init -threads $(BE_THREADS) -exit flow/eco.tcl
 
@@ -79,9 +79,25 @@ finish: eco
 	  env MOC_THREADS=$(BE_THREADS) $(OPENROAD) -no_init -threads $(BE_THREADS) -exit flow/finish.tcl
 
 views: finish
-	$(STAGE) views --inputs $(MOC_BUILD)/6_final.odb constraints $(TECH) flow/views.tcl \
-	  --outputs $(MOC_BUILD)/views/moc.lef -- \
+	$(STAGE) views --inputs $(MOC_BUILD)/6_final.odb $(MOC_BUILD)/6_final.gds constraints $(TECH) flow/views.tcl \
+	  flow/pin_order.txt scripts/abstract_lef.py scripts/check_rules.py \
+	  --outputs $(MOC_BUILD)/views/moc.lef $(MOC_BUILD)/views/moc_ss.lib $(MOC_BUILD)/views/moc_ff.lib \
+	  $(MOC_BUILD)/views/moc_func.sdc $(MOC_BUILD)/views/moc_capture.sdc $(MOC_BUILD)/views/moc_shift.sdc -- \
 	  env MOC_THREADS=$(BE_THREADS) $(OPENROAD) -no_init -threads $(BE_THREADS) -exit flow/views.tcl
+
+# the abstract against the database, the timing models against flat timing;
+# run after make views, on the views that it wrote
+check-views:
+	mkdir -p $(MOC_BUILD)/reports/views
+	set -o pipefail; $(ODBPY) scripts/check_abstract.py --reserved $(MOC_BUILD)/views/reserved_m7.txt \
+	  $(MOC_BUILD)/views/moc.lef $(MOC_BUILD)/6_final.odb | tee $(MOC_BUILD)/reports/views/abstract.txt
+	set -o pipefail; $(PYTHON) scripts/check_timing_model.py --views $(MOC_BUILD)/views \
+	  --work $(MOC_BUILD)/reports/views/model | tee $(MOC_BUILD)/reports/views/model.txt
+
+# the generated views that are committed, held to the built ones by sign-off's rebuilt check
+views-commit:
+	mkdir -p views
+	cp $(MOC_BUILD)/views/moc.lef $(MOC_BUILD)/views/moc_ss.lib $(MOC_BUILD)/views/moc_ff.lib views/
 
 check-routed: finish
 	$(ODBPY) scripts/check_rules.py --handoff $(MOC_BUILD)/6_final.odb
@@ -94,6 +110,11 @@ routed-report: finish
 	$(ODBPY) scripts/check_rules.py --handoff $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/rules.txt || true
 	$(PYTHON) scripts/clock_report.py --threads $(BE_THREADS) $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/clock.txt
 	cat $(MOC_BUILD)/reports/final/*.txt
+
+# layout pictures of the final database: units, routing by layer, clock trunk
+.PHONY: pictures
+pictures:
+	$(ODBPY) scripts/layout_pictures.py $(MOC_BUILD)/6_final.odb $(MOC_BUILD)/reports/final
 
 # checks held at every landing
 early-synth: synth

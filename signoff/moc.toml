@@ -65,3 +65,16 @@ build = "openroad -python -no_init -no_splash tests/faults/break.py reserved bui
 command = "openroad -python -no_init -no_splash scripts/check_rules.py --handoff --rule reserved_m7 build/moc/6_final.odb"
 says = "rule reserved_m7: FAIL"
 needs = ["build/moc/6_final.odb"]
+
+# hand-off views committed under views/ (make views-commit), held to the ones make views just built
+[[rebuilt]]
+built = "$build/views/moc.lef"
+committed = "views/moc.lef"
+
+[[rebuilt]]
+built = "$build/views/moc_ss.lib"
+committed = "views/moc_ss.lib"
+
+[[rebuilt]]
+built = "$build/views/moc_ff.lib"
+committed = "views/moc_ff.lib"

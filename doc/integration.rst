@@ -1,0 +1,353 @@
+Integration notes for moc
+=========================
+
+``moc`` is a hard block on an L-shaped outline, placed once in each of the
+chip's twelve geometry clusters. The clip unit of the cluster sits in the
+notch of the L, facing the block's clip pins. The block has one clock port,
+one reset, the export port on its west edge, the clip port on the inner
+north-facing edge and sixteen scan chains. ``make views`` writes everything
+the cluster needs into ``build/moc/views``.
+
+The figures below come from the routed run of 76ee65a (run record *Second
+routed layout (76ee65a)*) and from ``make views`` and ``make check-views`` on
+its final database. They will be replaced by those of the final run.
+
+Outline
+-------
+
+Coordinates are in um from the block's south-west corner. The outline is
+fixed (*Specification of moc*, Floorplan) and derived from
+``flow/geometry.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bounding box (the LEF's ``SIZE``)
+     - 308.88 x 154.44 (47,703.4 um2)
+   * - Notch, the clip unit's
+     - x from 154.44 to 308.88, y from 77.22 to 154.44
+   * - The L itself
+     - 35,777.6 um2
+   * - Core margin inside the L
+     - 1.08
+
+Nothing of ours lies in the notch: no cell, wire, strap, pin or fill. In
+``moc.lef`` the notch is obstructed only on the base layers (wells, active
+and gate; the abstract has no implant layers), which records the L, and left open on every
+routing and cut layer for the clip unit. A placement check that compares
+bounding boxes will report an overlap of ``moc`` with the clip unit, which is
+intended.
+
+Pins
+----
+
+Every signal pin is 0.192 um long, sits on a routing track clear of the
+straps, and is as wide as its layer's minimum width. Within a port, bits are
+in rising order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Extent
+     - Order
+   * - West (x = 0)
+     - M4 and M6, alternating
+     - 1,137
+     - y from 0.24 to 154.20
+     - North to south: ``exp_tri_idx``, ``exp_tri_vld``, ``exp_tri_cull``,
+       ``exp_tri_last``, ``exp_valid``, ``exp_ready``, ``exp_cfg``,
+       ``exp_vtx_last``, ``exp_vtx_vld``, ``exp_vtx_data``
+   * - Inner north-facing edge (y = 77.22)
+     - M5
+     - 630
+     - x from 156.43 to 307.66
+     - West to east, the clip unit's pin order (``pin_order.txt``). The
+       triangle pins are packed from x = 156.43 to 166.92, the record
+       control pins follow from 173.28, and ``clip_rec_data`` is spread over
+       the ring banks from 176.93
+   * - South (y = 0)
+     - M5
+     - 35
+     - x from 83.23 to 100.63
+     - East to west: ``clk``, ``rst_n``, ``scan_en``, ``scan_in[0:15]``,
+       ``scan_out[0:15]``
+
+``scripts/check_abstract.py`` holds ``moc.lef`` to the database: every port
+with its shapes and direction, the three orders above, the notch, the
+reserved tracks, M7 coverage and the supply pins.
+
+Reserved M7 tracks
+------------------
+
+M7 runs vertically with a pitch of 0.064 um, its first track at x = 0.016.
+One track in four, from the first, is reserved for the cluster's own nets:
+x = 0.016 + 0.256 k for k = 0 to 1,206, 1,207 tracks over the whole L
+(``views/reserved_m7.txt`` lists them). They carry no shape of ours
+(``views/rules.txt``, rule ``reserved_m7``). ``write_abstract_lef`` bloats the
+M7 obstruction over them, so ``scripts/abstract_lef.py`` cuts it back to 0.048
+um from each track's centre (half the wire width plus one spacing). A
+minimum-width wire on a reserved track is then legal against the abstract.
+Our own M7 shapes, the grid's V6-M7-V7 stacks and the clock trunk, stand on
+the neighbouring tracks at exactly that spacing.
+
+Power
+-----
+
+The supply pins are the grid's M9 straps, vertical, 1.6 um wide and 5.4 um
+apart for each net, with VSS at x = 2.28 + 5.4 k and VDD at x = 4.98 + 5.4 k.
+West of x = 154.44 they run from y = 1.07 to 153.37 (VDD) and from 0.79 to
+153.59 (VSS). East of it they stop at y = 76.22, below the notch. M8 carries
+the grid's straps below M9 and is obstruction in the abstract, not pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Straps
+     - First strap (x)
+   * - ``VDD``
+     - 56
+     - 4.98 to 6.58
+   * - ``VSS``
+     - 57
+     - 2.28 to 3.88
+
+The block's drop is judged with these assumptions (*Specification of moc*,
+Power grid):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Value
+   * - Corner, supply
+     - SS, 0.63 V
+   * - Limit, each rail
+     - 2% (12.6 mV)
+   * - Bumps, each rail
+     - 50 um apart, VDD from (25, 25), VSS from (50, 25), each fed at a point
+       of the nearest M9 strap of its net: 15 feeds a rail
+       (``signoff/moc.power.toml``)
+   * - Macros
+     - 4 x 1.5 + 2 x 0.8 + 8 x 0.4 = 10.8 mW
+   * - Cells
+     - 34.1 mW, from sign-off's power run
+
+With these, the routed block drops 2.47% on VDD and 1.96% on VSS
+(``runs/route-76ee65a/ir_requirements.txt``), so VDD is over its limit. The
+cluster's own grid and bumps add their drop to ours, so the cluster must
+share the 2% between the two levels. Bumps at other places than those
+above, or a coarser pitch, raise the block's share.
+
+Clock
+-----
+
+``clk`` is the only clock port, on M5 at x = 100.62 on the south edge. It
+carries ``core_clk`` (909 ps) in the modes ``func`` and ``capture`` and
+``scan_clk`` (10 ns) in ``shift``. The tree inside is built and balanced
+over all 15,070 sinks, the 24 macro clock pins included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest (ps)
+     - Latest (ps)
+     - Skew (ps)
+     - Model, min to max tree path (ps)
+   * - SS
+     - 245.1
+     - 320.3
+     - 75.2
+     - 186.2 to 264.7
+   * - FF
+     - 157.1
+     - 215.3
+     - 58.3
+     - 130.7 to 190.6
+
+The first three columns are the late rise arrival at every sink with the
+block's constraints (a ``BUFx4`` driving ``clk``) and 5% OCV
+(``runs/route-76ee65a/clock.txt``). The last is what the timing models give
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` for a rising edge,
+with an ideal edge at ``clk`` and no derate. A tree builder that balances the
+cluster's registers against ``moc`` reads these. The first three columns are
+what the block's own registers see with a real driver and OCV.
+
+Reset
+-----
+
+``rst_n`` is the cluster reset, synchronous and active low, shared with the
+exporter and the clip unit. A reset of ``moc`` alone is not supported
+(*Interface of moc*, Reset). It must be sampled low at four successive rising
+edges of ``clk`` at least. From the third edge after it is first sampled
+low, ``exp_ready``, ``clip_tri_valid`` and ``clip_rec_valid`` are low, and
+they stay low at least until the third edge after it is sampled high again.
+The exporter must send nothing while ``rst_n`` is low. ``rst_n`` has a budget
+of 455 ps outside the block, like the export port.
+
+Scan
+----
+
+Every flop is a scan flop on one of sixteen chains, stitched by location.
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` high
+shifts, at ``scan_clk`` (100 MHz) on ``clk``. In ``func`` and ``capture``,
+``scan_en`` must be low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Output
+   * - 0 to 9
+     - 940
+     - as shifted in
+   * - 10 to 15
+     - 941
+     - inverted
+
+Each scan flop passes its inverted output to the next, so a chain of odd
+length delivers the complement of what was shifted in. A bit reaches
+``scan_out[n]`` after as many shift edges as its chain has flops. The chains
+hold 15,046 flops (``reports/place/scan_chains.csv`` of the routed run), and
+the flush through all sixteen passes on the final netlist
+(``runs/route-76ee65a/scan_flush.txt``).
+
+Port budgets
+------------
+
+Budgets are the time left outside the block, counted from the mean clock
+arrival at the block's registers (``constraints/core_ports.tcl``,
+``constraints/shift.sdc``). Inside, a path keeps 909 - 455 - 27 = 427 ps at
+the export port and 518 ps at the clip port before derating.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - ``func``, ``capture`` (ps)
+     - ``shift`` (ps)
+     - Driver or load assumed
+   * - ``exp_*`` but ``exp_ready``
+     - in
+     - 455, min 0
+     - 5,000, min 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``exp_ready``
+     - out
+     - 455, min 0
+     - 5,000, min 0
+     - 4 fF
+   * - ``clip_tri_ready``, ``clip_rec_ready``
+     - in
+     - 364, min 0
+     - 5,000, min 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - other ``clip_*``
+     - out
+     - 364, min 0
+     - 5,000, min 0
+     - 2 fF (4 fF in ``shift``)
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - in
+     - 455, min 0 (``scan_en`` held at 0)
+     - 5,000, min 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_out``
+     - out
+     - 455, min 0
+     - 5,000, min 0
+     - 4 fF
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+   * - ``moc.gds``
+     - The layout, for the chip's stream-out, DRC and LVS
+   * - ``moc.lef``
+     - Abstract for placing and routing the cluster
+   * - ``moc_ss.lib``, ``moc_ff.lib``
+     - Timing models: setup at SS, hold at FF
+   * - ``moc_model.sdc``
+     - The constraints the models are written from: ``core_clk`` alone,
+       propagated, no driving cell or port delay
+   * - ``moc.v``
+     - Netlist without fill and taps, for simulation and flat timing
+   * - ``moc_ss.spef``, ``moc_ff.spef``
+     - Parasitics for flat timing with ``moc.v`` (ASAP7 has one extraction
+       rule set, so the two differ only in name)
+   * - ``moc_func.sdc``, ``moc_capture.sdc``, ``moc_shift.sdc``
+     - The block's constraints in each mode as sign-off reads them, with
+       propagated clocks and the port budgets above, for flat timing with
+       ``moc.v`` and a SPEF
+   * - ``pin_order.txt``
+     - The clip unit's pin order
+   * - ``reserved_m7.txt``
+     - The reserved M7 tracks
+   * - ``rules.txt``
+     - The manufacturability rules on the routed database
+
+Each model is written in a session that holds its corner alone, since with
+both corners loaded the fast model gets the slow clock-to-output, and from
+an SDC without a driving cell, which the model would count into every arc.
+``scripts/check_timing_model.py`` times ten inputs and ten outputs of the
+two interfaces, at a rising and a falling edge, flat (``moc.v`` with the
+corner's SPEF) and through the corner's model, both with ``moc_model.sdc``,
+and compares them. It allows 2 ps, four times the largest difference seen on
+sound views. A driving cell counted into the arcs would add about 25 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup and hold at inputs, largest difference (ps)
+     - Late clock-to-output, largest difference (ps)
+     - Early clock-to-output, model later by up to (ps)
+   * - SS
+     - 0.0
+     - 0.5
+     - 22.5
+   * - FF
+     - 0.0
+     - 0.5
+     - 12.8
+
+A model has one delay table for each output arc, the late one, so its early
+clock-to-output is later than the block's own. Hold checks at the cluster on
+paths that start at ``moc``'s outputs are therefore optimistic by up to
+12.8 ps at FF. Keep that margin there, or time those paths flat with
+``moc.v``, the SPEF and ``moc_func.sdc``.
+
+Rebuilding the views
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``make views``
+     - Writes ``build/moc/views`` from ``build/moc/6_final.odb`` and
+       ``6_final.gds`` (7.6 minutes on two threads for the database of
+       76ee65a)
+   * - ``make check-views``
+     - Checks the abstract against the database and the models against
+       flat timing
+   * - ``make views-commit``
+     - Copies ``moc.lef``, ``moc_ss.lib`` and ``moc_ff.lib`` into ``views/``
+       for commit
+
+Sign-off's ``rebuilt`` check holds the committed copies in ``views/`` to
+the ones just built.
