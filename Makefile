@@ -109,6 +109,7 @@ routed-report: finish
 	$(ODBPY) scripts/slvt_share.py $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/slvt_share.txt
 	$(ODBPY) scripts/check_rules.py --handoff $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/rules.txt || true
 	$(PYTHON) scripts/clock_report.py --threads $(BE_THREADS) $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/clock.txt
+	$(ODBPY) scripts/hold_buffers.py $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/hold_buffers.txt
 	cat $(MOC_BUILD)/reports/final/*.txt
 
 # layout pictures of the final database: units, routing by layer, clock trunk
@@ -147,7 +148,7 @@ test: model macros xcheck
 	signoff run signoff/moc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) early-synth early-place check-place
 
-signoff: finish views routed-report scan-flush
+signoff: finish views routed-report scan-flush check-views pictures
 	signoff run signoff/moc.toml
 	$(MAKE) ir-spec
 

@@ -155,7 +155,7 @@ proc clock_input_of {inst} {
 # clock net for now; return the cell's input as a point of the next level.
 # The net is not named as its driver: a SPEF reader takes NAME:NUMBER, the
 # name of an inner node, for a pin of the instance NAME.
-proc drive {inst points} {
+proc drive {inst points {clear 0}} {
   set net [odb::dbNet_create $::block [$inst getName]_output]
   foreach point $points {
     set iterm [lindex $point 3]
@@ -169,6 +169,9 @@ proc drive {inst points} {
   $input disconnect
   $input connect $::clock_net
   lassign [into_l [centre $points]] x y
+  if {$clear} {
+    lassign [clear_of_macros [list $x $y]] x y
+  }
   place_at $inst [list $x $y]
   set lib_pin [lindex [get_lib_pins -quiet */[[$inst getMaster] getName]/[[$input getMTerm] getName]] 0]
   list $x $y [get_property $lib_pin capacitance] $input
@@ -193,11 +196,102 @@ proc new_cell {master name} {
   odb::dbInst_create $::block [$::db findMaster $master] $name
 }
 
+# Trunk, tile and root buffers keep 6 um clear of the rows that end at a
+# macro. Such a row end is fed from one side only, and two tile buffers there
+# beside remap bank 5 took the VDD drop to 2.47% (routed run of 76ee65a).
+# Leaf drivers stay with their sinks.
+set clock_clearance [expr {round(6.0 * $dbu)}]
+set macro_halo [expr {round([dict get $geometry macro_halo_um] * $dbu)}]
+set macro_keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_keepouts [list [expr {[$box xMin] - $macro_halo - $clock_clearance}] [expr {[$box yMin] - $macro_halo}] \
+    [expr {[$box xMax] + $macro_halo + $clock_clearance}] [expr {[$box yMax] + $macro_halo}]]
+}
+proc in_keepout {x y} {
+  foreach box $::macro_keepouts {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return $box
+    }
+  }
+  return {}
+}
+proc clear_of_macros {location} {
+  lassign $location x y
+  set core [$::block getCoreArea]
+  for {set step 0} {$step < 8} {incr step} {
+    set box [in_keepout $x $y]
+    if {$box eq ""} {
+      return [list $x $y]
+    }
+    lassign $box x1 y1 x2 y2
+    set best {}
+    foreach candidate [list [list $x1 $y] [list $x2 $y] [list $x $y1] [list $x $y2]] {
+      lassign $candidate cx cy
+      if {$cx < [$core xMin] || $cx > [$core xMax] || $cy < [$core yMin] || $cy > [$core yMax]} continue
+      if {[into_l $candidate] ne $candidate} continue
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $cx $cy]
+      }
+    }
+    if {$best eq ""} {
+      return [list $x $y]
+    }
+    lassign $best distance x y
+  }
+  list $x $y
+}
+
+# Port registers of the export and clip interfaces: the endpoints of paths
+# from their inputs and the startpoints of paths to their outputs. They get
+# leaves of their own, whose arrival is brought near the mean arrival that
+# the port budgets count from once the tree is built.
+set port_registers [dict create]
+foreach {side ports} [list endpoint [get_ports -filter "direction == input" {exp_* clip_*}] \
+    startpoint [get_ports -filter "direction == output" {exp_* clip_*}]] {
+  set direction [expr {$side eq "endpoint" ? "-from" : "-to"}]
+  foreach path [find_timing_paths $direction $ports -path_delay max -group_path_count 100000 -endpoint_path_count 64] {
+    set pin [get_property $path $side]
+    if {[get_property $pin is_port]} continue
+    dict set port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+  }
+}
+proc split_ports {points} {
+  set ports {}
+  set others {}
+  foreach point $points {
+    if {[dict exists $::port_registers [[lindex $point 3] getInst]]} {
+      lappend ports $point
+    } else {
+      lappend others $point
+    }
+  }
+  list $ports $others
+}
+proc leaf_clusters {points} {
+  set found {}
+  foreach part [split_ports $points] kind {port other} {
+    if {![llength $part]} continue
+    foreach cluster [clusters $part $::leaf_sinks $::leaf_load $::leaf_span] {
+      lappend found $kind $cluster
+    }
+  }
+  return $found
+}
+
 # free leaves: one buffer a cluster
 set leaves {}
+set port_leaves {}
 set index 0
-foreach cluster [clusters $free_sinks $leaf_sinks $leaf_load $leaf_span] {
-  lappend leaves [drive [new_cell $leaf_buffer clock_leaf_$index] $cluster]
+foreach {kind cluster} [leaf_clusters $free_sinks] {
+  set leaf [new_cell $leaf_buffer clock_leaf_$index]
+  lappend leaves [drive $leaf $cluster]
+  if {$kind eq "port"} {
+    lappend port_leaves $leaf
+  }
   incr index
 }
 set free_leaves $index
@@ -217,7 +311,7 @@ dict for {gate sinks} $gated_sinks {
   $gate swapMaster [$db findMaster $leaf_gate]
   set gated_net [[output_of $gate] getNet]
   set index 0
-  foreach cluster [clusters $sinks $leaf_sinks $leaf_load $leaf_span] {
+  foreach {kind cluster} [leaf_clusters $sinks] {
     if {$index == 0} {
       set copy $gate
     } else {
@@ -229,6 +323,9 @@ dict for {gate sinks} $gated_sinks {
       }
     }
     lappend leaves [drive $copy $cluster]
+    if {$kind eq "port"} {
+      lappend port_leaves $copy
+    }
     incr index
     incr gated_leaves
   }
@@ -237,6 +334,7 @@ dict for {gate sinks} $gated_sinks {
   }
 }
 puts "cts: $free_leaves free and $gated_leaves gated leaves from [llength $free_sinks] free sinks and [llength $gates] clock gates; [llength $macro_sinks] macro clock pins on the tile buffers"
+puts "cts: [dict size $port_registers] port registers on [llength $port_leaves] leaves of their own"
 
 # Trunk: an H-tree over each of the L's three quadrants. A node at the centre
 # of its region drives the nodes of its four subregions, down to tiles of at
@@ -249,8 +347,8 @@ proc repeat_to {point from count level} {
   for {set step $count} {$step >= 1} {incr step -1} {
     set repeater [new_cell $::repeater_buffer clock_repeater_${level}_[incr ::repeater_index]]
     set point [drive $repeater [list $point]]
-    set location [list [expr {round($x0 + ($x1 - $x0) * $step / ($count + 1.0))}] \
-      [expr {round($y0 + ($y1 - $y0) * $step / ($count + 1.0))}]]
+    set location [clear_of_macros [list [expr {round($x0 + ($x1 - $x0) * $step / ($count + 1.0))}] \
+      [expr {round($y0 + ($y1 - $y0) * $step / ($count + 1.0))}]]]
     place_at $repeater $location
     set point [lreplace $point 0 1 {*}$location]
   }
@@ -272,7 +370,7 @@ proc subtree {region points depth level} {
   if {$depth == 0} {
     set inputs {}
     foreach group [clusters $points $::trunk_fanout $::trunk_load $::trunk_tile] {
-      lappend inputs [drive [new_cell $::trunk_buffer clock_tile_[incr ::tile_index]] $group]
+      lappend inputs [drive [new_cell $::trunk_buffer clock_tile_[incr ::tile_index]] $group 1]
     }
     return $inputs
   }
@@ -295,8 +393,9 @@ proc subtree {region points depth level} {
   }
   set node [new_cell $::trunk_buffer clock_trunk_${level}_[incr ::node_index($level)]]
   set input [drive $node $children]
-  place_at $node [list $xm $ym]
-  return [list [lreplace $input 0 1 $xm $ym]]
+  set location [clear_of_macros [list $xm $ym]]
+  place_at $node $location
+  return [list [lreplace $input 0 1 {*}$location]]
 }
 set die [$block getDieArea]
 set width [$die dx]
@@ -347,7 +446,7 @@ puts "cts: trunk of depth $depth over [llength $nodes] quadrants, $tile_index ti
 # root buffer at the L's centroid
 set root [new_cell $trunk_buffer clock_root]
 drive $root $nodes
-place_at $root $root_location
+place_at $root [clear_of_macros $root_location]
 foreach iterm [$clock_net getITerms] {
   if {[$iterm getInst] ne $root} {
     error "cts: [$iterm getName /] is still on the port's clock net"
@@ -382,6 +481,89 @@ source constraints/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -clocks core_clk > $reports/latency_before_repair.rpt
+
+# Port leaves near the mean arrival at SS. A leaf more than 10 ps late moves
+# from its tile buffer to the trunk net that feeds the tile, one buffer
+# delay earlier; one more than 10 ps early gets a buffer ahead of it.
+proc tree_input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  error "cts: [$inst getName] has no input on the tree"
+}
+proc port_leaf_arrivals {} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set total 0.0
+  dict for {pin corners} $latencies {
+    set total [expr {$total + [dict get $corners ss]}]
+  }
+  set mean [expr {$total / [dict size $latencies]}]
+  set offsets {}
+  foreach leaf $::port_leaves {
+    set sum 0.0
+    set count 0
+    foreach iterm [[[output_of $leaf] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [$iterm getName /]]
+      if {[dict exists $latencies $pin]} {
+        set sum [expr {$sum + [dict get $latencies $pin ss]}]
+        incr count
+      }
+    }
+    if {$count} {
+      lappend offsets $leaf [expr {($sum / $count - $mean) * 1e12}]
+    }
+  }
+  list $mean $offsets
+}
+proc offset_range {offsets} {
+  set values [dict values $offsets]
+  format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+set port_tolerance 10.0
+lassign [port_leaf_arrivals] mean offsets
+set stream [open $reports/port_leaves.txt w]
+puts $stream "port leaves before adjustment: [dict size $offsets], offsets from the mean arrival [offset_range $offsets] at SS"
+set earlier 0
+set later 0
+dict for {leaf offset} $offsets {
+  set input [tree_input_of $leaf]
+  set tile_net [$input getNet]
+  if {$offset > $port_tolerance} {
+    set tile [[$tile_net getFirstOutput] getInst]
+    $input disconnect
+    $input connect [[tree_input_of $tile] getNet]
+    if {[llength [$tile_net getITerms]] == 1} {
+      odb::dbInst_destroy $tile
+      odb::dbNet_destroy $tile_net
+    }
+    incr earlier
+  } elseif {$offset < -$port_tolerance} {
+    set delay [new_cell $leaf_buffer [$leaf getName]_delay]
+    set net [odb::dbNet_create $block [$leaf getName]_delayed]
+    $net setSigType CLOCK
+    $input disconnect
+    $input connect $net
+    foreach iterm [$delay getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tile_net
+      }
+    }
+    [output_of $delay] connect $net
+    place_at $delay [list [[$leaf getBBox] xMin] [[$leaf getBBox] yMin]]
+    incr later
+  }
+}
+moc_apply_padding
+detailed_placement
+estimate_parasitics -placement
+lassign [port_leaf_arrivals] mean offsets
+puts $stream "moved ahead of their tile buffer: $earlier; delayed by a leaf buffer: $later"
+puts $stream "port leaves after adjustment: [dict size $offsets], offsets from the mean arrival [offset_range $offsets] at SS"
+close $stream
+puts "cts: port leaves: $earlier moved ahead, $later delayed; offsets now [offset_range $offsets]"
 
 # cells that repair may not use: the synthesis list
 set config [open flow/orfs/config.mk]

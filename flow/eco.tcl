@@ -1,8 +1,10 @@
-# ECO stage on the routed database: 6_drt.odb in, 6_eco.odb and reports/eco out.
+# ECO stage on the routed database: 6_drt.odb in, 6_eco.odb (6_eco_placed.odb before its route) and reports/eco out.
 # The finish stage (fill, DEF, GDS, netlists) follows it.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] padding.tcl]
+source [file join [file dirname [info script]] trunk.tcl]
 moc_read_db [expr {[info exists ::env(MOC_ECO_DATABASE)] ? $::env(MOC_ECO_DATABASE) : "$moc_build/6_drt.odb"}]
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
@@ -29,6 +31,61 @@ if {[info exists ::env(MOC_ECO_EXTRACT)]} {
   write_spef $::env(MOC_ECO_EXTRACT)
   exit
 }
+# The detailed route of the patched database also runs in a session of its
+# own, so that a route stopped by DRT-1231 can start again from the same
+# database with more nets taken up.
+if {[info exists ::env(MOC_ECO_ROUTE)]} {
+  set block [ord::get_db_block]
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  set stream [open $::env(MOC_ECO_UNROUTE)]
+  set names [split [string trim [read $stream]] \n]
+  close $stream
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$name eq "" || $net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $names] nets without wires before the route"
+
+  # trunk wiring before and after, shape by shape
+  proc trunk_shapes {nets} {
+    set shapes [dict create]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net $nets {
+      set list {}
+      if {[$net getWire] ne "NULL"} {
+        $paths begin [$net getWire]
+        while {[$paths getNextPath $path]} {
+          while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            set layer [expr {[$shape isVia] ? "via" : [[$shape getTechLayer] getName]}]
+            lappend list [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+      dict set shapes [$net getName] [lsort $list]
+    }
+    return $shapes
+  }
+  set trunk [lmap net [$block getNets] {expr {[moc_is_trunk $net] ? $net : [continue]}}]
+  set trunk_before [trunk_shapes $trunk]
+
+  detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
+    -droute_end_iter 64 -verbose 1
+
+  set trunk_after [trunk_shapes $trunk]
+  set rewired [lmap net $trunk {
+    expr {[dict get $trunk_before [$net getName]] eq [dict get $trunk_after [$net getName]] ? [continue] : [$net getName]}
+  }]
+  puts "eco: [llength $rewired] of [llength $trunk] trunk nets rewired by the route: $rewired"
+  write_db $::env(MOC_ECO_ROUTE)
+  exit
+}
+
 proc read_extraction {database spef} {
   set ::env(MOC_ECO_EXTRACT) $spef
   set ::env(MOC_ECO_DATABASE) $database
@@ -48,12 +105,8 @@ proc timing_summary {label} {
 }
 set summary [timing_summary before]
 
-# Only swaps between the three flavours of a cell are made here: they keep
-# the footprint and the pins, so the routed metal stays as it is. Buffers
-# inserted on the routed database and routed through the incremental
-# global route broke the detailed router (8,655 "pin not visited" errors
-# and a connectivity stop on the first routed database), so timing that
-# needs buffers goes back to the global-route stage.
+# Flavour swaps first: they keep the footprint and the pins, so the routed
+# metal stays as it is. Hold misses that they leave get buffers below.
 set flavours {SL L R}
 proc flavour_of {master} {
   if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
@@ -233,7 +286,109 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   if {!$changed} break
 }
 
-write_db $moc_build/6_eco.odb
+# Hold buffers on what the swaps left at FF. repair_timing sizes them
+# against both corners on the extracted parasitics and keeps setup; the
+# 3 ps margin covers the reroute of the nets it splits, and takes about 40
+# endpoints at or near zero (routed run of 76ee65a).
+set hold_misses [llength [find_timing_paths -path_delay min -corner ff -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]
+puts "eco: $hold_misses hold misses at FF after the swaps"
+set hold_buffers 0
+set router_violations 0
+if {$hold_misses} {
+  set_dont_use $dont_use
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-M7 0.20
+
+  # Every placed cell is locked, so that the legalization inside the repair
+  # and the one after it move only the new cells.
+  set cells [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  moc_apply_padding
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 3 -max_passes 5
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose -report_file_name $reports/check_placement.json
+  global_connect
+
+  # wires of every net on a new, moved or resized cell are taken up
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    if {![dict exists $cells $name]} {
+      incr hold_buffers
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: $hold_buffers hold buffers, [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  write_db $moc_build/6_eco_placed.odb
+
+  # DRT-1231 names a pin without access point, often on a net that was not
+  # touched: its wires are taken up too and the route starts again.
+  set unroute $reports/unroute.txt
+  set unrouted {}
+  for {set attempt 1} {1} {incr attempt} {
+    set stream [open $unroute w]
+    puts $stream [join $unrouted \n]
+    close $stream
+    set ::env(MOC_ECO_ROUTE) $moc_build/6_eco.odb
+    set ::env(MOC_ECO_UNROUTE) $unroute
+    set ::env(MOC_ECO_DATABASE) $moc_build/6_eco_placed.odb
+    set log $reports/route_$attempt.log
+    set failed [catch {exec openroad -no_init -no_splash -threads $moc_threads -exit [info script] < /dev/null > $log 2>@1}]
+    unset ::env(MOC_ECO_ROUTE) ::env(MOC_ECO_UNROUTE) ::env(MOC_ECO_DATABASE)
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)} $text]
+    if {![llength $pins] || $attempt == 4} {
+      error "eco: detailed route failed, see $log"
+    }
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend unrouted [[$iterm getNet] getName]
+      }
+    }
+    puts "eco: route $attempt stopped on DRT-1231, nets taken up: [lsort -unique $unrouted]"
+  }
+  regexp {eco: (\d+) of \d+ trunk nets rewired[^\n]*} $text rewired_line
+  puts $rewired_line
+
+  # router violations left: one "violation type" entry each in the report
+  if {[file exists $reports/drc.rpt]} {
+    set stream [open $reports/drc.rpt]
+    set router_violations [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+  }
+} else {
+  write_db $moc_build/6_eco.odb
+}
 
 # timing after the round, on a fresh extraction of the written database
 read_extraction $moc_build/6_eco.odb $reports/after.spef
@@ -241,7 +396,25 @@ set summary [concat $summary [timing_summary after]]
 set stream [open $reports/timing.txt w]
 puts $stream [join $summary "\n"]
 puts $stream "cells one flavour faster $swaps_setup, one flavour slower $swaps_hold"
+puts $stream "hold buffers $hold_buffers, router violations $router_violations"
+if {[info exists rewired_line]} {
+  puts $stream [regsub {^eco: } $rewired_line ""]
+}
 close $stream
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports/hold.rpt
+
+# The three rules on the written database. Its routing blockages stay until
+# the finish stage takes them out, so the hand-off form of the check is run
+# on the final database.
+set rules_failed [catch {exec openroad -python -no_init -no_splash scripts/check_rules.py $moc_build/6_eco.odb 2>@1} rules]
+set stream [open $reports/rules.txt w]
+puts $stream $rules
+close $stream
 puts "eco: [expr {[clock seconds] - $start_time}] s"
+if {$rules_failed} {
+  error "eco: rules fail on 6_eco.odb, see $reports/rules.txt"
+}
+if {$router_violations} {
+  error "eco: $router_violations router violations left, see $reports/drc.rpt"
+}

@@ -140,6 +140,50 @@ foreach blockage $density_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# Ring write registers beside the packer's rotation. Global placement sees
+# the register's two nets as one straight line from the rotation to the bank
+# pins and leaves it anywhere on it, mostly at the bank, so the 1,024-bit
+# crossing carried the rotation's logic (-86 ps at SS in the routed run of
+# 76ee65a). Beside its logic driver the register takes the crossing as a
+# plain register-to-macro wire instead; the buffers that timing-driven
+# placement left between them go along.
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+set moved 0
+set distance 0.0
+foreach inst [$block getInsts] {
+  if {![string match {u_ring/write_data*} [$inst getName]]} continue
+  set chain [list $inst]
+  set driver [driver_of [$inst findITerm D]]
+  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    lappend chain $driver
+    set driver [driver_of [lindex [lmap iterm [$driver getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }] 0]]
+  }
+  if {$driver eq ""} {
+    error "place: [$inst getName] has no logic driver"
+  }
+  lassign [$driver getLocation] x y
+  lassign [$inst getLocation] old_x old_y
+  set distance [expr {$distance + abs($x - $old_x) + abs($y - $old_y)}]
+  foreach cell $chain {
+    $cell setLocation $x $y
+  }
+  incr moved
+}
+puts "place: $moved ring write registers moved to their logic drivers, [format %.1f [expr {$distance / $dbu / max($moved, 1)}]] um on average"
+if {$moved != 4 * 256} {
+  error "place: $moved ring write registers found, 1024 expected"
+}
+
 # scan chains and port buffers
 step "scan stitch"
 moc_scan_stitch $reports/scan_chains.csv
