@@ -54,7 +54,8 @@ place: floorplan
 	  $(OPENROAD) -no_init -threads $(MOC_THREADS) -exit flow/place.tcl
 
 cts: place
-	$(STAGE) 4_cts --inputs $(MOC_BUILD)/3_place.odb constraints $(TECH) flow/backend.tcl flow/cts.tcl scripts/clock_report.py \
+	$(STAGE) 4_cts --inputs $(MOC_BUILD)/3_place.odb $(MOC_BUILD)/reports/place/scan_chains.csv constraints $(TECH) \
+	  flow/backend.tcl flow/scan.tcl flow/cts.tcl scripts/clock_report.py \
 	  --outputs $(MOC_BUILD)/4_cts.odb -- \
 	  env MOC_THREADS=$(BE_THREADS) $(OPENROAD) -no_init -threads $(BE_THREADS) -exit flow/cts.tcl
 
@@ -137,7 +138,7 @@ xcheck:
 
 # scan flush through every chain of the final netlist
 scan-flush: finish
-	$(PYTHON) scripts/scan_flush.py $(MOC_BUILD)/6_final.odb $(MOC_BUILD)/reports/place/scan_chains.csv --work build/scan_flush
+	$(PYTHON) scripts/scan_flush.py $(MOC_BUILD)/6_final.odb $(MOC_BUILD)/reports/cts/scan_chains.csv --work build/scan_flush
 
 # each own check fails on a database broken for it
 faults: place

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] padding.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 moc_read_db $moc_build/3_place.odb
 read_sdc constraints/flow.sdc
 set reports $moc_build/reports/cts
@@ -335,6 +336,117 @@ dict for {gate sinks} $gated_sinks {
 }
 puts "cts: $free_leaves free and $gated_leaves gated leaves from [llength $free_sinks] free sinks and [llength $gates] clock gates; [llength $macro_sinks] macro clock pins on the tile buffers"
 puts "cts: [dict size $port_registers] port registers on [llength $port_leaves] leaves of their own"
+
+# Scan chains in leaf order. Each chain keeps the placement stage's order,
+# but takes the flops of one leaf together, in the order its leaves first
+# appear: a shift path between two leaves has their skew to cover, and such
+# paths took 3,316 of the tree's 5,175 hold buffers (routed run of 76ee65a).
+proc leaf_of {inst} {
+  [[$inst findITerm CLK] getNet] getName
+}
+proc load_buffers {net} {
+  lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    $iterm getInst
+  }
+}
+set stream [open $moc_build/reports/place/scan_chains.csv]
+set placed_chains [dict create]
+foreach line [lrange [split [string trim [read $stream]] \n] 1 end] {
+  lassign [split $line ,] chain position name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: scan flop $name of the placement's chain report is not in the database"
+  }
+  dict lappend placed_chains $chain $inst
+}
+close $stream
+set chain_report [open $reports/scan_chains.csv w]
+puts $chain_report "chain,position,instance,master"
+set transitions_before 0
+set transitions_after 0
+dict for {chain flops} $placed_chains {
+  set groups [dict create]
+  set previous ""
+  foreach inst $flops {
+    set leaf [leaf_of $inst]
+    dict lappend groups $leaf $inst
+    if {$previous ne "" && $leaf ne $previous} {
+      incr transitions_before
+    }
+    set previous $leaf
+  }
+  set order [concat {*}[dict values $groups]]
+  set position [expr {[llength $order] - 1}]
+  while {$position >= 0 && ![moc_may_end_chain [lindex $order $position]]} {
+    incr position -1
+  }
+  if {$position < 0} {
+    error "cts: chain $chain has no flop that may end it"
+  }
+  set order [concat [lreplace $order $position $position] [list [lindex $order $position]]]
+
+  # the nets at both ends stay: the scan input's on the new first flop, the
+  # scan output's driver on the new last flop's output
+  set entry [[[lindex $flops 0] findITerm SI] getNet]
+  set exit_driver ""
+  foreach iterm [[[[lindex $flops end] findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+      set cell [$iterm getInst]
+      set output [output_of $cell]
+      if {[string match BUF* [[$cell getMaster] getName]] && [llength [[$output getNet] getBTerms]]} {
+        set exit_driver $iterm
+      }
+    }
+  }
+  set exit_bterm [$block findBTerm "scan_out\[$chain\]"]
+  set old_nets {}
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    lappend old_nets [$si getNet]
+    $si disconnect
+  }
+  [[lindex $order 0] findITerm SI] connect $entry
+  set previous [lindex $order 0]
+  foreach inst [lrange $order 1 end] {
+    [$inst findITerm SI] connect [[$previous findITerm QN] getNet]
+    if {[leaf_of $inst] ne [leaf_of $previous]} {
+      incr transitions_after
+    }
+    set previous $inst
+  }
+  set last_net [[$previous findITerm QN] getNet]
+  if {$exit_driver ne ""} {
+    $exit_driver disconnect
+    $exit_driver connect $last_net
+  } else {
+    $exit_bterm disconnect
+    $exit_bterm connect $last_net
+  }
+
+  # buffers left driving nothing on the old scan nets
+  set pending $old_nets
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [$net getName] eq [$entry getName]} continue
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+    set driver [$net getFirstOutput]
+    odb::dbNet_destroy $net
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set input [lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+      lappend pending [$input getNet]
+      odb::dbInst_destroy [$driver getInst]
+    }
+  }
+
+  set position 0
+  foreach inst $order {
+    puts $chain_report "$chain,$position,[$inst getName],[[$inst getMaster] getName]"
+    incr position
+  }
+}
+close $chain_report
+puts "cts: scan chains in leaf order, $transitions_before shift paths between leaves before, $transitions_after after"
 
 # Trunk: an H-tree over each of the L's three quadrants. A node at the centre
 # of its region drives the nodes of its four subregions, down to tiles of at
