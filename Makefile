@@ -149,9 +149,10 @@ test: model macros xcheck
 	signoff run signoff/moc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) early-synth early-place check-place
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 signoff: finish views routed-report scan-flush check-views pictures
-	signoff run signoff/moc.toml
-	$(MAKE) ir-spec
+	signoff run signoff/moc.toml $(SIGNOFF_FLAGS); verdict=$$?; $(MAKE) ir-spec && exit $$verdict
 
 # Static drop with the requirements' macro powers, which sign-off adds to the
 # macros' Liberty power: cell powers from sign-off's power run. With the

@@ -389,17 +389,14 @@ dict for {chain flops} $placed_chains {
   # the nets at both ends stay: the scan input's on the new first flop, the
   # scan output's driver on the new last flop's output
   set entry [[[lindex $flops 0] findITerm SI] getNet]
-  set exit_driver ""
-  foreach iterm [[[[lindex $flops end] findITerm QN] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
-      set cell [$iterm getInst]
-      set output [output_of $cell]
-      if {[string match BUF* [[$cell getMaster] getName]] && [llength [[$output getNet] getBTerms]]} {
-        set exit_driver $iterm
-      }
-    }
-  }
   set exit_bterm [$block findBTerm "scan_out\[$chain\]"]
+  set exit_point $exit_bterm
+  set net [$exit_bterm getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
+    set exit_point [lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set net [$exit_point getNet]
+  }
   set old_nets {}
   foreach inst $order {
     set si [$inst findITerm SI]
@@ -416,13 +413,8 @@ dict for {chain flops} $placed_chains {
     set previous $inst
   }
   set last_net [[$previous findITerm QN] getNet]
-  if {$exit_driver ne ""} {
-    $exit_driver disconnect
-    $exit_driver connect $last_net
-  } else {
-    $exit_bterm disconnect
-    $exit_bterm connect $last_net
-  }
+  $exit_point disconnect
+  $exit_point connect $last_net
 
   # buffers left driving nothing on the old scan nets
   set pending $old_nets
