@@ -90,9 +90,15 @@ chain's placement order but takes the flops of one leaf together.
      - +11.7 / +5.8
      - +14.5 / +7.6
      - +13.8 / +8.1
+   * - global-route stage, SS setup / FF hold (ps)
+     - -139.2 / +2.0
+     - -6.4 / -0.5
+     - +10.8 / +1.1
 
 The scan flush of the tree-stage database passes on all 16 chains with the
-new chain report (15,046 flops, 3,812 shifts). The ring's macro-input hold
+new chain report (15,046 flops, 3,812 shifts). The flush checks each chain's
+length and shifting, not the order within a chain, so it passes with the
+placement's chain report too. No global-route overflow in either run. The ring's macro-input hold
 buffers fell from 300 to 5 with the write registers moved, since their
 outputs now travel to the banks.
 
