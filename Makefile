@@ -111,6 +111,7 @@ routed-report: finish
 	$(ODBPY) scripts/check_rules.py --handoff $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/rules.txt || true
 	$(PYTHON) scripts/clock_report.py --threads $(BE_THREADS) $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/clock.txt
 	$(ODBPY) scripts/hold_buffers.py $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/hold_buffers.txt
+	$(OPENROAD) -no_init -no_splash -threads $(BE_THREADS) -exit scripts/clock_levels.tcl > $(MOC_BUILD)/reports/final/clock_levels.log
 	cat $(MOC_BUILD)/reports/final/*.txt
 
 # layout pictures of the final database: units, routing by layer, clock trunk
