@@ -14,7 +14,7 @@ STAGE = $(PYTHON) flow/stage.py
 RTL = rtl/moc_pkg.sv $(filter-out rtl/moc_pkg.sv,$(wildcard rtl/moc*.sv))
 TECH = flow/setup.tcl flow/geometry.json flow/padding.tcl
 
-.PHONY: all test model cases bench macros synth floorplan place early-synth early-place check-place faults xcheck scan-flush cts grt drt finish eco views check-views views-commit check-routed routed-report signoff ir-spec clean
+.PHONY: all test model cases bench macros synth floorplan place early-synth early-place check-place faults xcheck latency scan-flush cts grt drt finish eco views check-views views-commit check-routed routed-report signoff ir-spec clean
 
 all: place
 
@@ -137,6 +137,10 @@ check-place: place
 xcheck:
 	$(PYTHON) tests/xcheck/run_xcheck.py --work build/xcheck
 
+# latency check coverage: triangles the RTL latency assertion judged, per bench run
+latency:
+	$(PYTHON) tests/latency/run_latency.py --work build/latency --threads 4
+
 # scan flush through every chain of the final netlist
 scan-flush: finish
 	$(PYTHON) scripts/scan_flush.py $(MOC_BUILD)/6_final.odb $(MOC_BUILD)/reports/cts/scan_chains.csv --work build/scan_flush
@@ -146,7 +150,7 @@ faults: place
 	bash tests/faults/run.sh $(MOC_BUILD)/3_place.odb
 
 # the continuous-integration test: function, then the flow through global placement
-test: model macros xcheck
+test: model macros xcheck latency
 	signoff run signoff/moc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) early-synth early-place check-place
 
