@@ -70,7 +70,7 @@ drt: grt
 	  env MOC_THREADS=$(BE_THREADS) $(OPENROAD) -no_init -threads $(BE_THREADS) -exit flow/drt.tcl
 
 eco: drt
-	$(STAGE) 6_eco --inputs $(MOC_BUILD)/6_drt.odb constraints $(TECH) flow/backend.tcl flow/padding.tcl flow/trunk.tcl flow/eco.tcl scripts/check_rules.py \
+	$(STAGE) 6_eco --inputs $(MOC_BUILD)/6_drt.odb constraints $(TECH) flow/backend.tcl flow/padding.tcl flow/trunk.tcl flow/eco.tcl flow/cut_repair.tcl scripts/check_rules.py \
 	  --outputs $(MOC_BUILD)/6_eco.odb -- \
 	  env MOC_THREADS=$(BE_THREADS) $(OPENROAD) -no_init -threads $(BE_THREADS) -exit flow/eco.tcl
 

@@ -395,7 +395,11 @@ drives more than one leaf cluster, and gated and free leaves have the same
 depth (see Clock tree).
 
 Every flop becomes a scan flop (``SDFH``, whose only output is inverted).
-Sixteen chains are stitched by location after global placement. The reset is
+Sixteen chains are stitched by location after global placement. Once the
+leaf clusters are known, the tree stage keeps each chain's order but takes
+the flops of one leaf together, so that few shift paths cross from one leaf
+to another and need hold buffers for the skew between them (see Clock
+tree). The reset is
 synchronous, so no scan flop needs an asynchronous reset. Only control state
 is reset; datapath flops and macro contents are not, and valid bits guard
 them.
@@ -437,25 +441,34 @@ on the tile buffers, one level higher.
        ``ceil(128.7 / 70) - 1`` = 1.
    * - H-tree levels 1 to 3
      - ``BUFx16f``
-     - 3, 12, 41
+     - 3, 10, 37
      - Each of the L's three quadrants (154.44 x 77.22 um) is split in four,
        three times, down to regions of at most 20 um, since
        ``ceil(log2(154.44 / 20))`` = 3. A node drives the nodes of its four
        subregions, and a region with no sink gets no node. Inside a quadrant the longest branch is
-       ``W/8 + H/8`` = 57.9 um, so no repeater is needed.
+       ``W/8 + H/8`` = 57.9 um, so no repeater is needed. Trunk, tile and
+       root buffers keep 6 um clear of rows that end at a macro, where the
+       rail is fed from one side: two tile buffers beside remap bank 5
+       took the VDD drop to 2.47% on the routed run of 76ee65a.
    * - Tile buffers
      - ``BUFx16f``
-     - 248
+     - 236
      - In each level-3 region, one for each group of at most eight leaf
        drivers or macro clock pins, 40 fF and 20 um.
    * - Leaf drivers
      - ``BUFx12f`` (free), ``ICGx8DC`` (gated)
-     - 53 free, 800 gated
+     - 49 free, 801 gated
      - Clusters of at most 24 sinks, 12 fF of clock pin load and 32 um of
-       half perimeter, split along the longer side. The 539 free flops make
-       53 clusters. The 48 inferred gates, each cloned once for each of
-       its clusters, make 800 (752 clones) for the 14,507 gated flops, about
-       18 a cluster. The limits were 32 sinks and 16 fF until clock pins
+       half perimeter, split along the longer side, with port registers
+       clustered apart from the others. The 539 free flops make 49
+       clusters. The 48 inferred gates, each cloned once for each of its
+       clusters, make 801 (753 clones) for the 14,507 gated flops, about
+       18 a cluster. 86 of the leaves hold the 1,795 port registers.
+   * - Port-leaf delay buffers
+     - ``BUFx12f``
+     - 29
+     - Ahead of each port leaf that arrives more than 10 ps before the mean
+       at SS on placement parasitics (see Timing budget). The limits were 32 sinks and 16 fF until clock pins
        reached 67.8 ps of slew at TT against 60 ps on the first routed
        layout (``runs/route-9fc415d.rst``).
 

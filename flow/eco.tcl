@@ -31,6 +31,14 @@ if {[info exists ::env(MOC_ECO_EXTRACT)]} {
   write_spef $::env(MOC_ECO_EXTRACT)
   exit
 }
+# Repairs on the routed database, in a session of its own that writes it
+# back: router vias next to a pin's own V1 cut, and trunk nets that a route
+# took off M6 and M7 (flow/cut_repair.tcl).
+if {[info exists ::env(MOC_ECO_REPAIR)]} {
+  source [file join [file dirname [info script]] cut_repair.tcl]
+  write_db $moc_build/6_eco.odb
+  exit
+}
 # The detailed route of the patched database also runs in a session of its
 # own, so that a route stopped by DRT-1231 can start again from the same
 # database with more nets taken up.
@@ -185,8 +193,11 @@ proc faster_cell {pin} {
   }
   swap_flavour $inst [lindex $::flavours [expr {[lsearch $::flavours [lindex $parts 1]] - 1}]]
 }
-for {set pass 1} {$pass <= 5} {incr pass} {
-  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+# Swaps go on to 5 ps of setup slack: sign-off's extraction and timer read a
+# few ps apart from the flow's (-0.1 ps left at 0 in the rebuild of 7b2ca7c).
+set setup_margin 5
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin]
   if {![llength $paths]} break
   # the paths' pins are read before any swap, which leaves the paths stale
   set outputs {}
@@ -390,6 +401,15 @@ if {$hold_misses} {
   write_db $moc_build/6_eco.odb
 }
 
+set ::env(MOC_ECO_REPAIR) 1
+set ::env(MOC_ECO_DATABASE) $moc_build/6_eco.odb
+exec openroad -no_init -no_splash -threads $moc_threads -exit [info script] < /dev/null > $reports/repair.log 2>@1
+unset ::env(MOC_ECO_REPAIR) ::env(MOC_ECO_DATABASE)
+set stream [open $reports/cut_repair.txt]
+set repair_line [lindex [split [read $stream] \n] 0]
+close $stream
+puts "eco: [regsub {^cut repair: } $repair_line {}]"
+
 # timing after the round, on a fresh extraction of the written database
 read_extraction $moc_build/6_eco.odb $reports/after.spef
 set summary [concat $summary [timing_summary after]]
@@ -397,6 +417,7 @@ set stream [open $reports/timing.txt w]
 puts $stream [join $summary "\n"]
 puts $stream "cells one flavour faster $swaps_setup, one flavour slower $swaps_hold"
 puts $stream "hold buffers $hold_buffers, router violations $router_violations"
+puts $stream "repair: [regsub {^cut repair: } $repair_line {}]"
 if {[info exists rewired_line]} {
   puts $stream [regsub {^eco: } $rewired_line ""]
 }

@@ -5,3 +5,5 @@ place-3c439e4,3c439e4,3_place (clean clone by .ci/run),+11.9,0,not timed (ideal 
 cts-ad89f58,ad89f58,4_cts (placement of the 50% outline),+8.8,0,+8.2 (FF),not run,not run,,0.511,runs/cts-ad89f58.rst
 route-9fc415d,9fc415d,signoff (whole run on 6_final),-51.4,-59.2,-7.9 (FF),0,0 (signoff drc passes),11194,0.545,runs/route-9fc415d.rst
 route-76ee65a,76ee65a,signoff (whole run on 6_final),-86.1,-305.3,-10.3 (FF),0,1 marker (V1.S.2),11364,0.549,runs/route-76ee65a.rst
+grt-1b812d8,1b812d8,5_grt (development build on the synthesis and floorplan of 76ee65a),-6.4,-51.9,-0.5 (FF),0,not run,,,runs/closure-89da59d.rst
+grt-89da59d,89da59d,5_grt (development build on the synthesis and floorplan of 76ee65a),+10.8,0,+1.1 (FF),0,not run,,,runs/closure-89da59d.rst
