@@ -435,38 +435,23 @@ def clock_picture(layout: Layout, path: Path, clock_port: str = "clk") -> str:
         raise Unreadable(f"{clock_port} drives no buffer or clock gate, so there is no trunk to draw")
     clock_ids = {net.getId() for net in trunk + leaves}
 
-    # Tree cells by level from the port. Every path of the tree has the same
-    # depth, so the leaf drivers are the deepest level and the tile buffers
-    # the level above them.
-    levels: dict[int, int] = {}
-    drivers: dict[int, int] = {}
-    port_net = layout.block.findBTerm(clock_port).getNet()
-    pending = [(port_net, 0)]
-    while pending:
-        net, level = pending.pop()
+    # Tree cells by the names the tree stage gives them: the root, repeaters
+    # and H-tree buffers above the tile buffers. A net from a tile buffer, or
+    # from a port leaf's delay buffer behind one, feeds leaf drivers.
+    def driver_name(net: odb.dbNet) -> str:
         for iterm in net.getITerms():
-            if not iterm.isInputSignal():
-                continue
-            inst = iterm.getInst()
-            outputs = [output.getNet() for output in inst.getITerms()
-                       if output.isOutputSignal() and output.getNet() is not None
-                       and output.getNet().getId() in clock_ids]
-            if not outputs or inst.getId() in levels:
-                continue
-            levels[inst.getId()] = level + 1
-            for output in outputs:
-                drivers[output.getId()] = level + 1
-                pending.append((output, level + 1))
-    deepest = max(levels.values())
-    if deepest < 2:
-        raise Unreadable(f"the clock tree from {clock_port} has {deepest} level, so no tile buffers")
-    tiles = [inst for inst in layout.block.getInsts() if levels.get(inst.getId()) == deepest - 1]
-    buffers = [inst for inst in layout.block.getInsts() if levels.get(inst.getId(), deepest) < deepest - 1]
-    upper = [net for net in trunk if drivers.get(net.getId(), 0) < deepest - 1]
-    tile_nets = [net for net in trunk if drivers.get(net.getId(), 0) == deepest - 1]
-    roots = [inst for inst in buffers if levels[inst.getId()] == 1]
-    uneven = sum(1 for net in leaves if drivers.get(net.getId()) not in (deepest, deepest - 1))
+            if iterm.isOutputSignal():
+                return iterm.getInst().getName()
+        return ""
 
+    upper_names = ("clock_root", "clock_repeater_", "clock_trunk_")
+    tiles = [inst for inst in layout.block.getInsts() if inst.getName().startswith("clock_tile_")]
+    buffers = [inst for inst in layout.block.getInsts() if inst.getName().startswith(upper_names)]
+    if not tiles or not buffers:
+        raise Unreadable("no clock_tile_* or clock_root/repeater/trunk cells, so the tree's levels cannot be told")
+    upper = [net for net in trunk if driver_name(net) == "" or driver_name(net).startswith(upper_names)]
+    tile_nets = [net for net in trunk if net not in upper]
+    roots = [inst for inst in buffers if inst.getName() == "clock_root"]
     canvas = Canvas(layout.die, CLOCK_WIDTH)
     draw_macros(canvas, layout, colour("#f2f2f2"), colour("#b8b8b8"), 1, None)
     canvas.polygon(layout.outline, colour("#b8b8b8"), 2)
@@ -503,8 +488,7 @@ def clock_picture(layout: Layout, path: Path, clock_port: str = "clk") -> str:
            " them")
     canvas.save(path)
     return (f"{len(trunk)} trunk nets, {len(upper)} from the port to the tile buffers, {len(tile_nets)} from them"
-            f" to the leaf drivers; {len(buffers)} buffers above {len(tiles)} tile buffers; {deepest} levels,"
-            f" {uneven} leaf nets at another depth")
+            f" to the leaf drivers; {len(buffers)} buffers above {len(tiles)} tile buffers")
 
 
 def main() -> int:
