@@ -29,7 +29,7 @@ LAYER_COLOURS = ("#999999", "#74c476", "#3182bd", "#fd8d3c", "#756bb1", "#d7301f
 MACRO_NAMES = {"fakeram7_64x256": "64x256", "fakeregfile_128x64": "128x64", "fakeregfile_32x46": "32x46"}
 
 UNITS_WIDTH = 900
-ROUTING_WIDTH = 1800
+ROUTING_WIDTH = 1200
 CLOCK_WIDTH = 1200
 MARGIN = 12
 FOOTER = 22
