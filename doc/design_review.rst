@@ -109,12 +109,17 @@ First review
        and 1,536 wires in its mouth.
      - high
      - Rotation in the stage above the banks, so each channel carries only
-       its banks' own bits; channels of at least 35 um.
-     - placement: density per channel, global-route overflow at the mouths
-     - met: channels 5.7 and 6.3% dense at placement, no overflow at global
-       route (76ee65a). The pack-to-ring write-data nets still detour
-       around the ring banks, and setup misses there by up to 86.1 ps
-       (open, ``runs/route-76ee65a.rst``)
+       its banks' own bits; channels of at least 35 um. As built (from
+       1b812d8) the rotation stays with the packer west of the ring banks,
+       and the ring's write registers are placed beside it, so each bank's
+       256 write bits cross to its channel as register-to-macro wires. The
+       change was judged by runs (``runs/closure-89da59d.rst``), not by a
+       second review of the plan.
+     - placement: density per channel, global-route overflow at the mouths;
+       routed: setup on the pack-to-ring paths
+     - met on the release layout (0c2a12d): no overflow at global route,
+       setup at SS +0.3 ps in sign-off with the ring write registers beside
+       the rotation (was -86.1 ps on 76ee65a, ``runs/release-1.0.rst``)
    * - DR-12
      - One gate per enable puts the large input and output registers under
        gates three to four levels deep, about 60 ps off the free leaves.
