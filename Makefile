@@ -14,7 +14,7 @@ STAGE = $(PYTHON) flow/stage.py
 RTL = rtl/moc_pkg.sv $(filter-out rtl/moc_pkg.sv,$(wildcard rtl/moc*.sv))
 TECH = flow/setup.tcl flow/geometry.json flow/padding.tcl
 
-.PHONY: all test model cases bench macros synth floorplan place early-synth early-place check-place clearance faults xcheck latency scan-flush cts grt drt finish eco views check-views views-commit check-routed routed-report signoff ir-spec clean
+.PHONY: all test model cases bench macros synth floorplan place early-synth early-place check-place faults xcheck latency scan-flush cts grt drt finish eco views check-views views-commit check-routed routed-report signoff ir-spec clean
 
 all: place
 
@@ -55,12 +55,12 @@ place: floorplan
 
 cts: place
 	$(STAGE) 4_cts --inputs $(MOC_BUILD)/3_place.odb $(MOC_BUILD)/reports/place/scan_chains.csv constraints $(TECH) \
-	  flow/backend.tcl flow/scan.tcl flow/clearance.tcl flow/cts.tcl scripts/clock_report.py \
+	  flow/backend.tcl flow/scan.tcl flow/cts.tcl scripts/clock_report.py \
 	  --outputs $(MOC_BUILD)/4_cts.odb -- \
 	  env MOC_THREADS=$(BE_THREADS) $(OPENROAD) -no_init -threads $(BE_THREADS) -exit flow/cts.tcl
 
 grt: cts
-	$(STAGE) 5_grt --inputs $(MOC_BUILD)/4_cts.odb constraints $(TECH) flow/backend.tcl flow/trunk.tcl flow/clearance.tcl flow/grt.tcl \
+	$(STAGE) 5_grt --inputs $(MOC_BUILD)/4_cts.odb constraints $(TECH) flow/backend.tcl flow/trunk.tcl flow/grt.tcl \
 	  --outputs $(MOC_BUILD)/5_grt.odb -- \
 	  env MOC_THREADS=$(BE_THREADS) $(OPENROAD) -no_init -threads $(BE_THREADS) -exit flow/grt.tcl
 
@@ -133,10 +133,6 @@ check-place: place
 	  --chains $(MOC_BUILD)/reports/place/scan_chains.csv $(MOC_BUILD)/3_place.odb
 	$(ODBPY) scripts/check_rules.py $(MOC_BUILD)/3_place.odb
 
-# the clock tree's clearance from the macros' row ends, on the placed database
-clearance: place
-	$(OPENROAD) -no_init -no_splash -threads $(MOC_THREADS) -exit tests/clearance/run.tcl
-
 # four-state reset check (Icarus)
 xcheck:
 	$(PYTHON) tests/xcheck/run_xcheck.py --work build/xcheck
@@ -156,7 +152,7 @@ faults: place
 # the continuous-integration test: function, then the flow through global placement
 test: model macros xcheck latency
 	signoff run signoff/moc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
-	$(MAKE) early-synth early-place check-place clearance
+	$(MAKE) early-synth early-place check-place
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=

@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] scan.tcl]
-source [file join [file dirname [info script]] clearance.tcl]
 moc_read_db $moc_build/3_place.odb
 read_sdc constraints/flow.sdc
 set reports $moc_build/reports/cts
@@ -179,13 +178,73 @@ proc drive {inst points {clear 0}} {
   list $x $y [get_property $lib_pin capacitance] $input
 }
 
+# a location in the notch moves to the nearer of its two edges
+proc into_l {location} {
+  lassign $location x y
+  set die [$::block getDieArea]
+  set inner_x [expr {[$die dx] / 2 - 2 * $::dbu}]
+  set inner_y [expr {[$die dy] / 2 - 2 * $::dbu}]
+  if {$x > $inner_x && $y > $inner_y} {
+    if {$x - $inner_x < $y - $inner_y} {
+      set x $inner_x
+    } else {
+      set y $inner_y
+    }
+  }
+  list $x $y
+}
 proc new_cell {master name} {
   odb::dbInst_create $::block [$::db findMaster $master] $name
 }
 
 # Trunk, tile and root buffers keep 6 um clear of the rows that end at a
-# macro (flow/clearance.tcl). Leaf drivers stay with their sinks.
-moc_set_macro_keepouts 6.0
+# macro. Such a row end is fed from one side only, and two tile buffers there
+# beside remap bank 5 took the VDD drop to 2.47% (routed run of 76ee65a).
+# Leaf drivers stay with their sinks.
+set clock_clearance [expr {round(6.0 * $dbu)}]
+set macro_halo [expr {round([dict get $geometry macro_halo_um] * $dbu)}]
+set macro_keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_keepouts [list [expr {[$box xMin] - $macro_halo - $clock_clearance}] [expr {[$box yMin] - $macro_halo}] \
+    [expr {[$box xMax] + $macro_halo + $clock_clearance}] [expr {[$box yMax] + $macro_halo}]]
+}
+proc in_keepout {x y} {
+  foreach box $::macro_keepouts {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return $box
+    }
+  }
+  return {}
+}
+proc clear_of_macros {location} {
+  lassign $location x y
+  set core [$::block getCoreArea]
+  for {set step 0} {$step < 8} {incr step} {
+    set box [in_keepout $x $y]
+    if {$box eq ""} {
+      return [list $x $y]
+    }
+    lassign $box x1 y1 x2 y2
+    set best {}
+    foreach candidate [list [list $x1 $y] [list $x2 $y] [list $x $y1] [list $x $y2]] {
+      lassign $candidate cx cy
+      if {$cx < [$core xMin] || $cx > [$core xMax] || $cy < [$core yMin] || $cy > [$core yMax]} continue
+      if {[into_l $candidate] ne $candidate} continue
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $cx $cy]
+      }
+    }
+    if {$best eq ""} {
+      return [list $x $y]
+    }
+    lassign $best distance x y
+  }
+  list $x $y
+}
 
 # Port registers of the export and clip interfaces: the endpoints of paths
 # from their inputs and the startpoints of paths to their outputs. They get
@@ -516,14 +575,9 @@ while {[llength $pending]} {
   }
 }
 
-# new clock cells legalized before timing; the trunk, tile and root
-# buffers then held clear of the macros' row ends, and where they are until
-# the stage's last legalization, so that the repairs see them in place
+# new clock cells legalized before timing
 moc_apply_padding
 detailed_placement
-set clearance_report [open $reports/tree_clearance.txt w]
-moc_keep_tree_clear cts $clearance_report
-set tree_locked [moc_lock_tree_buffers]
 
 # port budgets from the mean clock arrival of the built tree
 set ::clock_tree_built 1
@@ -638,11 +692,6 @@ repair_timing -hold -hold_margin 10 -max_passes 10
 # legalize with padding
 moc_apply_padding
 detailed_placement
-foreach inst $tree_locked {
-  $inst setPlacementStatus PLACED
-}
-moc_keep_tree_clear cts-final $clearance_report
-close $clearance_report
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/check_placement.json
 

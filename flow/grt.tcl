@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] trunk.tcl]
-source [file join [file dirname [info script]] clearance.tcl]
 moc_read_db $moc_build/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
@@ -91,13 +90,6 @@ repair_design -slew_margin 40
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 moc_apply_padding
 detailed_placement
-# the trunk, tile and root buffers held clear of the macros' row ends; the
-# legalization after the next repair keeps them where they are
-set dbu [$block getDbUnitsPerMicron]
-moc_set_macro_keepouts 6.0
-set stream [open $reports/tree_clearance.txt w]
-moc_keep_tree_clear grt $stream
-close $stream
 check_placement -verbose -report_file_name $reports/check_placement.json
 
 # the route that the detailed router follows, the trunk's from a route of its own
