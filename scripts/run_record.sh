@@ -11,8 +11,6 @@ out=runs/$name
 # excerpt in the record <- file in the build
 files=(
   stage_times.csv:stamps/times.csv
-  tree_clearance_cts.txt:reports/cts/tree_clearance.txt
-  tree_clearance_grt.txt:reports/grt/tree_clearance.txt
   port_leaves.txt:reports/cts/port_leaves.txt
   grt_timing.txt:reports/grt/timing.txt
   drt_timing.txt:reports/drt/timing.txt
