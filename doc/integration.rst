@@ -8,9 +8,8 @@ one reset, the export port on its west edge, the clip port on the inner
 north-facing edge and sixteen scan chains. ``make views`` writes everything
 the cluster needs into ``build/moc/views``.
 
-The figures below come from the routed run of 76ee65a (run record *Second
-routed layout (76ee65a)*) and from ``make views`` and ``make check-views`` on
-its final database. They will be replaced by those of the final run.
+The figures below come from the release layout (run record *Release 1.0*)
+and from ``make views`` and ``make check-views`` on its final database.
 
 Outline
 -------
@@ -136,10 +135,13 @@ Power grid):
    * - Macros
      - 4 x 1.5 + 2 x 0.8 + 8 x 0.4 = 10.8 mW
    * - Cells
-     - 34.1 mW, from sign-off's power run
+     - 34.8 mW, from sign-off's power run
 
-With these, the routed block drops 2.47% on VDD and 1.96% on VSS
-(``runs/route-76ee65a/ir_requirements.txt``), so VDD is over its limit. The
+With these, the routed block drops 1.47% on VDD and 1.94% on VSS
+(``make ir-spec`` on the release layout), so both rails are within the
+limit, VSS by 0.06 points. Sign-off's own drop figure (5.1% and 5.9%) counts
+the macros' Liberty power on top of these macro powers and is not the one
+the requirement is judged by. The
 cluster's own grid and bumps add their drop to ours, so the cluster must
 share the 2% between the two levels. Bumps at other places than those
 above, or a coarser pitch, raise the block's share.
@@ -161,19 +163,19 @@ over all 15,070 sinks, the 24 macro clock pins included.
      - Skew (ps)
      - Model, min to max tree path (ps)
    * - SS
-     - 245.1
-     - 320.3
-     - 75.2
-     - 186.2 to 264.7
+     - 244.1
+     - 305.3
+     - 61.3
+     - 184.8 to 249.6
    * - FF
-     - 157.1
-     - 215.3
-     - 58.3
-     - 130.7 to 190.6
+     - 156.3
+     - 198.6
+     - 42.4
+     - 129.8 to 174.6
 
 The first three columns are the late rise arrival at every sink with the
 block's constraints (a ``BUFx4`` driving ``clk``) and 5% OCV
-(``runs/route-76ee65a/clock.txt``). The last is what the timing models give
+(``runs/release-1.0/clock.txt``). The last is what the timing models give
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` for a rising edge,
 with an ideal edge at ``clk`` and no derate. A tree builder that balances the
 cluster's registers against ``moc`` reads these. The first three columns are
@@ -194,7 +196,8 @@ of 455 ps outside the block, like the export port.
 Scan
 ----
 
-Every flop is a scan flop on one of sixteen chains, stitched by location.
+Every flop is a scan flop on one of sixteen chains, stitched by location
+and then ordered so that each leaf cluster's flops are consecutive.
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` high
 shifts, at ``scan_clk`` (100 MHz) on ``clk``. In ``func`` and ``capture``,
 ``scan_en`` must be low.
@@ -215,9 +218,9 @@ shifts, at ``scan_clk`` (100 MHz) on ``clk``. In ``func`` and ``capture``,
 Each scan flop passes its inverted output to the next, so a chain of odd
 length delivers the complement of what was shifted in. A bit reaches
 ``scan_out[n]`` after as many shift edges as its chain has flops. The chains
-hold 15,046 flops (``reports/place/scan_chains.csv`` of the routed run), and
-the flush through all sixteen passes on the final netlist
-(``runs/route-76ee65a/scan_flush.txt``).
+hold 15,046 flops (``reports/cts/scan_chains.csv`` of the build), and the
+flush through all sixteen passes on the final netlist of the release
+layout.
 
 Port budgets
 ------------
@@ -306,7 +309,7 @@ an SDC without a driving cell, which the model would count into every arc.
 two interfaces, at a rising and a falling edge, flat (``moc.v`` with the
 corner's SPEF) and through the corner's model, both with ``moc_model.sdc``,
 and compares them. It allows 2 ps, four times the largest difference seen on
-sound views. A driving cell counted into the arcs would add about 25 ps.
+sound views (0.5 ps on the views of 76ee65a, 0.3 ps on the release's). A driving cell counted into the arcs would add about 25 ps.
 
 .. list-table::
    :header-rows: 1
@@ -317,17 +320,17 @@ sound views. A driving cell counted into the arcs would add about 25 ps.
      - Early clock-to-output, model later by up to (ps)
    * - SS
      - 0.0
-     - 0.5
-     - 22.5
+     - 0.3
+     - 18.4
    * - FF
      - 0.0
-     - 0.5
-     - 12.8
+     - 0.3
+     - 10.5
 
 A model has one delay table for each output arc, the late one, so its early
 clock-to-output is later than the block's own. Hold checks at the cluster on
 paths that start at ``moc``'s outputs are therefore optimistic by up to
-12.8 ps at FF. Keep that margin there, or time those paths flat with
+10.5 ps at FF. Keep that margin there, or time those paths flat with
 ``moc.v``, the SPEF and ``moc_func.sdc``.
 
 Rebuilding the views
@@ -340,8 +343,8 @@ Rebuilding the views
      - Does
    * - ``make views``
      - Writes ``build/moc/views`` from ``build/moc/6_final.odb`` and
-       ``6_final.gds`` (7.6 minutes on two threads for the database of
-       76ee65a)
+       ``6_final.gds`` (6.5 minutes on eight threads for the release
+       layout)
    * - ``make check-views``
      - Checks the abstract against the database and the models against
        flat timing

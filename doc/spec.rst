@@ -16,8 +16,9 @@ everything seen at them are specified in *Interface of moc*. This document
 gives the internal structure, the budgets and the physical plan with its
 floorplan and clock tree. Measured figures come from the routed run of the
 stage scripts of 76ee65a (``runs/route-76ee65a.rst``) unless another run is
-named, and a report path such as ``reports/floorplan/outline.rpt`` is one
-of that run's build reports.
+named (the release layout's are in ``runs/release-1.0.rst``), and a report
+path such as ``reports/floorplan/outline.rpt`` is one of that run's build
+reports.
 
 Data flow
 ---------
@@ -237,8 +238,9 @@ logic that does not serve the function. The size was set only through
 67,391 and 71,245 cells, so ``TL = 4`` is nearest the estimate and stays.
 A queue of seven beats took the workload to 37.7 cycles a workgroup and six
 beats to 40.7, over the target, so the queue stays at eight beats. After
-the clock tree, repair and routing the block has 67,371 cells without fill
-(``runs/route-76ee65a/l_util.txt``), of which 1,161 are clock tree cells.
+the clock tree, repair and routing the block has 65,991 cells without fill
+on the release layout (``runs/release-1.0/l_util.txt``), of which 1,169 are
+clock tree cells and 1,899 hold buffers.
 
 Staging
 ~~~~~~~
@@ -450,6 +452,7 @@ on the tile buffers, one level higher.
        root buffers keep 6 um clear of rows that end at a macro, where the
        rail is fed from one side: two tile buffers beside remap bank 5
        took the VDD drop to 2.47% on the routed run of 76ee65a.
+       Legalization can still move one back (see Power grid).
    * - Tile buffers
      - ``BUFx16f``
      - 236
@@ -472,12 +475,13 @@ on the tile buffers, one level higher.
        reached 67.8 ps of slew at TT against 60 ps on the first routed
        layout (``runs/route-9fc415d.rst``).
 
-In all the tree has 1,161 cells. Its trunk, which routes on M6 and M7
+In all the tree has 1,169 cells. Its trunk, which routes on M6 and M7
 only, is every clock net that drives a buffer or a clock gate
-(``flow/trunk.tcl``): the port net, the root and repeater nets, the 56
-H-tree nets and the 232 tile nets that feed leaf drivers, 293 nets in all
-(``runs/route-76ee65a/rules.txt``). The other 16 tile nets drive macro
-clock pins alone and route like the leaf nets.
+(``flow/trunk.tcl``): the port net, the root and repeater nets, the H-tree
+nets, the tile nets that feed leaf drivers and the nets of the port-leaf
+delay buffers, 300 nets in all on the release layout
+(``runs/release-1.0/rules.txt``). Tile nets that drive macro clock pins
+alone route like the leaf nets.
 
 The tree may insert at most 350 ps and skew at most 80 ps over all sinks,
 macro clock pins included, at each corner (``scripts/clock_report.py``). With
@@ -485,10 +489,9 @@ seven cells and eight nets from the port to a flop, the insertion limit
 leaves about 44 ps for each stage at SS. The skew limit is spent mostly in
 the trunk, whose three quadrant branches differ in length (77, 103 and
 129 um from the root), and in the leaf clusters, whose span and load differ.
-The late arrivals at the input of each level show both. They come from a
-one-off STA query of ``6_final.odb`` of the routed run, with the SPEF
-extracted after the ECO, 5% OCV and the flow's constraints, and its flop
-figures agree with ``runs/route-76ee65a/clock.txt``.
+The earliest and latest rising arrivals at the input of each level show
+both (``scripts/clock_levels.tcl`` on the release layout, with the SPEF
+extracted after the ECO, 5% OCV and the flow's constraints).
 
 .. list-table::
    :header-rows: 1
@@ -499,58 +502,64 @@ figures agree with ``runs/route-76ee65a/clock.txt``.
      - FF earliest (ps)
      - FF latest (ps)
    * - Root
-     - 46.7
-     - 46.7
-     - 25.5
-     - 25.5
+     - 47.9
+     - 47.9
+     - 26.1
+     - 26.1
    * - Repeaters
-     - 93.1
-     - 96.1
-     - 56.4
-     - 59.7
+     - 94.3
+     - 95.4
+     - 56.0
+     - 57.3
    * - H-tree level 1
-     - 119.9
-     - 133.8
-     - 74.4
-     - 86.9
+     - 122.4
+     - 128.7
+     - 74.6
+     - 80.4
    * - H-tree level 2
-     - 155.4
-     - 185.3
-     - 98.7
-     - 125.7
+     - 157.2
+     - 165.1
+     - 99.6
+     - 105.9
    * - H-tree level 3
-     - 185.7
-     - 219.8
-     - 118.3
-     - 148.0
+     - 185.6
+     - 198.2
+     - 117.2
+     - 128.2
    * - Tile buffers
-     - 211.9
-     - 255.6
-     - 135.4
-     - 173.0
+     - 210.3
+     - 233.1
+     - 133.9
+     - 152.3
+   * - Port-leaf delay buffers
+     - 241.8
+     - 263.1
+     - 156.3
+     - 171.7
    * - Leaf drivers and gate clones
-     - 231.7
-     - 290.1
-     - 148.2
-     - 196.2
+     - 230.6
+     - 281.3
+     - 147.4
+     - 183.3
    * - Macro clock pins
-     - 253.4
-     - 280.8
-     - 163.6
-     - 187.8
+     - 244.4
+     - 268.7
+     - 157.0
+     - 175.9
    * - Flops
-     - 245.1
-     - 320.3
-     - 157.1
-     - 215.3
+     - 244.1
+     - 305.3
+     - 156.3
+     - 198.6
 
-So the routed tree inserts 320.3 ps at SS (29.7 ps inside the limit) and
-skews 75.2 ps (4.8 ps inside). At FF it is 215.3 and 58.3 ps. The spread
-has reached 43.7 ps at the tile inputs and 58.4 ps at the leaf drivers, and
-the leaf nets add the rest. The macros' clock pins skip the leaf level, so
-they see the clock one buffer earlier than the flops of their tile (10.1 ps
-earlier than the mean of all flops at FF), which helps the SRAM inputs'
-50 ps of hold.
+So the routed tree inserts 305.3 ps at SS (44.7 ps inside the limit) and
+skews 61.3 ps (18.7 ps inside). At FF it is 198.6 and 42.4 ps. The spread
+is 22.8 ps at the tile inputs and 50.7 ps at the leaf drivers, and the leaf
+nets add the rest. The macros' clock pins skip the leaf level, so they see
+the clock one buffer earlier than the flops of their tile, which helps the
+SRAM inputs' 50 ps of hold. On the routed run of 76ee65a the same tree stage
+without the port leaves, the clearance rule and the scan order inserted
+320.3 ps and skewed 75.2 ps at SS.
 
 Timing budget
 -------------
@@ -565,11 +574,15 @@ constraints refer the outside budgets to the clock pin of the register
 whose arrival is nearest the mean over all registers, not to the clock
 edge at the port. A port path then keeps 909 - 455 - 27 = 427 ps inside
 the block at the export port and 909 - 364 - 27 = 518 ps at the clip port,
-plus or minus how far its own register's clock is from the mean. On the
-routed tree the mean late arrival at the flops is 280.8 ps at SS (own STA
-query), so a port register may gain up to about 40 ps or lose up to
-about 36 ps against these figures, which is why the tree keeps gated and
-free leaves at the same depth. In shift every port has 5 ns outside.
+plus or minus how far its own register's clock is from the mean. The
+port registers of both interfaces (1,795, the endpoints of paths from the
+``exp_`` and ``clip_`` inputs and the startpoints of paths to their outputs)
+therefore have leaves of their own. Once the tree is built, each such leaf
+is timed against the mean arrival at SS on placement parasitics: a leaf more
+than 10 ps early gets a leaf buffer ahead of it, and one more than 10 ps
+late moves ahead of its tile buffer. On the release layout 29 of the 86 port
+leaves were delayed, which left them -10.0 to +6.1 ps from the mean, and
+sign-off reads at most 33.3 ps of port-register skew at SS (limit 45.5). In shift every port has 5 ns outside.
 
 Placed timing must come within 5% of the period (worst setup slack no worse
 than -45 ps) before routing starts, with scan flops, clock gates, OCV and
@@ -796,7 +809,8 @@ floorplan, before any cell is placed, the cells are taken as 25 mW spread
 evenly over the rows in 17,316 loads 5.4 um apart: 15,000 flops clocked at
 1.1 GHz with 1.3 fJ each a cycle (21.5 mW) and the logic at 10% activity
 (3.5 mW). That is 35.8 mW, 56.8 mA a rail, or 3.8 mA a feed on average.
-After routing, sign-off's power run gives the cells 34.1 mW, which with the
+After routing, sign-off's power run gives the cells 34.8 mW (release
+layout; 34.1 mW on 76ee65a), which with the
 macros is 71.3 mA a rail and 4.75 mA a feed, so on average the grid between
 a feed and its farthest load may have about 12.6 mV / 4.75 mA = 2.7 ohm.
 
@@ -811,21 +825,38 @@ a feed and its farthest load may have about 12.6 mV / 4.75 mA = 2.7 ohm.
      - 0.73%
      - 0.99%
      - ``reports/floorplan/ir.rpt``
-   * - Routed, cells from sign-off's power run, requirements' macro powers
-       (own check, ``flow/ir_final.tcl``)
+   * - Routed 76ee65a, cells from sign-off's power run, requirements' macro
+       powers (own check, ``flow/ir_final.tcl``)
      - 2.47%
      - 1.96%
      - ``runs/route-76ee65a/ir_requirements.txt``
-   * - Routed, macros at the workload power of their Liberty (73.7 mW)
-     - 4.65%
-     - 5.21%
-     - ``runs/route-76ee65a/ir_workload.txt``
+   * - Routed release layout, the same check
+     - 1.47%
+     - 1.94%
+     - ``runs/release-1.0/ir_requirements.txt``
+   * - Routed build of a764309 (tree buffers held clear after
+       legalization), the same check
+     - 1.39%
+     - 1.97%
+     - ``runs/clearance-a764309/ir_requirements.txt``
+   * - Routed release layout, macros at the workload power of their Liberty
+     - 4.51%
+     - 5.22%
+     - ``runs/release-1.0/ir_workload.txt``
 
-The grid-only figure met the limit, but the routed block does not. VDD is
-over 2% at 12 nodes at one row end beside remap bank 5, where two clock tile
-buffers sit, so the drop limit is open (DR-13). Sign-off's own drop check
-adds the requirements' macro powers to the Liberty's and gives 5.2% and
-5.9%. Its pending row explains why it cannot judge the requirements' case.
+On 76ee65a VDD was over 2% at one row end beside remap bank 5, where two
+clock tile buffers sat. The tree stage now keeps its trunk, tile and root
+buffers 6 um clear of rows that end at a macro, and the release layout
+meets the limit on both rails (DR-13). Its worst VSS node (1.94%) is an
+H-tree buffer that legalization moved back to 0.2 um from the staging
+macro's halo, in the strip between the die's west edge and the staging
+macros. Holding the tree's buffers clear after legalization (a764309) put
+the worst node at another tile buffer in the same strip, at 1.97%
+(``runs/clearance-a764309.rst``): the strip as a whole is fed weakly on VSS,
+and the hold was taken out of the flow again. Sign-off's
+own drop check adds the requirements' macro powers to the Liberty's and
+gives 5.1% and 5.9%. Its pending row explains why it cannot judge the
+requirements' case.
 
 Manufacturability rules
 -----------------------

@@ -8,3 +8,5 @@ route-76ee65a,76ee65a,signoff (whole run on 6_final),-86.1,-305.3,-10.3 (FF),0,1
 grt-1b812d8,1b812d8,5_grt (development build on the synthesis and floorplan of 76ee65a),-6.4,-51.9,-0.5 (FF),0,not run,,,runs/closure-89da59d.rst
 grt-89da59d,89da59d,5_grt (development build on the synthesis and floorplan of 76ee65a),+10.8,0,+1.1 (FF),0,not run,,,runs/closure-89da59d.rst
 rebuild-0c2a12d,0c2a12d,signoff (whole run on 6_final with the pending list and views of 0c2a12d; stages built from an empty folder by 7b2ca7c up to the detailed route and by 0c2a12d from the ECO on),+0.3,0,+3.1 (FF),0,0 (signoff drc passes),11249,0.546,runs/rebuild-0c2a12d.rst
+clearance-a764309,a764309,signoff (whole run on 6_final; every stage built from an empty folder by a764309),+2.9,0,+3.0 (FF),0,0 (signoff drc passes; routing fails on 2 M4 corner-spacing markers),11274,0.547,runs/clearance-a764309.rst
+release-1.0,2068bf8,signoff (whole run on 6_final; every stage built from an empty folder by 2068bf8; sign-off of ccc31c4 with its views),+5.9,0,+1.5 (FF),0,0 (signoff drc passes),11244,0.546,runs/release-1.0.rst

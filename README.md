@@ -6,108 +6,108 @@ vertices of one to four 256-bit records), drops culled triangles and
 unreferenced vertices, renumbers the kept vertices densely, and hands the
 rewritten triangles and the kept records to the clip unit. It is built for
 ASAP7 at 1.1 GHz, about 48,000 cells and 14 SRAM macros, on an L-shaped
-outline.
+outline whose north-east quarter is the clip unit's. The chip carries it
+twelve times, once per geometry cluster.
 
-Status: not signed off. The block has been taken to GDS twice, and the
-whole sign-off has run on each. On the second layout (stage scripts of
-76ee65a) sign-off gives SIGNOFF OPEN with 25 checks passing, clocks and
-faults among them, and the clock-trunk rule passes. Setup misses at 24 endpoints by up to 86 ps, hold at 8 endpoints by up to
-10 ps, one pin breaks the slew limit, one DRC marker remains, and the static
-drop that sign-off judges (with the macros' Liberty power) is over its
-limit.
+Status: not signed off, SIGNOFF OPEN on one item that the sign-off command
+itself cannot judge as the requirements state it. Release 1.0 is the layout
+that `make signoff` built from an empty build folder in a clean checkout of
+2068bf8 (record `runs/release-1.0.rst`); ccc31c4 committed its views, and
+the sign-off run of ccc31c4 on it kept every stage. Setup and hold are met at
+every corner and mode (SS setup +5.9 ps, FF hold +1.5 ps); slew,
+capacitance, DRC, LVS, the clock limits, the three manufacturability rules
+and the scan flush pass. The one open item is sign-off's static drop, which
+adds the requirements' macro powers to the macros' Liberty power (pending
+row 'tool:'); our own check with the requirements' powers reads 1.47% VDD
+and 1.94% VSS against 2%.
 
-![Routed layout, signal layers M2 to M7](runs/route-76ee65a/layout.png)
+![Cells by unit, macros and the L outline](runs/release-1.0/units.png)
 
 ## Targets and results
 
-Layout figures come from the routed run of the stage scripts of 76ee65a
-(ECO of a4a69b5, which 76ee65a includes; record `runs/route-76ee65a.rst`),
-and the function figures from `.ci/run` in a clean clone of ad89f58. The
-first routed run (9fc415d) is in `runs/route-9fc415d.rst`. Commit aeffafa
-changed only how the detailed route treats a first trunk round that leaves
-no net off M6/M7, which this run did not have; the route stages were not
-rerun for it.
+Figures come from the release build (record `runs/release-1.0.rst`): a
+clean checkout of 2068bf8 with an empty build folder, every stage built by
+make; the sign-off figures from the whole sign-off run of ccc31c4 on that
+build (the stages' inputs are the same at both commits, and ccc31c4's `make
+signoff` kept every stage).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Sustained workgroup time (bench `workload`) | at most 40 cycles | 36.41 cycles | met |
-| Bench runs on the RTL and on the final netlist | all pass | 11 of 11, and gatesim passes | met |
+| Uncontended triangle, staging read to exit | at most 6 cycles | RTL assertion in every bench run on the RTL, none fired; `make latency` shows it judged 7,645 of 21,601 triangles over the 11 runs (3,894 in `workload`), worst 6 cycles. Not checked on the netlists, whose simulation has no such assertion | met (RTL) |
+| Bench runs on the RTL and on both netlists | all pass | 11 runs pass (bench 14 of 14 items), gatesim 22 of 22 | met |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.4%, 98.5%; 28 of 30 and 18 of 20 | met |
-| Cells | about 48,000 (ceiling 96,000) | 58,247 synthesized (TL = 4), 67,371 routed without fill | 21% over the estimate at synthesis |
-| SLVT share | at most 25% of cells | 22.1% (routed) | met |
-| L utilization | 50% at the floorplan | 50.0% at the floorplan, 54.9% routed (fill not counted) | met |
-| Setup, func and capture, SS | 0 or better | -86.1 ps, 24 endpoints (TNS -305.3 ps) | open |
-| Hold, every mode, FF | 0 or better | -10.3 ps, 8 endpoints (TNS -31.0 ps) | open |
-| Clock insertion over all sinks (extracted) | at most 350 ps | 320.3 ps SS, 215.3 ps FF | met |
-| Clock skew over all sinks (extracted) | at most 80 ps | 75.2 ps SS, 58.3 ps FF | met |
-| Clock-pin slew at TT | at most 60 ps | passes in sign-off | met |
-| Slew | 320 ps | one pin over at every corner (377 ps at SS) | open |
-| Static drop per rail, requirements' macro powers (own check) | at most 2% | 2.47% VDD, 1.96% VSS | open |
-| Static drop per rail, as sign-off judges it | at most 2% | 5.2% VDD, 5.9% VSS (macros at Liberty power plus the requirements' figures) | open (tool) |
-| Routing, LVS | clean | pass | met |
-| DRC | clean | one V1.S.2 marker (100 of 496 windows, as signoff samples) | open |
-| Manufacturability rules on the routed database | pass | clock trunk, padding and reserved tracks pass | met |
+| Cells | about 48,000 (ceiling 96,000) | 58,247 synthesized (TL = 4), 65,991 routed without fill | 21% over the estimate at synthesis, reported as it is |
+| Outline | at most 47,704 um2 (308.88 x 154.44 um) | 47,703.4 um2 | met |
+| SLVT share | at most 25% of cells | 22.4% (routed) | met |
+| L utilization | 50% at the floorplan | 50.0% at the floorplan, 54.6% routed (fill not counted) | met |
+| Setup, func and capture, SS | 0 or better | +5.9 ps | met |
+| Hold, every mode, FF | 0 or better | +1.5 ps | met |
+| Clock insertion over all sinks (extracted) | at most 350 ps | 305.3 ps SS, 198.6 ps FF | met |
+| Clock skew over all sinks (extracted) | at most 80 ps | 61.3 ps SS, 42.4 ps FF | met |
+| Clock-pin slew at TT | at most 60 ps | 39.4 ps | met |
+| Slew, capacitance | 320 ps, Liberty limits | 266.9 ps worst (SS), 19.0 fF worst (FF, limit 23.0) | met |
+| Static drop per rail, requirements' macro powers (own check) | at most 2% | 1.47% VDD, 1.94% VSS | met, VSS with 0.06 points of margin |
+| Static drop per rail, as sign-off judges it | at most 2% | 5.1% VDD, 5.9% VSS (macros at Liberty power plus the requirements' figures) | open (tool) |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passes (no class beyond a stock block's, 100 of 496 windows); LVS passes | met |
+| Manufacturability rules on the routed database | pass | clock trunk (300 nets), padding and reserved M7 tracks pass | met |
 | Scan flush through all 16 chains of the final netlist | pass | pass, 15,046 flops, 3,812 shifts | met |
-| Sign-off of the routed block | SIGNOFF PASS | not signed off (drc, ir, slack, electrical) | open |
+| Sign-off of the routed block | SIGNOFF PASS | SIGNOFF OPEN (ir, 'tool:' row) | open |
 
 ## RTL freeze
 
-The RTL is frozen at 3c439e4 (unchanged at 3e0b6ae). Coverage on it is 99.4%
+The RTL is frozen at 3c439e4 (unchanged since). Coverage on it is 99.4%
 of lines and 98.5% of branches. The outline follows from 50% utilization of
 the L by the frozen RTL's synthesized cells (scan flops swapped in, 9,805 um2)
 and the 14 macros (7,603 um2): a bounding box of 308.88 x 154.44 um with the
 north-east quarter cut out: die_area_um2 = 47,703.4 as signoff measures it
-(the bounding box), 35,777.6 um2 for the L itself, and 34,781.5 um2 of core in
-the L. The design was rebuilt on that outline from the floorplan on.
-Later RTL changes need a reason from a report, a review or a failing test.
+(the bounding box, a locked goal of at most 47,704), 35,777.6 um2 for the L
+itself, and 34,781.5 um2 of core in the L. Later RTL changes need a reason
+from a report, a review or a failing test; the closure since 76ee65a needed
+none.
 
 ## Sign-off
 
-`signoff run signoff/moc.toml --record` ran whole on the routed database of
-76ee65a and wrote `runs/signoff.csv` (summary in
-`runs/route-76ee65a/signoff.txt`). It ended in SIGNOFF FAIL on one DRC
-marker that had no pending row; 25 checks pass, and ir, slack and
-electrical are open with their rows in `signoff/pending`. With the DRC
-marker given its row, a second whole run gave SIGNOFF OPEN: 25 checks pass,
-and ir, drc, slack and electrical are open (summary in
-`runs/route-76ee65a/signoff_second.txt`).
+`signoff run signoff/moc.toml --record` of ccc31c4 ran the whole sign-off on
+the release layout, followed by `make ir-spec`, and wrote `runs/signoff.csv` (summary in
+`runs/release-1.0/signoff.txt`). It gives SIGNOFF OPEN: every check passes
+but ir, whose row in `signoff/pending` starts with 'tool:'. The first whole
+run on the same layout, in the build's own `make signoff` of 2068bf8, had
+failed only on the rebuilt check, since the committed views were still those
+of an earlier layout; ccc31c4 committed this layout's views.
 
 | Class | Result |
 |---|---|
-| Setup | func and capture at SS: -86.1 ps, 24 endpoints (TNS -305.3 ps), `u_pack/beat_kept[3]` to `u_ring/write_data[977]`. The global router detours pack-to-ring write-data nets around the ring banks (`u_ring/place6566` drives 38.7 fF for a 93 um span), and the incremental repair and the reroute of what it touched do not converge there. TT and FF pass; shift passes. |
-| Hold | func, capture and shift at FF: -10.3 ps, 8 endpoints, `clip_rec_ready` to `u_ring/clip_rec_valid`, and ring write data to a ring bank's pins. SS and TT pass. |
-| Clocks | pass (clock-pin slew at TT, port-register skew and the rest) |
-| Electrical | one pin over 320 ps at every corner, `u_ring/write_data[977]/D` (377 ps at SS), at the end of a detoured net; capacitance passes |
-| Routing | passes |
-| DRC | one V1.S.2 marker (corner-to-corner spacing of two V1 cuts) between a clock-tree pin's via and a VDD rail via array at (137.37, 88.93); the detailed router's rules do not have this corner rule. 100 of 496 windows, as signoff samples them |
-| LVS | passes (ASAP7 has no LVS deck: metal and vias traced to the cells' pins) |
-| IR | 5.2% VDD, 5.9% VSS against 2% (7.7% and 14.1% on the first layout). Sign-off adds the requirements' macro powers to the macros' Liberty power (3.0 to 6.0 mW each on the workload, 73.7 mW for the 14 macros where the requirements assume 10.8 mW), so its row in `signoff/pending` starts with 'tool:'. `make ir-spec` stands in (below). |
-| Power | passes, 118.6 mW |
-| Goals | pass (workgroup time) |
+| Setup | func and capture at SS: +5.9 ps, `u_pack/allocated[0]` to the enable of a packer clock gate (`runs/release-1.0/worst_setup_ss.txt`); FF passes with 171 ps; shift passes |
+| Hold | every mode at FF: +1.5 ps, a scan shift path in the rewrite unit (`runs/release-1.0/worst_hold_ff.txt`); SS passes with 11.6 ps |
+| Clocks | pass: clock-pin slew 39.4 ps at TT, port-register skew 33.3 ps at SS (limit 45.5) over 1,822 port registers |
+| Electrical | pass: slew 266.9 ps worst, capacitance 19.0 fF worst |
+| Routing, DRC, LVS | pass: 0 router violations; no DRC marker outside the 16 rules that stock blocks break too, on the 100 of 496 windows that signoff samples; metal and vias traced to the cells' pins (ASAP7 has no LVS deck) |
+| IR | 5.1% VDD, 5.9% VSS against 2%. Sign-off adds the requirements' macro powers to the macros' Liberty power (the kit's views give 3.0 to 6.0 mW a macro on the workload, where the requirements assume 10.8 mW for all 14), so its row starts with 'tool:'. `make ir-spec` stands in: 1.47% VDD and 1.94% VSS with the requirements' powers, and with sign-off's workload macro powers it fails (4.51% and 5.22%), as it must. The requirement is judged by the own check; sign-off's figure is given beside it |
+| Power | 119.3 mW on the workload at SS |
+| Goals | pass: workgroup time 36.41 cycles, outline 47,703.4 um2 |
 | Faults | pass: the clock-trunk, padding and reserved-track faults are each caught |
+| Rebuilt | pass: the committed LEF and Liberty models equal the ones just built |
 
-Own checks on the routed database (`make routed-report`, `make ir-spec`):
+`signoff run --release` was tried once on the release layout (ccc31c4): it
+gives SIGNOFF FAIL with 30 checks passing and ir failing, since the release
+bars allow no open row (`runs/release-1.0/release.txt`). The block is
+therefore not released as signed off: release 1.0 is the best routed
+database, handed off with the drop item open.
 
-* Rules pass: clock trunk (293 trunk nets, none off M6/M7), padding (27,088
-  padded cells), reserved M7 tracks (no shape on 1,207 tracks, no blockage
-  left at hand-off).
-* L utilization 54.9% routed, SLVT 22.1%.
-* Static drop with the requirements' macro powers and sign-off's own cell
-  powers and feed points (`flow/ir_final.tcl`): 2.47% VDD, 1.96% VSS
-  (`runs/route-76ee65a/ir_requirements.txt`). VDD is over 2% at 12 nodes,
-  at a row end beside a remap bank where two clock tile buffers sit. With
-  the macros at sign-off's workload powers the same check fails, as it must
-  (4.65% VDD, 5.21% VSS, `runs/route-76ee65a/ir_workload.txt`).
+## Hand-off views
 
-Wire length per layer (detailed route): M2 125.4 mm, M3 237.7 mm, M4
-221.0 mm, M5 93.9 mm, M6 119.2 mm, M7 11.4 mm; 808.7 mm in all.
-
-Run time per stage (minutes; eight threads for the clock tree and later,
-four before): synthesis 1.9, floorplan 3.1, placement 8.9, clock tree 2.4,
-global route 22.8, detailed route 58.5 (three trunk rounds included), ECO
-5.2, finish 1.3, views 3.1; the whole sign-off run 26. The global and
-detailed routes ran at the same time as other runs, so their times are
-high.
+`make views` writes into `build/moc/views`: GDS, the final netlist, SPEF at
+SS and FF, an SDC for each mode (`func`, `capture`, `shift`), the LEF
+abstract (L outline, pins in the clip unit's order, obstructions on M1 to M7
+with the reserved M7 tracks and the notch left open, M9 supply pins), a
+Liberty timing model at SS and at FF (each corner in a session of its own,
+from a clock-only SDC), the pin order and the rule-check report.
+`make check-views` holds the abstract to the database and the models to
+flat timing of the routed block. The LEF and the two Liberty models are
+committed under `views/` (`make views-commit`) and sign-off's rebuilt check
+holds them to the ones just built. `doc/integration.rst` is what the
+cluster's integrator needs.
 
 ## Layout of the repository
 
@@ -116,12 +116,13 @@ high.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` the macros' behavioural models |
 | `tb/` | top-level self-checking testbench |
 | `model/` | Python reference model and case generators |
-| `tests/` | model unit tests, generated bench cases, unit benches, fault cases, scan flush |
+| `tests/` | model unit tests, generated bench cases, unit benches, fault cases, scan flush, latency probe |
 | `constraints/` | SDC for the modes `func`, `capture`, `shift`, and for the flow |
 | `flow/` | ORFS synthesis settings and the own Tcl stages |
-| `scripts/` | own checks (manufacturability rules, L utilization, SLVT share, clock tree, floorplan targets, scan flush) |
+| `scripts/` | own checks and reports (manufacturability rules, L utilization, SLVT share, clock tree and its levels, hold buffers, floorplan targets, scan flush, views, pictures) |
 | `signoff/` | sign-off configuration, limits and pending items |
-| `doc/` | specification, interface, design review |
+| `views/` | committed LEF abstract and Liberty models (generated by `make views`) |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records |
 
 ## Tools
@@ -133,54 +134,78 @@ platform, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with pytest.
 
 ## Use
 
-    make test        # the continuous-integration test: model, bench, coverage, mutants, synthesis, placement, early sign-off
+    make test        # the continuous-integration test: model, bench, latency coverage, coverage, mutants, synthesis, placement, early sign-off
     make place       # synthesis, floorplan and placement into build/moc
     make finish      # on to the clock tree, routing, ECO, fill and GDS
-    make signoff     # every stage, the own checks, the whole sign-off, then make ir-spec
+    make views       # hand-off views into build/moc/views; make check-views checks them
+    make signoff     # every stage, the views, the own checks, the whole sign-off, then make ir-spec
     make ir-spec     # static drop with the requirements' macro powers (after a sign-off run)
+    scripts/run_record.sh NAME   # a finished build's report excerpts and pictures into runs/NAME
 
 The test command is `make test`. Each stage reruns only when the content of
-its inputs changes.
+its inputs changes. `make signoff SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv` after a change that moves the figures.
 
 ## Closed and open
 
-Closed: specification and interface, review table; RTL of every unit at full
-size with the 14 macros and their own models, frozen; reference model and a
-bench of 11 runs; coverage and mutants; four-state reset check; constraints
-for the three modes; synthesis; floorplan on the frozen outline; placement
-with 16 scan chains; an own clock tree (H-trunk, gate clones at the free
-leaves' depth, macro clock pins on the tile buffers) within the clock slew
-limit; global and detailed routing with the clock trunk on M6 and M7 only;
-a flavour-swap ECO on the routed database; fill, DEF, GDS, netlists and
-hand-off views; the scan flush on the final netlist; the manufacturability
-rules and their faults; the whole sign-off run with its record.
+Closed: specification, interface and integration notes, review table; RTL
+of every unit at full size with the 14 macros and their own models, frozen;
+reference model and a bench of 11 runs, with the latency assertion's
+coverage; coverage and mutants; four-state reset check; constraints for the
+three modes; synthesis; floorplan on the frozen outline; placement with 16
+scan chains and the ring's write registers beside the packer's rotation; an
+own clock tree (H-trunk, gate clones at the free leaves' depth, port
+registers on leaves near the mean arrival, macro clock pins on the tile
+buffers, scan chains in leaf order) within the insertion, skew and clock
+slew limits; global and detailed routing with the clock trunk on M6 and M7
+only; an ECO on the routed database with flavour swaps, hold buffers and the
+repair of router vias next to a pin's own V1 cut and of trunk wires the
+detailed route moved; fill, DEF, GDS, netlists and hand-off views with their
+own checks; the scan flush on the final netlist; the manufacturability
+rules and their faults; setup, hold, slew, DRC and LVS in sign-off; the
+static drop at the requirements' powers (own check); release 1.0, every
+stage built by make from an empty build folder (2068bf8).
 
-Open: setup (24 endpoints, up to 86 ps) on the pack-to-ring write-data
-nets, which the global router detours around the ring banks; hold (8
-endpoints, up to 10 ps); one pin over the slew limit; one DRC marker
-(V1.S.2); the static drop with the requirements' macro powers on VDD
-(2.47%) at one row end beside a remap bank; sign-off's drop check, which
-cannot take the requirements' macro powers in place of the Liberty's
-(pending row 'tool:'); buffer insertion on the routed database, which broke
-the detailed router here, so timing that needs buffers must be met at the
-global-route stage; the cell count is 21% over the estimate and is reported
-as it is. Setup is worse than on the first layout (-51.4 ps on 3 endpoints)
-while hold, slew, clock slew, the trunk rule and the drop improved
-(`runs/route-76ee65a.rst`).
+Open: sign-off's drop check, which cannot take the requirements' macro
+powers in place of the Liberty's (pending row 'tool:', own check standing
+in); the margin of that own check on VSS (1.94%), whose worst node is an
+H-tree buffer in the strip between the die's west edge and the staging
+macros: holding the tree's buffers 6 um clear of the macros after
+legalization (a764309) moved the worst node within that strip and read
+1.97%, and its build failed routing through the ECO's cut repair, so
+8edf688 took it out again (`runs/clearance-a764309.rst`); the next attempt
+is a VSS strap in that strip or no tree buffer in it. Margins at sign-off
+are thin: setup +5.9 ps at SS, hold +1.5 ps at FF. The export port's
+inputs take 1,137 of the 1,899 hold buffers
+(`runs/release-1.0/hold_buffers.txt`), since their budget allows no input
+delay at the fast corner. The cell count is 21% over the estimate and is
+reported as it is. The architecture placed the packer's rotation above the
+ring banks (design review DR-11); the release places the ring's write
+registers beside the rotation instead, which runs judged
+(`runs/closure-89da59d.rst`) but no second review of the plan did.
 
 Known weaknesses: four mutants survive in the whole run with identical port
 traces in every bench run (bit 17 of a remap bank's write data inverted at
-the macro; rewrite's bank-split compare
-stuck at 1; the packer's `head_valid` stuck at 1; an extra remap read
-enable), within the bars of 26 of 30 and 14 of 20; the
-four-state reset check cannot see a lost reset on a counter that is read only
-through an `int'()` cast; the flow constraints drop the core-clock setup check
-from `scan_en`, which no sign-off mode has (reason in `constraints/flow.sdc`);
-the GDS is streamed from the DEF by KLayout and then given every routed
-segment of the database again, since KLayout's DEF reader drops segments
-that end with a zero extension; the detailed route of the second layout ran
-in a scratch folder on a copy of its global route that differs in bytes but
-not in instances, placement, connectivity or guides, and was stamped into
-the build (`runs/route-76ee65a.rst`), so `make` has not yet rebuilt that
-stage in place; DRC is judged on the 100 of 496 windows that signoff
-samples.
+the macro; rewrite's bank-split compare stuck at 1; the packer's
+`head_valid` stuck at 1; an extra remap read enable), within the bars of 26
+of 30 and 14 of 20; the four-state reset check cannot see a lost reset on a
+counter that is read only through an `int'()` cast; the flow constraints
+drop the core-clock setup check from `scan_en`, which no sign-off mode has
+(reason in `constraints/flow.sdc`); the GDS is streamed from the DEF by
+KLayout and then given every routed segment of the database again, since
+KLayout's DEF reader drops segments that end with a zero extension; the
+scan flush checks each chain's length and shifting, not the order of flops
+within a chain; the latency bound is asserted on the RTL only; the global
+route stage is not repeatable from run to run at its pinned thread count
+(from the same tree database, -38.0 ps at SS on the release build against
++8.7 ps on the rebuild of 7b2ca7c), so a rebuild can end with other slacks;
+the ECO's cut-repair round holds every other net as a special net, and on
+the build of a764309 it left two M4 corner-spacing markers against such
+held wires that its own check did not see (sign-off's routing check did); the header
+of `moc_rewrite` promises five cycles at TL = 4, but `make latency` saw six
+in three runs (within the required six); a Liberty
+model has one clock-to-output table per arc, the late one, so its early
+clock-to-output is up to 19.1 ps (SS) and 10.5 ps (FF) later than flat timing and hold at the
+cluster on paths from the block's outputs reads optimistic by that much
+(`doc/integration.rst`); DRC is judged on the 100 of 496 windows that
+signoff samples.
