@@ -12,8 +12,10 @@ twelve times, once per geometry cluster.
 Status: not signed off, SIGNOFF OPEN on one item that the sign-off command
 itself cannot judge as the requirements state it. Release 1.0 is the layout
 that `make signoff` built from an empty build folder in a clean checkout of
-2068bf8 (record `runs/release-1.0.rst`); ccc31c4 committed its views, and
-the sign-off run of ccc31c4 on it kept every stage. Setup and hold are met at
+2068bf8 (record `runs/release-1.0.rst`); ccc31c4 committed its views, its
+`make signoff` kept every stage, and its whole sign-off run on that build
+gives SIGNOFF OPEN (`signoff run --release` fails on the same item alone,
+since the release bars allow nothing open). Setup and hold are met at
 every corner and mode (SS setup +5.9 ps, FF hold +1.5 ps); slew,
 capacitance, DRC, LVS, the clock limits, the three manufacturability rules
 and the scan flush pass. The one open item is sign-off's static drop, which
