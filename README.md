@@ -36,7 +36,7 @@ signoff` kept every stage).
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Sustained workgroup time (bench `workload`) | at most 40 cycles | 36.41 cycles | met |
-| Uncontended triangle, staging read to exit | at most 6 cycles | RTL assertion in every bench run on the RTL, none fired; `make latency` shows it judged 7,645 of 21,601 triangles over the 11 runs (3,894 in `workload`), worst 6 cycles. Not checked on the netlists, whose simulation has no such assertion | met (RTL) |
+| Uncontended triangle, staging read to exit | at most 6 cycles | RTL assertion in every bench run on the RTL, none fired; `make latency` (in the CI trial of e5272d4) shows it judged 7,645 of 21,601 triangles over the 11 runs (3,894 in `workload`), worst 6 cycles. Not checked on the netlists, whose simulation has no such assertion | met (RTL) |
 | Bench runs on the RTL and on both netlists | all pass | 11 runs pass (bench 14 of 14 items), gatesim 22 of 22 | met |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.4%, 98.5%; 28 of 30 and 18 of 20 | met |
 | Cells | about 48,000 (ceiling 96,000) | 58,247 synthesized (TL = 4), 65,991 routed without fill | 21% over the estimate at synthesis, reported as it is |
