@@ -9,7 +9,9 @@ BE_THREADS ?= 8
 export TMPDIR := /tmp
 PYTHON ?= python3
 TL ?= 4
-OPENROAD ?= openroad
+# Every session runs with address randomization off (setarch -R), so that
+# tables keyed by object addresses are walked in the same order in every build
+OPENROAD ?= setarch $(shell uname -m) -R openroad
 STAGE = $(PYTHON) flow/stage.py
 RTL = rtl/moc_pkg.sv $(filter-out rtl/moc_pkg.sv,$(wildcard rtl/moc*.sv))
 TECH = flow/setup.tcl flow/geometry.json flow/padding.tcl

@@ -692,7 +692,10 @@ repair_timing -hold -hold_margin 10 -max_passes 10
 # legalize with padding
 moc_apply_padding
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: two builds of one commit first differed in it
+# (13,356 and 13,357 cells mirrored, one flop's orientation apart, every
+# figure before it equal). It flips cells on ties in an order taken from a
+# table keyed by net addresses, and gave 0.5% of wirelength.
 check_placement -verbose -report_file_name $reports/check_placement.json
 
 # reports

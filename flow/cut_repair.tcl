@@ -314,6 +314,12 @@ set cut_start [clock seconds]
 set cut_before [cut_hits $cut_block]
 set cut_trunk_off [cut_off_layer_trunk $cut_block]
 set cut_nets [lsort -unique [concat [lmap hit $cut_before {lindex $hit 0}] $cut_trunk_off]]
+# the check alone, on the database after the ECO's last route: it reroutes
+# nothing, and the stage stops on what it finds
+set cut_check_only [info exists ::env(MOC_CUT_CHECK)]
+if {$cut_check_only} {
+  set cut_nets {}
+}
 set cut_report [cut_lines $cut_block before $cut_before]
 lappend cut_report "trunk nets off M6/M7 before: [llength $cut_trunk_off] ([join $cut_trunk_off {, }])"
 puts "cut repair: [llength $cut_before] vias before, [llength $cut_trunk_off] trunk nets off M6/M7, on [llength $cut_nets] nets, [expr {[clock seconds] - $cut_start}] s"
@@ -393,9 +399,6 @@ if {![info exists cut_trunk_left]} {
 }
 set cut_line "cut repair: [llength $cut_before] vias next to a pin's own V1 cut and [llength $cut_trunk_off] trunk nets off M6/M7, $cut_rerouted nets rerouted, [llength $cut_after] vias and [llength $cut_trunk_left] trunk nets left"
 puts $cut_line
-set stream [open $reports/cut_repair.txt w]
+set stream [open $reports/[expr {$cut_check_only ? "cut_check.txt" : "cut_repair.txt"}] w]
 puts $stream [join [list $cut_line {*}$cut_report] \n]
 close $stream
-if {[llength $cut_after]} {
-  puts "cut repair: [llength $cut_after] vias still next to a pin's own V1 cut, left to the sign-off DRC"
-}

@@ -304,3 +304,8 @@ puts $stream [join [moc_corner_slacks drt] "\n"]
 close $stream
 puts "drt: router violations $violations"
 puts "drt: [expr {[clock seconds] - $start_time}] s"
+# the stage stops on router violations; trunk nets that the route took off
+# M6 and M7 go to the ECO stage's repair, which stops the build on any left
+if {$violations} {
+  error "drt: $violations router violations left, see $reports/drc.rpt"
+}

@@ -36,7 +36,9 @@ if {[info exists ::env(MOC_ECO_EXTRACT)]} {
 # took off M6 and M7 (flow/cut_repair.tcl).
 if {[info exists ::env(MOC_ECO_REPAIR)]} {
   source [file join [file dirname [info script]] cut_repair.tcl]
-  write_db $moc_build/6_eco.odb
+  if {![info exists ::env(MOC_CUT_CHECK)]} {
+    write_db $moc_build/6_eco.odb
+  }
   exit
 }
 # The detailed route of the patched database also runs in a session of its
@@ -82,7 +84,7 @@ if {[info exists ::env(MOC_ECO_ROUTE)]} {
   set trunk [lmap net [$block getNets] {expr {[moc_is_trunk $net] ? $net : [continue]}}]
   set trunk_before [trunk_shapes $trunk]
 
-  detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
+  detailed_route -output_drc $::env(MOC_ECO_DRC) -output_maze $reports/maze.log \
     -droute_end_iter 64 -verbose 1
 
   set trunk_after [trunk_shapes $trunk]
@@ -92,6 +94,57 @@ if {[info exists ::env(MOC_ECO_ROUTE)]} {
   puts "eco: [llength $rewired] of [llength $trunk] trunk nets rewired by the route: $rewired"
   write_db $::env(MOC_ECO_ROUTE)
   exit
+}
+
+# A detailed route of a database in a session of its own, written to another.
+# DRT-1231 names a pin without access point, often on a net that was not
+# touched: its wires are taken up too and the route starts again. Returns the
+# route's line on the trunk nets that it rewired.
+proc route_session {database out drc label} {
+  set unroute $::reports/unroute_$label.txt
+  set unrouted {}
+  for {set attempt 1} {1} {incr attempt} {
+    set stream [open $unroute w]
+    puts $stream [join $unrouted \n]
+    close $stream
+    set ::env(MOC_ECO_ROUTE) $out
+    set ::env(MOC_ECO_UNROUTE) $unroute
+    set ::env(MOC_ECO_DATABASE) $database
+    set ::env(MOC_ECO_DRC) $drc
+    set log $::reports/${label}_$attempt.log
+    set failed [catch {exec openroad -no_init -no_splash -threads $::moc_threads -exit [info script] < /dev/null > $log 2>@1}]
+    unset ::env(MOC_ECO_ROUTE) ::env(MOC_ECO_UNROUTE) ::env(MOC_ECO_DATABASE) ::env(MOC_ECO_DRC)
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)} $text]
+    if {![llength $pins] || $attempt == 4} {
+      error "eco: detailed route failed, see $log"
+    }
+    set block [ord::get_db_block]
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend unrouted [[$iterm getNet] getName]
+      }
+    }
+    puts "eco: $label $attempt stopped on DRT-1231, nets taken up: [lsort -unique $unrouted]"
+  }
+  if {![regexp {eco: (\d+) of \d+ trunk nets rewired[^\n]*} $text line]} {
+    error "eco: no line on the rewired trunk nets in $log"
+  }
+  return $line
+}
+# router violations in a report of the router: one "violation type" entry each
+proc router_violations {drc} {
+  if {![file exists $drc]} {
+    error "eco: no router report $drc"
+  }
+  set stream [open $drc]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
 }
 
 proc read_extraction {database spef} {
@@ -281,8 +334,13 @@ proc slower_driver {pin depth} {
   }
   return [slower_driver $worst [expr {$depth - 1}]]
 }
+# Hold target at FF: 6 ps that the cluster's flat timing reads worse than
+# the block alone (the asap7 notes of signoff's closing help give 4 to 6 ps),
+# and 3 ps for the reroute of the nets that hold buffers split. Swaps go
+# first; buffers take only what they leave under the target.
+set hold_target 9
 for {set pass 1} {$pass <= 5} {incr pass} {
-  set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+  set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target]
   if {![llength $paths]} break
   set endpoints [lmap path $paths {get_full_name [get_property $path endpoint]}]
   set changed 0
@@ -297,15 +355,17 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   if {!$changed} break
 }
 
-# Hold buffers on what the swaps left at FF. repair_timing sizes them
-# against both corners on the extracted parasitics and keeps setup; the
-# 3 ps margin covers the reroute of the nets it splits, and takes about 40
-# endpoints at or near zero (routed run of 76ee65a).
-set hold_misses [llength [find_timing_paths -path_delay min -corner ff -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]
-puts "eco: $hold_misses hold misses at FF after the swaps"
+# Hold buffers on what the swaps left under the target at FF. repair_timing
+# sizes them against both corners on the extracted parasitics and keeps setup.
+set hold_misses [llength [find_timing_paths -path_delay min -corner ff -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target]]
+puts "eco: $hold_misses endpoints under the hold target of $hold_target ps at FF after the swaps"
+# slew and capacitance misses on the routed parasitics are repaired in the
+# same round: a repeater of the ring's read path was left at 347 ps against
+# 320 at SS by the clean rebuild of release 1.0, and the stage went on
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set hold_buffers 0
-set router_violations 0
-if {$hold_misses} {
+set repair_buffers 0
+if {$hold_misses || $electrical} {
   set_dont_use $dont_use
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
   set_routing_layers -signal M2-M7 -clock M6-M7
@@ -324,9 +384,17 @@ if {$hold_misses} {
       lappend locked $inst
     }
   }
+  set instances_before [llength [$block getInsts]]
   moc_apply_padding
   global_route -start_incremental
-  repair_timing -hold -hold_margin 3 -max_passes 5
+  if {$electrical} {
+    repair_design -slew_margin 20 -cap_margin 20
+    set repair_buffers [expr {[llength [$block getInsts]] - $instances_before}]
+    puts "eco: $electrical slew and capacitance misses, $repair_buffers cells added by repair_design"
+  }
+  if {$hold_misses} {
+    repair_timing -hold -hold_margin $hold_target -max_passes 5
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -349,58 +417,27 @@ if {$hold_misses} {
       }
     }
   }
+  set hold_buffers [expr {$hold_buffers - $repair_buffers}]
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: $hold_buffers hold buffers, [dict size $touched] nets to route again"
+  puts "eco: $hold_buffers hold buffers, $repair_buffers repair cells, [dict size $touched] nets to route again"
   global_route -end_incremental -congestion_report_file $reports/congestion.rpt
   write_db $moc_build/6_eco_placed.odb
 
-  # DRT-1231 names a pin without access point, often on a net that was not
-  # touched: its wires are taken up too and the route starts again.
-  set unroute $reports/unroute.txt
-  set unrouted {}
-  for {set attempt 1} {1} {incr attempt} {
-    set stream [open $unroute w]
-    puts $stream [join $unrouted \n]
-    close $stream
-    set ::env(MOC_ECO_ROUTE) $moc_build/6_eco.odb
-    set ::env(MOC_ECO_UNROUTE) $unroute
-    set ::env(MOC_ECO_DATABASE) $moc_build/6_eco_placed.odb
-    set log $reports/route_$attempt.log
-    set failed [catch {exec openroad -no_init -no_splash -threads $moc_threads -exit [info script] < /dev/null > $log 2>@1}]
-    unset ::env(MOC_ECO_ROUTE) ::env(MOC_ECO_UNROUTE) ::env(MOC_ECO_DATABASE)
-    set stream [open $log]
-    set text [read $stream]
-    close $stream
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)} $text]
-    if {![llength $pins] || $attempt == 4} {
-      error "eco: detailed route failed, see $log"
-    }
-    foreach {match pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend unrouted [[$iterm getNet] getName]
-      }
-    }
-    puts "eco: route $attempt stopped on DRT-1231, nets taken up: [lsort -unique $unrouted]"
-  }
-  regexp {eco: (\d+) of \d+ trunk nets rewired[^\n]*} $text rewired_line
+  set rewired_line [route_session $moc_build/6_eco_placed.odb $moc_build/6_eco.odb $reports/drc.rpt route]
   puts $rewired_line
-
-  # router violations left: one "violation type" entry each in the report
-  if {[file exists $reports/drc.rpt]} {
-    set stream [open $reports/drc.rpt]
-    set router_violations [regexp -all -line {^\s*violation type:} [read $stream]]
-    close $stream
+  set router_violations [router_violations $reports/drc.rpt]
+  if {$router_violations} {
+    error "eco: $router_violations router violations after the route of the round, see $reports/drc.rpt"
   }
 } else {
   write_db $moc_build/6_eco.odb
 }
 
+# cut repair and trunk nets off M6/M7, each reroute in a session of its own
 set ::env(MOC_ECO_REPAIR) 1
 set ::env(MOC_ECO_DATABASE) $moc_build/6_eco.odb
 exec openroad -no_init -no_splash -threads $moc_threads -exit [info script] < /dev/null > $reports/repair.log 2>@1
@@ -410,17 +447,42 @@ set repair_line [lindex [split [read $stream] \n] 0]
 close $stream
 puts "eco: [regsub {^cut repair: } $repair_line {}]"
 
+# The router's own check of the merged result: the repair's rounds held the
+# other nets as special wires, against which the router does not check
+# every rule (two corner-spacing markers in the clean rebuild of release
+# 1.0, one more marker in its own report). A route of the whole database
+# changes only what the router finds wrong; the stage stops on any marker
+# that it leaves, and on any via or trunk net that the repair's check then
+# finds again.
+set final_line [route_session $moc_build/6_eco.odb $moc_build/6_eco.odb $reports/drc_final.rpt final]
+puts $final_line
+set final_violations [router_violations $reports/drc_final.rpt]
+set ::env(MOC_ECO_REPAIR) 1
+set ::env(MOC_CUT_CHECK) 1
+set ::env(MOC_ECO_DATABASE) $moc_build/6_eco.odb
+exec openroad -no_init -no_splash -threads $moc_threads -exit [info script] < /dev/null > $reports/cut_check.log 2>@1
+unset ::env(MOC_ECO_REPAIR) ::env(MOC_CUT_CHECK) ::env(MOC_ECO_DATABASE)
+set stream [open $reports/cut_check.txt]
+set check_line [lindex [split [read $stream] \n] 0]
+close $stream
+if {![regexp {^cut repair: (\d+) vias next to a pin's own V1 cut and (\d+) trunk nets off M6/M7} $check_line -> final_vias final_trunk_off]} {
+  error "eco: unread line in $reports/cut_check.txt: $check_line"
+}
+puts "eco: after the final route: router violations $final_violations, vias next to a pin's own V1 cut $final_vias, trunk nets off M6/M7 $final_trunk_off"
+
 # timing after the round, on a fresh extraction of the written database
 read_extraction $moc_build/6_eco.odb $reports/after.spef
 set summary [concat $summary [timing_summary after]]
 set stream [open $reports/timing.txt w]
 puts $stream [join $summary "\n"]
 puts $stream "cells one flavour faster $swaps_setup, one flavour slower $swaps_hold"
-puts $stream "hold buffers $hold_buffers, router violations $router_violations"
+puts $stream "hold buffers $hold_buffers, repair cells $repair_buffers"
 puts $stream "repair: [regsub {^cut repair: } $repair_line {}]"
 if {[info exists rewired_line]} {
-  puts $stream [regsub {^eco: } $rewired_line ""]
+  puts $stream "route of the round: [regsub {^eco: } $rewired_line {}]"
 }
+puts $stream "final route: [regsub {^eco: } $final_line {}]"
+puts $stream "after the final route: router violations $final_violations, vias next to a pin's own V1 cut $final_vias, trunk nets off M6/M7 $final_trunk_off"
 close $stream
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports/hold.rpt
@@ -436,6 +498,19 @@ puts "eco: [expr {[clock seconds] - $start_time}] s"
 if {$rules_failed} {
   error "eco: rules fail on 6_eco.odb, see $reports/rules.txt"
 }
-if {$router_violations} {
-  error "eco: $router_violations router violations left, see $reports/drc.rpt"
+# what the stage leaves stops the build
+set left {}
+if {$final_violations} {
+  lappend left "$final_violations router violations ($reports/drc_final.rpt)"
+}
+if {$final_vias || $final_trunk_off} {
+  lappend left "$final_vias vias next to a pin's own V1 cut and $final_trunk_off trunk nets off M6/M7 ($reports/cut_check.txt)"
+}
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+if {$slews || $caps} {
+  lappend left "$slews slew and $caps capacitance violations ($reports/timing.txt)"
+}
+if {[llength $left]} {
+  error "eco: left on 6_eco.odb: [join $left {; }]"
 }
