@@ -33,7 +33,7 @@ proc cut_copy_wire {net source} {
 # Reroute in a session of its own: a second detailed_route in one session
 # does not see new blockages. Trunk nets go in a round of their own, as in
 # the trunk rounds of the detailed route stage: every other net is held as a
-# special net without guides, and M2 to M5 are blocked outside 0.3 um of the
+# special net without guides, and M2 to M5 are blocked outside 0.8 um of the
 # trunk nets' pins.
 if {[info exists ::env(MOC_CUT_REPAIR)]} {
   source [file join [file dirname [info script]] setup.tcl]
@@ -75,7 +75,8 @@ if {[info exists ::env(MOC_CUT_REPAIR)]} {
       }
     }
     # pin windows, and the die less the windows in bands cut at every window edge
-    set reach [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+    # 0.8 um, as in the trunk rounds of the detailed route stage (flow/drt.tcl)
+    set reach [expr {round(0.8 * [$block getDbUnitsPerMicron])}]
     set windows {}
     foreach net $trunk {
       foreach term [concat [$net getITerms] [$net getBTerms]] {

@@ -11,9 +11,16 @@ set start_time [clock seconds]
 # whatever the session was given.
 set_thread_count 8
 
+# Reach of the open windows around the trunk's pins, within the 1 um that the
+# clock-trunk rule allows for pin access. At 0.3 um, the input of a tile
+# buffer 36 nm from an M5 supply strap (clock_tile_137, build of eeee0fe)
+# had no way up within its window, and clock_trunk_3_19_output stayed on M4
+# and M5 after all three rounds, with a spacing marker against the strap.
+set trunk_reach 0.8
+
 # The detailed router leaves its guides where a lower layer is cheaper, so
 # the trunk is routed first and alone, in sessions of its own, with M2 to
-# M5 blocked everywhere but within 0.3 um of the trunk's pins
+# M5 blocked everywhere but within trunk_reach um of the trunk's pins
 # (Requirements, 5). The other nets are set aside meanwhile as special nets
 # without guides, and the access points of the global route stage are used
 # as they are. In one session, the second route then found the restored
@@ -206,7 +213,7 @@ if {[info exists ::env(MOC_TRUNK_PASS)]} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    set blockages [block_lower_layers [pin_windows $open 0.3]]
+    set blockages [block_lower_layers [pin_windows $open $::trunk_reach]]
     puts "drt: trunk round $round over [llength $route] nets, [llength $blockages] blockages"
     detailed_route -no_pin_access -output_drc $reports/trunk_drc_$round.rpt -droute_end_iter 64 -verbose 1
     foreach blockage $blockages {

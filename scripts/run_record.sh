@@ -16,6 +16,7 @@ files=(
   drt_timing.txt:reports/drt/timing.txt
   eco_timing.txt:reports/eco/timing.txt
   cut_repair.txt:reports/eco/cut_repair.txt
+  cut_check.txt:reports/eco/cut_check.txt
   clock.txt:reports/final/clock.txt
   clock_levels.csv:reports/final/clock_levels.csv
   hold_buffers.txt:reports/final/hold_buffers.txt

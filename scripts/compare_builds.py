@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""Compare two build folders of one commit, stage output by stage output.
+
+Every database, netlist, DEF, route guide, SPEF, view and stage report is
+compared by content (MD5); the GDS files by KLayout's strmcmp, since a GDS
+header carries the time it was written. Prints one line a file and exits 1
+when any file differs or is missing in either build.
+Usage: scripts/compare_builds.py BUILD_A BUILD_B   (each the folder that holds 1_synth.v)
+"""
+import hashlib
+import subprocess
+import sys
+from pathlib import Path
+
+FILES = [
+    "1_synth.v", "1_synth.sdc", "2_floorplan.odb", "3_place.odb", "4_cts.odb", "5_grt.odb", "route.guide",
+    "6_trunk_1.odb", "6_trunk_2.odb", "6_trunk_3.odb", "6_drt.odb", "6_drt.def", "6_drt.spef",
+    "6_eco_placed.odb", "6_eco.odb", "6_final.odb", "6_final.def", "6_final.v", "6_final_pg.v",
+    "views/moc.lef", "views/moc_ss.lib", "views/moc_ff.lib",
+    "views/moc_func.sdc", "views/moc_capture.sdc", "views/moc_shift.sdc",
+    "reports/place/scan_chains.csv", "reports/cts/scan_chains.csv", "reports/cts/timing.txt",
+    "reports/grt/timing.txt", "reports/drt/timing.txt", "reports/eco/timing.txt",
+    "reports/eco/cut_repair.txt", "reports/eco/cut_check.txt",
+    "reports/final/clock.txt", "reports/final/hold_buffers.txt", "reports/final/l_util.txt",
+    "reports/final/slvt_share.txt", "reports/final/rules.txt",
+]
+GDS = ["6_final.gds"]
+
+
+def md5(path: Path) -> str:
+    digest = hashlib.md5()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def main() -> int:
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    a, b = Path(sys.argv[1]), Path(sys.argv[2])
+    differ = 0
+    for name in FILES:
+        fa, fb = a / name, b / name
+        if not fa.is_file() or not fb.is_file():
+            print(f"MISSING {name} ({'a' if not fa.is_file() else ''}{'b' if not fb.is_file() else ''})")
+            differ += 1
+            continue
+        ha, hb = md5(fa), md5(fb)
+        same = ha == hb
+        differ += not same
+        print(f"{'equal  ' if same else 'DIFFERS'} {name} {ha}" + ("" if same else f" {hb}"))
+    for name in GDS:
+        fa, fb = a / name, b / name
+        if not fa.is_file() or not fb.is_file():
+            print(f"MISSING {name}")
+            differ += 1
+            continue
+        result = subprocess.run(["strmcmp", str(fa), str(fb)], capture_output=True, text=True)
+        same = result.returncode == 0
+        differ += not same
+        print(f"{'equal  ' if same else 'DIFFERS'} {name} (strmcmp exit {result.returncode})")
+    print(f"compare_builds: {len(FILES) + len(GDS) - differ} of {len(FILES) + len(GDS)} equal")
+    return 1 if differ else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
