@@ -11,12 +11,17 @@ set start_time [clock seconds]
 # whatever the session was given.
 set_thread_count 8
 
-# Reach of the open windows around the trunk's pins, within the 1 um that the
-# clock-trunk rule allows for pin access. At 0.3 um, the input of a tile
-# buffer 36 nm from an M5 supply strap (clock_tile_137, build of eeee0fe)
-# had no way up within its window, and clock_trunk_3_19_output stayed on M4
-# and M5 after all three rounds, with a spacing marker against the strap.
-set trunk_reach 0.8
+# Reach of the open windows around the trunk's pins: 0.3 um in rounds 1 to 3.
+# At 0.3 um, the input of a tile buffer 36 nm from an M5 supply strap
+# (clock_tile_137, build of eeee0fe) had no way up within its window, and
+# clock_trunk_3_19_output stayed on M4 and M5 after all three rounds, with a
+# spacing marker against the strap. 0.8 um at every pin (07e8e21) let nets
+# run on M4 and M5 through other nets' windows: 51 nets were off M6/M7 after
+# round 1 and 45 after round 2, against 11 and 1 at 0.3 um. Round 4 routes
+# the nets still off M6/M7 with 0.8 um (within the 1 um that the clock-trunk
+# rule allows for pin access) around their own pins alone.
+set trunk_reach 0.3
+set trunk_reach_last 0.8
 
 # The detailed router leaves its guides where a lower layer is cheaper, so
 # the trunk is routed first and alone, in sessions of its own, with M2 to
@@ -149,6 +154,7 @@ if {[info exists ::env(MOC_TRUNK_PASS)]} {
   # short M3 or M5 wire through the windows of other tree cells' pins
   # (routed run of 9fc415d). A neighbour is a trunk net with a window that
   # meets an offender's. Round 3: the neighbours, with every window open.
+  # Round 4: the nets still off M6/M7, their own windows widened.
   set reroute_file $reports/trunk_reroute.txt
   switch $round {
     1 {
@@ -206,6 +212,11 @@ if {[info exists ::env(MOC_TRUNK_PASS)]} {
       close $stream
       set open $trunk
     }
+    4 {
+      set route [off_layer_nets $trunk]
+      puts "drt: [llength $route] trunk nets off M6/M7 after round 3: [lmap net $route {$net getName}]"
+      set open $trunk
+    }
   }
   if {$round == 1 || [llength $route]} {
     foreach net $route {
@@ -213,7 +224,13 @@ if {[info exists ::env(MOC_TRUNK_PASS)]} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    set blockages [block_lower_layers [pin_windows $open $::trunk_reach]]
+    if {$round == 4} {
+      set others_open [lmap net $open {expr {$net in $route ? [continue] : $net}}]
+      set windows [concat [pin_windows $others_open $::trunk_reach] [pin_windows $route $::trunk_reach_last]]
+    } else {
+      set windows [pin_windows $open $::trunk_reach]
+    }
+    set blockages [block_lower_layers $windows]
     puts "drt: trunk round $round over [llength $route] nets, [llength $blockages] blockages"
     detailed_route -no_pin_access -output_drc $reports/trunk_drc_$round.rpt -droute_end_iter 64 -verbose 1
     foreach blockage $blockages {
@@ -233,12 +250,12 @@ if {[info exists ::env(MOC_TRUNK_PASS)]} {
 }
 # each round in a session of its own: a second detailed_route in one
 # session routed the first round's nets again, its blockages unseen
-foreach round {1 2 3} {
+foreach round {1 2 3 4} {
   set ::env(MOC_TRUNK_PASS) $round
   exec openroad -no_init -no_splash -threads 8 -exit [info script] > $reports/trunk_$round.log 2>@1
 }
 unset ::env(MOC_TRUNK_PASS)
-file copy -force $moc_build/6_trunk_3.odb $moc_build/6_trunk.odb
+file copy -force $moc_build/6_trunk_4.odb $moc_build/6_trunk.odb
 # the trunk alone, held to the clock-trunk rule; a failure is reported, not fatal here
 catch {exec openroad -python -no_init -no_splash scripts/check_rules.py --rule clock_trunk $moc_build/6_trunk.odb} rule
 set stream [open $reports/trunk_rule.txt w]
