@@ -880,9 +880,26 @@ Flow
 
 ORFS runs synthesis only (``flow/orfs/config.mk``): hierarchical, with clock
 gates inferred and only flops that have scan twins. The project's own Tcl
-stages then run floorplan, place, cts, grt, drt, finish and eco, each reading
+stages then run floorplan, place, cts, grt, drt, eco and finish, each reading
 the previous stage's database from ``build/moc`` and writing its own.
 ``flow/stage.py`` reruns a stage only when the content of its inputs changes.
+
+A build repeats: two builds of one commit give the same database at every
+stage (``scripts/compare_builds.py`` compares two build folders). Thread
+counts are pinned (four up to placement, eight from the tree on and in the
+router), every openroad session runs with address randomization off, and
+the flow uses no ``optimize_mirroring``, where two builds of one flow first
+differed (run record *Release 1.0 does not rebuild*).
+
+Each stage stops the build on what it leaves that a later stage does not
+repair. The detailed route stops on any router violation. Trunk nets that
+it takes off M6 and M7 go to the ECO, which stops on any router violation,
+any router via next to a pin's own V1 cut, any trunk net off M6 and M7 and
+any slew or capacitance violation left after its last route. Its last route
+is a route of the whole database, the router's own check of what the cut
+repair merged in. The ECO holds FF hold to a target of 9 ps (6 ps for the
+cluster's flat timing, 3 ps for the reroute of split nets), with flavour
+swaps first and hold buffers for what they leave.
 
 Verification
 ------------

@@ -33,7 +33,7 @@ proc cut_copy_wire {net source} {
 # Reroute in a session of its own: a second detailed_route in one session
 # does not see new blockages. Trunk nets go in a round of their own, as in
 # the trunk rounds of the detailed route stage: every other net is held as a
-# special net without guides, and M2 to M5 are blocked outside 0.8 um of the
+# special net without guides, and M2 to M5 are blocked outside 0.3 um of the
 # trunk nets' pins.
 if {[info exists ::env(MOC_CUT_REPAIR)]} {
   source [file join [file dirname [info script]] setup.tcl]
@@ -75,8 +75,12 @@ if {[info exists ::env(MOC_CUT_REPAIR)]} {
       }
     }
     # pin windows, and the die less the windows in bands cut at every window edge
-    # 0.8 um, as in the trunk rounds of the detailed route stage (flow/drt.tcl)
-    set reach [expr {round(0.8 * [$block getDbUnitsPerMicron])}]
+    # 0.3 um. At 0.8 um (07e8e21, bfba19d) the round joined a trunk buffer's
+    # output and a tile buffer's input 1.2 um above it by a 1.46 um M3 wire
+    # through both windows (clock_trunk_3_6_output, release 1.1 builds), off
+    # M6/M7 beyond the 1 um the rule allows; pins beside a supply strap get
+    # their wider window in the detailed route stage's fourth trunk round.
+    set reach [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
     set windows {}
     foreach net $trunk {
       foreach term [concat [$net getITerms] [$net getBTerms]] {

@@ -179,3 +179,13 @@ layer), ``clock.png`` (the trunk).
 
 Not run or not checked: the latency assertion on the netlists; DRC on the
 396 windows that signoff does not sample.
+
+Correction
+----------
+
+The paragraph above on the global route is wrong in one point: the tree
+databases of this build and of the rebuild of 7b2ca7c were not shown to be
+equal, only their figures. Run twice side by side on this build's own
+``4_cts.odb``, the global-route stage gave the same database at each of
+its 18 steps and -38.0 ps both times; the builds first differ at the
+placement's ``optimize_mirroring`` (``runs/repeat-81bdbcb.rst``).

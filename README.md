@@ -9,52 +9,39 @@ ASAP7 at 1.1 GHz, about 48,000 cells and 14 SRAM macros, on an L-shaped
 outline whose north-east quarter is the clip unit's. The chip carries it
 twelve times, once per geometry cluster.
 
-Status: not signed off, SIGNOFF OPEN on one item that the sign-off command
-itself cannot judge as the requirements state it. Release 1.0 is the layout
-that `make signoff` built from an empty build folder in a clean checkout of
-2068bf8 (record `runs/release-1.0.rst`); ccc31c4 committed its views, its
-`make signoff` kept every stage, and its whole sign-off run on that build
-gives SIGNOFF OPEN (`signoff run --release` fails on the same item alone,
-since the release bars allow nothing open). Setup and hold are met at
-every corner and mode (SS setup +5.9 ps, FF hold +1.5 ps); slew,
-capacitance, DRC, LVS, the clock limits, the three manufacturability rules
-and the scan flush pass. The one open item is sign-off's static drop, which
-adds the requirements' macro powers to the macros' Liberty power (pending
-row 'tool:'); our own check with the requirements' powers reads 1.47% VDD
-and 1.94% VSS against 2%.
+Status: not signed off, SIGNOFF @VERDICT@ on one item that the sign-off
+command itself cannot judge as the requirements state it. Release 1.0
+(2068bf8) does not rebuild to its figures: a clean rebuild of its flow
+ended SIGNOFF FAIL, since its placement was not repeatable
+(`runs/repeat-81bdbcb.rst`). Release 1.1 is the layout of the flow at
+bfba19d, built twice side by side (record `runs/release-1.1.rst`): the two
+builds agree in every stage output, the GDS included
+(`runs/release-1.1/compare.txt`). @VIEWS@ committed its views, and the whole
+sign-off run at @VIEWS@ on one of the two builds gives SIGNOFF @VERDICT@.
+Setup and hold are met at every corner and mode (SS setup @SETUP@ ps, FF
+hold @HOLD@ ps); slew, capacitance, DRC, LVS, the clock limits, the three
+manufacturability rules and the scan flush pass. The one open item is
+sign-off's static drop: the command has no setting that makes a macro's
+power a given figure, and adds the requirements' macro powers to the
+macros' Liberty power (pending row 'tool:'); our own check with the
+requirements' powers reads @IRVDD@ VDD and @IRVSS@ VSS against 2%.
 
-![Cells by unit, macros and the L outline](runs/release-1.0/units.png)
+Neither release build started from an empty folder: both began from copies
+of the synthesis, floorplan, placement, tree and global-route stages of a
+build of eeee0fe from an empty folder, which a second such build matched
+byte for byte; bfba19d changes no input of those stages, so make kept them.
+The detailed route, ECO, finish and views were built in each.
+
+![Cells by unit, macros and the L outline](runs/release-1.1/units.png)
 
 ## Targets and results
 
-Figures come from the release build (record `runs/release-1.0.rst`): a
-clean checkout of 2068bf8 with an empty build folder, every stage built by
-make; the sign-off figures from the whole sign-off run of ccc31c4 on that
-build (the stages' inputs are the same at both commits, and ccc31c4's `make
-signoff` kept every stage).
+Figures come from release 1.1 (record `runs/release-1.1.rst`): build B3 of
+bfba19d; the sign-off figures from the whole sign-off run of @VIEWS@ on that
+build (the stages' inputs are the same at both commits, and make kept every
+stage). Build B4, beside it, gave the same stage outputs.
 
-| Target | Limit | Measured | State |
-|---|---|---|---|
-| Sustained workgroup time (bench `workload`) | at most 40 cycles | 36.41 cycles | met |
-| Uncontended triangle, staging read to exit | at most 6 cycles | RTL assertion in every bench run on the RTL, none fired; `make latency` (in the CI trial of e5272d4) shows it judged 7,645 of 21,601 triangles over the 11 runs (3,894 in `workload`), worst 6 cycles. Not checked on the netlists, whose simulation has no such assertion | met (RTL) |
-| Bench runs on the RTL and on both netlists | all pass | 11 runs pass (bench 14 of 14 items), gatesim 22 of 22 | met |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.4%, 98.5%; 28 of 30 and 18 of 20 | met |
-| Cells | about 48,000 (ceiling 96,000) | 58,247 synthesized (TL = 4), 65,991 routed without fill | 21% over the estimate at synthesis, reported as it is |
-| Outline | at most 47,704 um2 (308.88 x 154.44 um) | 47,703.4 um2 | met |
-| SLVT share | at most 25% of cells | 22.4% (routed) | met |
-| L utilization | 50% at the floorplan | 50.0% at the floorplan, 54.6% routed (fill not counted) | met |
-| Setup, func and capture, SS | 0 or better | +5.9 ps | met |
-| Hold, every mode, FF | 0 or better | +1.5 ps | met |
-| Clock insertion over all sinks (extracted) | at most 350 ps | 305.3 ps SS, 198.6 ps FF | met |
-| Clock skew over all sinks (extracted) | at most 80 ps | 61.3 ps SS, 42.4 ps FF | met |
-| Clock-pin slew at TT | at most 60 ps | 39.4 ps | met |
-| Slew, capacitance | 320 ps, Liberty limits | 266.9 ps worst (SS), 19.0 fF worst (FF, limit 23.0) | met |
-| Static drop per rail, requirements' macro powers (own check) | at most 2% | 1.47% VDD, 1.94% VSS | met, VSS with 0.06 points of margin |
-| Static drop per rail, as sign-off judges it | at most 2% | 5.1% VDD, 5.9% VSS (macros at Liberty power plus the requirements' figures) | open (tool) |
-| Routing, DRC, LVS | clean | 0 router violations; DRC passes (no class beyond a stock block's, 100 of 496 windows); LVS passes | met |
-| Manufacturability rules on the routed database | pass | clock trunk (300 nets), padding and reserved M7 tracks pass | met |
-| Scan flush through all 16 chains of the final netlist | pass | pass, 15,046 flops, 3,812 shifts | met |
-| Sign-off of the routed block | SIGNOFF PASS | SIGNOFF OPEN (ir, 'tool:' row) | open |
+@TABLE@
 
 ## RTL freeze
 
