@@ -7,10 +7,10 @@ review of the plan added cases R2-1 to R2-5. Each row gives the failing case,
 its severity, the change made, and the test or run that covers it. A run
 named in the last column is a run of the top-level testbench (tb/moc_tb.sv)
 unless it names a flow stage. The state column says what the newest run
-showed and names its commit. The newest is the release layout, built from
-an empty folder by 2068bf8 (``runs/release-1.0.rst``), whose whole sign-off
-(in that build's own ``make signoff``, and again at ccc31c4 with its views
-committed) ran every bench run on the frozen RTL and on both netlists.
+showed and names its commit. The newest is release 1.1, built twice side by
+side by 5a6ae30 with equal results (``runs/release-1.1.rst``), whose whole
+sign-off at b4503b8 (its views committed) ran every bench run on the frozen
+RTL and on both netlists.
 
 First review
 ------------
@@ -33,7 +33,7 @@ First review
      - A write register per ring bank, so writes use the two banks the read
        leaves free, and a record queue of eight beats.
      - ``workload`` (wg_cycles at most 40 over 40 workgroups)
-     - passes, 36.41 cycles (2068bf8)
+     - passes, 36.41 cycles (b4503b8)
    * - DR-2
      - Workgroup A (124 triangles), then B (8), then C's triangles riding on
        A's records: C needs the bitmap that A still holds, and the beat that
@@ -42,14 +42,14 @@ First review
      - Interface rule: no triangle of *n+2* before the last record beat of
        *n*. The triangle and record parts of a beat are taken independently.
      - ``short_after_long``, watchdog
-     - passes (2068bf8)
+     - passes (b4503b8)
    * - DR-3
      - Two-deep staging holds a slot from its first write to its last
        rewrite read, so the period is at least 41.8 cycles.
      - medium
      - Staging is a 128-row circular buffer freed row by row.
      - ``workload``
-     - passes, 36.41 cycles (2068bf8)
+     - passes, 36.41 cycles (b4503b8)
    * - DR-4
      - Records follow the last triangle beat at once, so the packer may read
        a vertex that only the last beat marks as unmarked.
@@ -57,7 +57,7 @@ First review
      - The packer waits for its workgroup's marks-done before reading the
        bitmap.
      - ``last_beat_marks``
-     - passes (2068bf8)
+     - passes (b4503b8)
    * - DR-5
      - A configuration packet between a workgroup's triangles and its
        records is held until the workgroup leaves, which needs the records
@@ -66,7 +66,7 @@ First review
      - Packets are taken at once into a pending register; ``R`` and the
        ring base travel with the next workgroup.
      - ``rpv_config``, watchdog
-     - passes (2068bf8)
+     - passes (b4503b8)
    * - DR-6
      - A reset of this block alone misframes later workgroups, because
        framing counts last flags.
@@ -75,7 +75,7 @@ First review
        unit; a block-only reset is not supported. Every reset leaf has depth
        three.
      - ``reset_sweep``
-     - passes (2068bf8)
+     - passes (b4503b8)
    * - DR-7
      - With ring positions fixed by the prefix sum, a workgroup whose records
        end early moves the write pointer over unread slots.
@@ -83,7 +83,7 @@ First review
      - The ring is a FIFO in stream order and triangles carry the new index,
        not a ring slot.
      - ``short_records``
-     - passes (2068bf8)
+     - passes (b4503b8)
    * - DR-8
      - Bitmap flops are not reset and marks are ORed, so the first workgroup
        after reset keeps every vertex.
@@ -91,20 +91,20 @@ First review
      - A workgroup's first triangle beat loads its marks.
      - ``reset_mid_triangles``, gate simulation from all ones
      - passes on RTL, the synthesized and the final netlist (sign-off
-       ``gatesim``, 22 of 22, 2068bf8)
+       ``gatesim``, 22 of 22, b4503b8)
    * - DR-9
      - 256 records in the ring make 8-bit pointers equal, so a full ring
        reads as empty.
      - medium
      - Pointers with a wrap bit and a 9-bit occupancy.
      - ``full_ring``
-     - passes (2068bf8)
+     - passes (b4503b8)
    * - DR-10
      - DR-1 and DR-3 together give about 45 cycles a workgroup.
      - high
      - As DR-1 and DR-3.
      - ``workload``
-     - passes, 36.41 cycles (2068bf8)
+     - passes, 36.41 cycles (b4503b8)
    * - DR-11
      - A 20 um ring channel had to hold half of the packer and ring logic
        and 1,536 wires in its mouth.
@@ -118,9 +118,10 @@ First review
        second review of the plan.
      - placement: density per channel, global-route overflow at the mouths;
        routed: setup on the pack-to-ring paths
-     - met on the release layout (2068bf8): no overflow at global route,
-       setup at SS +5.9 ps in sign-off with the ring write registers beside
-       the rotation (was -86.1 ps on 76ee65a, ``runs/release-1.0.rst``)
+     - met on release 1.1 (5a6ae30, sign-off of b4503b8): no overflow at
+       global route, setup at SS +7.6 ps in sign-off with the ring write
+       registers beside the rotation (+5.9 ps on release 1.0, -86.1 ps on
+       76ee65a, ``runs/release-1.1.rst``)
    * - DR-12
      - One gate per enable puts the large input and output registers under
        gates three to four levels deep, about 60 ps off the free leaves.
@@ -128,10 +129,10 @@ First review
      - Gates cloned to one leaf cluster each, at the depth of the free
        leaves; every gated net listed to the tree builder.
      - clock tree stage, all-sink skew script, signoff ``clocks``
-     - met on the release layout (2068bf8): 48 gates cloned to 801 gated
-       leaves at the free leaves' depth, 61.3 ps skew over all 15,070 sinks
-       at SS on extracted parasitics (75.2 ps on 76ee65a), signoff
-       ``clocks`` passes
+     - met on release 1.1 (5a6ae30): 48 gates cloned to 801 gated
+       leaves at the free leaves' depth, 61.6 ps skew over all 15,070 sinks
+       at SS on extracted parasitics (61.3 ps on release 1.0, 75.2 ps on
+       76ee65a), signoff ``clocks`` passes
    * - DR-13
      - Between reserved M7 tracks only a 0.032 um strap fits, so the grid
        drops 2.2 to 3% with 50 um point feeds.
@@ -141,11 +142,13 @@ First review
      - floorplan: grid-only static analysis with point sources; routed:
        own static drop check (``make ir-spec``) with the requirements'
        macro powers
-     - met on the release layout (2068bf8): 1.47% VDD and 1.94% VSS routed,
+     - met on release 1.1 (5a6ae30): 1.44% VDD and 1.93% VSS routed (1.47%
+       and 1.94% on release 1.0),
        with tree buffers kept off the rows that end at a macro (2.47% and
        1.96% on 76ee65a, VDD over at a tile buffer beside remap bank 5; the
-       grid alone drops 0.73% and 0.99% at the floorplan). VSS has 0.06
-       points of margin, worst in the strip west of the staging macros;
+       grid alone drops 0.73% and 0.99% at the floorplan). VSS has 0.07
+       points of margin, worst at a flop on the die's west edge (on release
+       1.0, in the strip west of the staging macros);
        holding the tree's buffers clear after legalization (a764309) gave
        1.97% there and was reverted (``runs/clearance-a764309.rst``)
    * - DR-14
@@ -155,7 +158,7 @@ First review
      - The row runs east-west along the north-west quarter's south side,
        rewrite at its middle.
      - placement: the arbitration path in the placed timing report
-     - met: +159.0 ps at placement (2068bf8)
+     - met: +159.0 ps at placement (2068bf8; not measured again on the placement of 5a6ae30)
 
 Second review
 -------------
@@ -180,7 +183,7 @@ Second review
        valid lane if nothing remains. The ring holds back a workgroup's
        final records until the packer reports its end.
      - ``limits``, ``short_records``, ``reset_mid_triangles``
-     - passes (2068bf8)
+     - passes (b4503b8)
    * - R2-2
      - ``R`` changes between workgroups inside the block, but no clip-unit
        signal carries it, so the clip unit groups records wrongly.
@@ -188,7 +191,7 @@ Second review
      - Registered output ``clip_rec_rpv`` (``R - 1``) with every record
        beat, in the pin order before the outline freeze.
      - ``rpv_config``
-     - passes (2068bf8)
+     - passes (b4503b8)
    * - R2-3
      - A workgroup of 600 surviving triangles fills staging before its last
        beat, so psum never starts and the block hangs.
@@ -196,7 +199,7 @@ Second review
      - Triangles after the 256th valid lane, and records after the
        ``256 * R``-th, are dropped; last flags are honoured.
      - ``limits``
-     - passes (2068bf8)
+     - passes (b4503b8)
    * - R2-4
      - A packet that only changes ``R`` also carries the base field; and a
        base whose workgroup keeps no record has no first record write.
@@ -205,7 +208,7 @@ Second review
        restarts the ring, and an unapplied restart passes on to the next
        workgroup that writes a record.
      - ``rpv_config``
-     - passes, including restarts that meet (2068bf8)
+     - passes, including restarts that meet (b4503b8)
    * - R2-5
      - A one-cycle reset lets the exporter's next beat be taken while the
        delayed internal reset is still coming, and then erased.
@@ -214,4 +217,4 @@ Second review
        so that ``exp_ready`` and both clip valids are low before ``rst_n``
        rises.
      - ``reset_sweep``
-     - passes (2068bf8)
+     - passes (b4503b8)

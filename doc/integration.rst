@@ -8,7 +8,8 @@ one reset, the export port on its west edge, the clip port on the inner
 north-facing edge and sixteen scan chains. ``make views`` writes everything
 the cluster needs into ``build/moc/views``.
 
-The figures below come from the release layout (run record *Release 1.0*)
+The figures below come from the release layout (run record *Release 1.1: a
+build that repeats*, build B3)
 and from ``make views`` and ``make check-views`` on its final database.
 
 Outline
@@ -135,11 +136,11 @@ Power grid):
    * - Macros
      - 4 x 1.5 + 2 x 0.8 + 8 x 0.4 = 10.8 mW
    * - Cells
-     - 34.8 mW, from sign-off's power run
+     - 34.7 mW, from sign-off's power run
 
-With these, the routed block drops 1.47% on VDD and 1.94% on VSS
+With these, the routed block drops 1.44% on VDD and 1.93% on VSS
 (``make ir-spec`` on the release layout), so both rails are within the
-limit, VSS by 0.06 points. Sign-off's own drop figure (5.1% and 5.9%) counts
+limit, VSS by 0.07 points. Sign-off's own drop figure (5.1% and 5.9%) counts
 the macros' Liberty power on top of these macro powers and is not the one
 the requirement is judged by. The
 cluster's own grid and bumps add their drop to ours, so the cluster must
@@ -163,19 +164,19 @@ over all 15,070 sinks, the 24 macro clock pins included.
      - Skew (ps)
      - Model, min to max tree path (ps)
    * - SS
-     - 244.1
-     - 305.3
-     - 61.3
-     - 184.8 to 249.6
+     - 240.2
+     - 301.8
+     - 61.6
+     - 181.1 to 246.2
    * - FF
-     - 156.3
-     - 198.6
-     - 42.4
-     - 129.8 to 174.6
+     - 152.8
+     - 195.7
+     - 42.9
+     - 126.5 to 171.7
 
 The first three columns are the late rise arrival at every sink with the
 block's constraints (a ``BUFx4`` driving ``clk``) and 5% OCV
-(``runs/release-1.0/clock.txt``). The last is what the timing models give
+(``runs/release-1.1/clock.txt``). The last is what the timing models give
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` for a rising edge,
 with an ideal edge at ``clk`` and no derate. A tree builder that balances the
 cluster's registers against ``moc`` reads these. The first three columns are
@@ -221,6 +222,16 @@ length delivers the complement of what was shifted in. A bit reaches
 hold 15,046 flops (``reports/cts/scan_chains.csv`` of the build), and the
 flush through all sixteen passes on the final netlist of the release
 layout.
+
+Hold inside the block
+---------------------
+
+The cluster times ``moc`` flat, and the asap7 notes of signoff's closing
+help read hold inside a block 4 to 6 ps worse there than in the block
+alone. The ECO therefore holds every endpoint to 9 ps of hold at FF on
+the block's extracted parasitics (6 ps for that, 3 ps for the reroute of
+the nets that hold buffers split), and sign-off of release 1.1 reads
++9.0 ps at FF in every mode.
 
 Port budgets
 ------------
@@ -321,16 +332,16 @@ sound views (0.5 ps on the views of 76ee65a, 0.3 ps on the release's). A driving
    * - SS
      - 0.0
      - 0.3
-     - 18.4
+     - 20.1
    * - FF
      - 0.0
      - 0.3
-     - 10.5
+     - 11.6
 
 A model has one delay table for each output arc, the late one, so its early
 clock-to-output is later than the block's own. Hold checks at the cluster on
 paths that start at ``moc``'s outputs are therefore optimistic by up to
-10.5 ps at FF. Keep that margin there, or time those paths flat with
+11.6 ps at FF. Keep that margin there, or time those paths flat with
 ``moc.v``, the SPEF and ``moc_func.sdc``.
 
 Rebuilding the views
@@ -343,8 +354,8 @@ Rebuilding the views
      - Does
    * - ``make views``
      - Writes ``build/moc/views`` from ``build/moc/6_final.odb`` and
-       ``6_final.gds`` (6.5 minutes on eight threads for the release
-       layout)
+       ``6_final.gds`` (8.8 minutes on eight threads for the release
+       layout, with a second build beside it)
    * - ``make check-views``
      - Checks the abstract against the database and the models against
        flat timing

@@ -16,7 +16,7 @@ everything seen at them are specified in *Interface of moc*. This document
 gives the internal structure, the budgets and the physical plan with its
 floorplan and clock tree. Measured figures come from the routed run of the
 stage scripts of 76ee65a (``runs/route-76ee65a.rst``) unless another run is
-named (the release layout's are in ``runs/release-1.0.rst``), and a report
+named (the release layout's are in ``runs/release-1.1.rst``), and a report
 path such as ``reports/floorplan/outline.rpt`` is one of that run's build
 reports.
 
@@ -238,9 +238,9 @@ logic that does not serve the function. The size was set only through
 67,391 and 71,245 cells, so ``TL = 4`` is nearest the estimate and stays.
 A queue of seven beats took the workload to 37.7 cycles a workgroup and six
 beats to 40.7, over the target, so the queue stays at eight beats. After
-the clock tree, repair and routing the block has 65,991 cells without fill
-on the release layout (``runs/release-1.0/l_util.txt``), of which 1,169 are
-clock tree cells and 1,899 hold buffers.
+the clock tree, repair and routing the block has 65,957 cells without fill
+on the release layout (``runs/release-1.1/l_util.txt``), of which 1,166 are
+clock tree cells and 1,889 hold buffers.
 
 Staging
 ~~~~~~~
@@ -475,12 +475,12 @@ on the tile buffers, one level higher.
        reached 67.8 ps of slew at TT against 60 ps on the first routed
        layout (``runs/route-9fc415d.rst``).
 
-In all the tree has 1,169 cells. Its trunk, which routes on M6 and M7
+In all the tree has 1,166 cells. Its trunk, which routes on M6 and M7
 only, is every clock net that drives a buffer or a clock gate
 (``flow/trunk.tcl``): the port net, the root and repeater nets, the H-tree
 nets, the tile nets that feed leaf drivers and the nets of the port-leaf
-delay buffers, 300 nets in all on the release layout
-(``runs/release-1.0/rules.txt``). Tile nets that drive macro clock pins
+delay buffers, 297 nets in all on the release layout
+(``runs/release-1.1/rules.txt``). Tile nets that drive macro clock pins
 alone route like the leaf nets.
 
 The tree may insert at most 350 ps and skew at most 80 ps over all sinks,
@@ -502,59 +502,59 @@ extracted after the ECO, 5% OCV and the flow's constraints).
      - FF earliest (ps)
      - FF latest (ps)
    * - Root
-     - 47.9
-     - 47.9
-     - 26.1
-     - 26.1
+     - 47.8
+     - 47.8
+     - 26.0
+     - 26.0
    * - Repeaters
-     - 94.3
-     - 95.4
-     - 56.0
-     - 57.3
+     - 92.8
+     - 94.0
+     - 54.5
+     - 55.8
    * - H-tree level 1
-     - 122.4
-     - 128.7
-     - 74.6
-     - 80.4
+     - 119.6
+     - 126.8
+     - 72.1
+     - 78.6
    * - H-tree level 2
-     - 157.2
-     - 165.1
-     - 99.6
-     - 105.9
+     - 155.4
+     - 163.2
+     - 96.9
+     - 104.1
    * - H-tree level 3
-     - 185.6
-     - 198.2
-     - 117.2
-     - 128.2
+     - 182.2
+     - 196.1
+     - 114.3
+     - 126.3
    * - Tile buffers
-     - 210.3
-     - 233.1
-     - 133.9
-     - 152.3
+     - 206.5
+     - 233.0
+     - 130.7
+     - 152.8
    * - Port-leaf delay buffers
-     - 241.8
-     - 263.1
-     - 156.3
-     - 171.7
+     - 239.8
+     - 260.9
+     - 154.3
+     - 169.8
    * - Leaf drivers and gate clones
-     - 230.6
-     - 281.3
-     - 147.4
-     - 183.3
+     - 226.7
+     - 278.9
+     - 143.9
+     - 181.3
    * - Macro clock pins
-     - 244.4
-     - 268.7
-     - 157.0
-     - 175.9
+     - 241.3
+     - 269.7
+     - 154.0
+     - 177.0
    * - Flops
-     - 244.1
-     - 305.3
-     - 156.3
-     - 198.6
+     - 240.2
+     - 301.8
+     - 152.8
+     - 195.7
 
-So the routed tree inserts 305.3 ps at SS (44.7 ps inside the limit) and
-skews 61.3 ps (18.7 ps inside). At FF it is 198.6 and 42.4 ps. The spread
-is 22.8 ps at the tile inputs and 50.7 ps at the leaf drivers, and the leaf
+So the routed tree inserts 301.8 ps at SS (48.2 ps inside the limit) and
+skews 61.6 ps (18.4 ps inside). At FF it is 195.7 and 42.9 ps. The spread
+is 26.5 ps at the tile inputs and 52.2 ps at the leaf drivers, and the leaf
 nets add the rest. The macros' clock pins skip the leaf level, so they see
 the clock one buffer earlier than the flops of their tile, which helps the
 SRAM inputs' 50 ps of hold. On the routed run of 76ee65a the same tree stage
@@ -580,8 +580,8 @@ port registers of both interfaces (1,795, the endpoints of paths from the
 therefore have leaves of their own. Once the tree is built, each such leaf
 is timed against the mean arrival at SS on placement parasitics: a leaf more
 than 10 ps early gets a leaf buffer ahead of it, and one more than 10 ps
-late moves ahead of its tile buffer. On the release layout 29 of the 86 port
-leaves were delayed, which left them -10.0 to +6.1 ps from the mean, and
+late moves ahead of its tile buffer. On the release layout 28 of the 86 port
+leaves were delayed, which left them -11.1 to +5.9 ps from the mean, and
 sign-off reads at most 33.3 ps of port-register skew at SS (limit 45.5). In shift every port has 5 ns outside.
 
 Placed timing must come within 5% of the period (worst setup slack no worse

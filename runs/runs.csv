@@ -10,3 +10,8 @@ grt-89da59d,89da59d,5_grt (development build on the synthesis and floorplan of 7
 rebuild-0c2a12d,0c2a12d,signoff (whole run on 6_final with the pending list and views of 0c2a12d; stages built from an empty folder by 7b2ca7c up to the detailed route and by 0c2a12d from the ECO on),+0.3,0,+3.1 (FF),0,0 (signoff drc passes),11249,0.546,runs/rebuild-0c2a12d.rst
 clearance-a764309,a764309,signoff (whole run on 6_final; every stage built from an empty folder by a764309),+2.9,0,+3.0 (FF),0,0 (signoff drc passes; routing fails on 2 M4 corner-spacing markers),11274,0.547,runs/clearance-a764309.rst
 release-1.0,2068bf8,signoff (whole run on 6_final; every stage built from an empty folder by 2068bf8; sign-off of ccc31c4 with its views),+5.9,0,+1.5 (FF),0,0 (signoff drc passes),11244,0.546,runs/release-1.0.rst
+repeat-81bdbcb,81bdbcb,5_grt (probes on the builds of 2068bf8 and a764309: placement logs and DEFs compared; global route twice from one tree database),-38.0 (global route),-63.7 (global route),+0.5 (FF; global route),0,not run,,,runs/repeat-81bdbcb.rst
+builds-eeee0fe,eeee0fe,6_drt (two builds side by side from empty folders; stopped in the main route after the trunk rounds left clock_trunk_3_19_output off M6/M7),+9.2 (global route),0,+0.5 (FF; global route),0,not run,,,runs/release-1.1.rst
+trunk-07e8e21,07e8e21,6_drt (trunk rounds on the global route of builds-eeee0fe; stopped after round 2 with 45 trunk nets off M6/M7),,,,0,not run,,,runs/release-1.1.rst
+builds-bfba19d,bfba19d,6_eco (two builds from copies of builds-eeee0fe's first five stages; detailed route equal and clean; stopped in the ECO after its cut repair left clock_trunk_3_6_output off M6/M7),-11.7 (detailed route),-66.5 (detailed route),-11.0 (FF; detailed route),0,0 router violations,,,runs/release-1.1.rst
+release-1.1,5a6ae30,signoff (whole run of b4503b8 on build B3; B3 and B4 equal in all 39 stage outputs; first five stages copied from builds-eeee0fe),+7.6,0,+9.0 (FF),0,0 (signoff drc passes),11240,0.546,runs/release-1.1.rst

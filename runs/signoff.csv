@@ -1,15 +1,15 @@
 name,figure,value
 moc,bench_adversarial_wg_cycles,163.56
 moc,bench_wg_cycles,36.41
-moc,cell_area_um2,11244.4
+moc,cell_area_um2,11240.3
 moc,core_area_um2,46707.3
 moc,die_area_um2,47703.4
 moc,excepted_endpoints,0
 moc,exceptions,2
-moc,hold_slack_ns,0.001501
+moc,hold_slack_ns,0.009018
 moc,period_ns,0.909
-moc,power_mw,119.321
-moc,setup_slack_ns,0.005853
+moc,power_mw,119.259
+moc,setup_slack_ns,0.007629
 moc,synth_cells,58247
 moc,timed_endpoints,115213
-moc,wire_length_um,847488
+moc,wire_length_um,845478

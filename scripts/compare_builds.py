@@ -2,12 +2,15 @@
 """Compare two build folders of one commit, stage output by stage output.
 
 Every database, netlist, DEF, route guide, SPEF, view and stage report is
-compared by content (MD5); the GDS files by KLayout's strmcmp, since a GDS
-header carries the time it was written. Prints one line a file and exits 1
+compared by content (MD5); in the text files a header line that gives the
+time the file was written (SPEF *DATE, Liberty date) is left out of the hash.
+The GDS files are compared by KLayout's strmcmp, since a GDS header carries
+the time it was written too. Prints one line a file and exits 1
 when any file differs or is missing in either build.
 Usage: scripts/compare_builds.py BUILD_A BUILD_B   (each the folder that holds 1_synth.v)
 """
 import hashlib
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -27,11 +30,21 @@ FILES = [
 GDS = ["6_final.gds"]
 
 
+DATE = re.compile(rb"^\s*(\*DATE\b|date\s*:)", re.IGNORECASE)
+TEXT = (".spef", ".lib", ".def", ".v", ".lef", ".sdc", ".txt", ".csv", ".guide")
+
+
 def md5(path: Path) -> str:
+    """MD5 of the file; of a text file without its date lines."""
     digest = hashlib.md5()
     with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            digest.update(block)
+        if path.suffix in TEXT:
+            for line in stream:
+                if not DATE.match(line):
+                    digest.update(line)
+        else:
+            for block in iter(lambda: stream.read(1 << 20), b""):
+                digest.update(block)
     return digest.hexdigest()
 
 
