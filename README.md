@@ -52,11 +52,11 @@ stage). Build B4, beside it, gave the same stage outputs.
 | SLVT share | at most 25% of cells | 22.4% (routed) | met |
 | L utilization | 50% at the floorplan | 50.0% at the floorplan, 54.6% routed (fill not counted) | met |
 | Setup, func and capture, SS | 0 or better | +7.6 ps | met |
-| Hold, every mode, FF | 0 or better (6 ps for the cluster's flat timing, issue 13) | +9.0 ps | met |
+| Hold, every mode, FF | 0 or better; 6 ps kept for the cluster's flat timing | +9.0 ps | met |
 | Clock insertion over all sinks (extracted) | at most 350 ps | 301.8 ps SS, 195.7 ps FF | met |
 | Clock skew over all sinks (extracted) | at most 80 ps | 61.6 ps SS, 42.9 ps FF (release 1.0: 61.3 and 42.4) | met |
 | Clock-pin slew at TT | at most 60 ps | 40.2 ps | met |
-| Slew, capacitance | 320 ps, Liberty limits | 283.7 ps worst (SS), 18.7 fF worst (FF, limit 23.0) | met |
+| Slew, capacitance | 320 ps, Liberty limits | 283.7 ps worst (FF; 272.9 ps at SS), 18.7 fF worst (FF, limit 23.0) | met |
 | Static drop per rail, requirements' macro powers (own check) | at most 2% | 1.44% VDD, 1.93% VSS | met, VSS with 0.07 points of margin |
 | Static drop per rail, as sign-off judges it | at most 2% | 5.1% VDD, 5.9% VSS (macros at Liberty power plus the requirements' figures) | open (tool) |
 | Routing, DRC, LVS | clean | 0 router violations; DRC passes (no class beyond a stock block's, 100 of 496 windows); LVS passes | met |
