@@ -182,7 +182,7 @@ powers in place of the Liberty's (pending row 'tool:', own check standing
 in); the margin of that own check on VSS (1.93%, 1.94% on release 1.0).
 On release 1.1 its worst node is a flop at the die's west edge
 (`u_rx/record_data[694]` at (2.0, 32.4) um,
-`build/moc/reports/final/ir_requirements_VSS.csv`); on release 1.0 it was an
+`runs/release-1.1/ir_worst_vss.txt`); on release 1.0 it was an
 H-tree buffer in the strip between the die's west edge and the staging
 macros, where holding the tree's buffers 6 um clear of the macros after
 legalization (a764309) moved the worst node within that strip and read
