@@ -30,17 +30,17 @@ FILES = [
 GDS = ["6_final.gds"]
 
 
-DATE = re.compile(rb"^\s*(\*DATE\b|date\s*:)", re.IGNORECASE)
-TEXT = (".spef", ".lib", ".def", ".v", ".lef", ".sdc", ".txt", ".csv", ".guide")
+# the line that gives the time a file was written, by the kinds that carry one
+DATED = {".spef": re.compile(rb"^\*DATE\b"), ".lib": re.compile(rb"^\s*date\s*:")}
 
 
 def md5(path: Path) -> str:
-    """MD5 of the file; of a text file without its date lines."""
+    """MD5 of the file; of a SPEF or Liberty file without its date line."""
     digest = hashlib.md5()
     with open(path, "rb") as stream:
-        if path.suffix in TEXT:
+        if path.suffix in DATED:
             for line in stream:
-                if not DATE.match(line):
+                if not DATED[path.suffix].match(line):
                     digest.update(line)
         else:
             for block in iter(lambda: stream.read(1 << 20), b""):
