@@ -11,6 +11,8 @@
     "rtl/moc_rewrite.sv",
     "rtl/moc_xbus.sv",
     "rtl/moc_pack.sv",
+    "rtl/moc_clock_gate.sv",
+    "rtl/moc_ring_select.sv",
     "rtl/moc_ring.sv",
     "rtl/moc_sram_stage.sv",
     "rtl/moc_sram_remap.sv",

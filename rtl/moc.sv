@@ -39,10 +39,10 @@ module moc
   output logic [1:0]             clip_rec_rpv,
   output logic                   clip_rec_last,
 
-  // scan, stitched in the layout
-  /* verilator lint_off UNUSEDSIGNAL */
-  // scan_en and scan_in reach only the flops that the layout adds
+  // scan, stitched in the layout; scan_en also opens the macro clock gates
   input  logic                   scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // scan_in reaches only the flops that the layout adds
   input  logic [15:0]            scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]            scan_out
@@ -133,6 +133,7 @@ module moc
 
   moc_tstage u_tstage (
     .clk             (clk),
+    .scan_en         (scan_en),
     .rst_tree_n      (rst_tree_n),
     .queue_valid     (queue_valid),
     .queue_idx       (queue_idx),
@@ -218,6 +219,7 @@ module moc
   logic [REMAP_ADDR_W-1:0]                  remap_waddr;
   logic [REMAP_BANKS-1:0][REMAP_W-1:0]      remap_wdata;
   logic [REMAP_BANKS-1:0]                   remap_ren;
+  logic [REMAP_BANKS-1:0]                   remap_rclk_en;
   logic [REMAP_BANKS-1:0][REMAP_ADDR_W-1:0] remap_raddr;
   logic [REMAP_BANKS-1:0][REMAP_W-1:0]      remap_rdata;
 
@@ -236,13 +238,16 @@ module moc
 
   for (genvar b = 0; b < REMAP_BANKS; b++) begin : g_remap_bank
     moc_sram_remap u_bank (
-      .clk   (clk),
-      .ren   (remap_ren[b]),
-      .raddr (remap_raddr[b]),
-      .rdata (remap_rdata[b]),
-      .wen   (remap_wen[b]),
-      .waddr (remap_waddr),
-      .wdata (remap_wdata[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .rclk_en (remap_rclk_en[b]),
+      .ren     (remap_ren[b]),
+      .raddr   (remap_raddr[b]),
+      .rdata   (remap_rdata[b]),
+      .wclk_en (remap_wen[b]),
+      .wen     (remap_wen[b]),
+      .waddr   (remap_waddr),
+      .wdata   (remap_wdata[b])
     );
   end
 
@@ -256,6 +261,7 @@ module moc
     .rw_release_valid (rw_release_valid),
     .rw_release_seq   (rw_release_seq),
     .remap_ren        (remap_ren),
+    .remap_rclk_en    (remap_rclk_en),
     .remap_raddr      (remap_raddr),
     .remap_rdata      (remap_rdata),
     .clip_tri_valid   (clip_tri_valid),
@@ -348,6 +354,7 @@ module moc
 
   moc_ring u_ring (
     .clk              (clk),
+    .scan_en          (scan_en),
     .rst_tree_n       (rst_tree_n),
     .group_valid      (group_valid),
     .group_bank_valid (group_bank_valid),

@@ -21,6 +21,7 @@ module moc_rewrite #(
 
   // remap bank read ports
   output logic [moc_pkg::REMAP_BANKS-1:0] remap_ren,
+  output logic [moc_pkg::REMAP_BANKS-1:0] remap_rclk_en,
   output logic [moc_pkg::REMAP_BANKS-1:0][moc_pkg::REMAP_ADDR_W-1:0] remap_raddr,
   input  logic [moc_pkg::REMAP_BANKS-1:0][moc_pkg::REMAP_W-1:0] remap_rdata,
 
@@ -351,6 +352,17 @@ module moc_rewrite #(
           remap_ren[b] = remap_ren[b] || req[i];
           remap_raddr[b] = remap_raddr[b] | (winner[i] ? q_addr[i] : '0);
         end
+      end
+    end
+  end
+
+  // Read clock enables: every valid request register naming the bank, won or lost and whether or not its
+  // slot is ready, so that no grant and no arbitration reaches a clock gate (a superset of remap_ren).
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      remap_rclk_en[b] = 1'b0;
+      for (int i = 0; i < LOOKUPS; i++) begin
+        remap_rclk_en[b] = remap_rclk_en[b] || (q_valid && !q_done[i] && (int'(q_bank[i]) == b));
       end
     end
   end

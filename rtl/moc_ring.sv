@@ -11,6 +11,7 @@ module moc_ring
   import moc_pkg::*;
 (
   input  logic                                   clk,
+  input  logic                                   scan_en,
   input  logic                                   rst_tree_n,
 
   // write group from the packer
@@ -240,13 +241,16 @@ module moc_ring
 
     assign read_word = (next_slot[1:0] == 2'(b)) ? next_slot[7:2] : next_word_second;
 
+    // the clock runs for a waiting write or a read issued to this bank, both from registers
     moc_sram_ring u_bank (
-      .clk   (clk),
-      .ce    (take[b] || drain[b]),
-      .we    (drain[b]),
-      .addr  (take[b] ? read_word : write_word[b]),
-      .wdata (write_data[b]),
-      .rdata (bank_rdata[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .clk_en  (write_valid[b] || (issue && next_banks[b])),
+      .ce      (take[b] || drain[b]),
+      .we      (drain[b]),
+      .addr    (take[b] ? read_word : write_word[b]),
+      .wdata   (write_data[b]),
+      .rdata   (bank_rdata[b])
     );
   end
 
@@ -336,11 +340,32 @@ module moc_ring
 
   // output register
   logic [7:0] output_slot;
-  logic [1:0] output_bank_second;
 
   assign output_load = (pending_used != 2'd0) && (!clip_rec_valid || clip_rec_ready);
   assign output_slot = pending_slot[pending_read[0]];
-  assign output_bank_second = output_slot[1:0] + 2'd1;
+
+  // Read select per bank pair. Each pair's register holds the bank bits of the oldest pending beat's slot,
+  // as pending_slot[pending_read[0]] will hold them in the next cycle, and its muxes select within its own
+  // two banks, so no select net crosses between the pairs; the two halves of the beat are the OR of the
+  // pairs' parts.
+  logic                 read_next;
+  logic [1:0]           select_next;
+  logic [1:0][REC_W-1:0] low_part;
+  logic [1:0][REC_W-1:0] high_part;
+
+  assign read_next = pending_read[0] ^ output_load;
+  assign select_next = (issue && (pending_write[0] == read_next)) ? next_slot[1:0] : pending_slot[read_next][1:0];
+
+  for (genvar p = 0; p < RING_BANKS / 2; p++) begin : g_pair
+    moc_ring_select #(.PAIR(p)) u_select (
+      .clk         (clk),
+      .select_next (select_next),
+      .west_rdata  (bank_rdata[2*p]),
+      .east_rdata  (bank_rdata[2*p + 1]),
+      .low_part    (low_part[p]),
+      .high_part   (high_part[p])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_leaf_n) begin
@@ -369,7 +394,7 @@ module moc_ring
 
   always_ff @(posedge clk) begin
     if (output_load) begin
-      clip_rec_data <= {bank_rdata[output_bank_second], bank_rdata[output_slot[1:0]]};
+      clip_rec_data <= {high_part[0] | high_part[1], low_part[0] | low_part[1]};
     end
   end
 

@@ -10,6 +10,7 @@ module moc_tstage
   import moc_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   rst_tree_n,
 
   // triangle queue head
@@ -226,23 +227,29 @@ module moc_tstage
 
   // staging macros: lanes 0 and 1 in the low one, 2 and 3 in the high one
   moc_sram_stage u_stage_low (
-    .clk   (clk),
-    .ren   (read_now),
-    .raddr (stg_read[STG_ADDR_W-1:0]),
-    .rdata (stg_rd_row[63:0]),
-    .wen   (write_valid),
-    .waddr (write_addr),
-    .wdata (write_row[63:0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .rclk_en (stg_rd_req),
+    .ren     (read_now),
+    .raddr   (stg_read[STG_ADDR_W-1:0]),
+    .rdata   (stg_rd_row[63:0]),
+    .wclk_en (write_valid),
+    .wen     (write_valid),
+    .waddr   (write_addr),
+    .wdata   (write_row[63:0])
   );
 
   moc_sram_stage u_stage_high (
-    .clk   (clk),
-    .ren   (read_now),
-    .raddr (stg_read[STG_ADDR_W-1:0]),
-    .rdata (stg_rd_row[127:64]),
-    .wen   (write_valid),
-    .waddr (write_addr),
-    .wdata (write_row[127:64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .rclk_en (stg_rd_req),
+    .ren     (read_now),
+    .raddr   (stg_read[STG_ADDR_W-1:0]),
+    .rdata   (stg_rd_row[127:64]),
+    .wclk_en (write_valid),
+    .wen     (write_valid),
+    .waddr   (write_addr),
+    .wdata   (write_row[127:64])
   );
 
 endmodule

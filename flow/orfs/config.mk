@@ -46,6 +46,8 @@ export SYNTH_SCRIPT = $(MOC_ROOT)/flow/orfs/synth.tcl
 export MOC_CLOCK_GATE = ICGx1_ASAP7_75t_R ENA:CLK:GCLK
 export MOC_CLOCK_GATE_TEST_ENABLE = SE
 export MOC_CLOCK_GATE_MIN_FLOPS = 16
+# the macro clock gates of the RTL (moc_clock_gate), mapped to the same cell
+export MOC_CLOCK_GATE_MAP = flow/orfs/clock_gate_map.v
 
 # The platform sets this list with '=', so only an override survives it. The
 # additions: DFFHQx4 has no scan twin, no flop with an asynchronous reset may

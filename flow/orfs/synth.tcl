@@ -4,6 +4,15 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Macro clock gates: each moc_clock_gate becomes the kit's integrated clock
+# gate under the instance's own name, and the simulation model is dropped.
+# The frontend names a module after each instance, so the cells first get the
+# module's own name back.
+chtype -set moc_clock_gate t:moc_clock_gate*
+techmap -map $::env(MOC_CLOCK_GATE_MAP) t:moc_clock_gate
+hierarchy -top $::env(DESIGN_NAME)
+select -assert-none t:moc_clock_gate*
+
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 
 # coarse synthesis, then keep every unit as a module
@@ -45,6 +54,12 @@ clockgate -pos {*}$::env(MOC_CLOCK_GATE) -tie_lo $::env(MOC_CLOCK_GATE_TEST_ENAB
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
+# The ring's read select modules first, without SLVT cells: ABC takes each
+# gate's Vt by delay alone, and mapped with the rest their muxes came out
+# 2,055 SLVT cells in the ring, 25.1% of all cells against the 25% of
+# Requirements, 6; their path from the macros' read data to the record
+# register is not the ring's critical one (the select net was).
+log_cmd abc {*}$abc_args -dont_use *_ASAP7_75t_SL moc_ring_select*
 log_cmd abc {*}$abc_args
 splitnets
 opt_clean -purge

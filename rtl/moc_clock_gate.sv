@@ -1,0 +1,19 @@
+// Clock gate: the kit's integrated clock gate in the netlist, a latch and an AND in simulation
+module moc_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  logic en_latched;
+
+  always_latch begin
+    if (!clk) begin
+      en_latched = en || test_en;
+    end
+  end
+
+  assign gclk = clk && en_latched;
+
+endmodule
