@@ -9,6 +9,8 @@ BE_THREADS ?= 8
 export TMPDIR := /tmp
 PYTHON ?= python3
 TL ?= 4
+# rclk and wclk of the ten register files, clk of the four rams, each behind its own gate
+MACRO_CLOCK_PINS = 24
 # Every session runs with address randomization off (setarch -R), so that
 # tables keyed by object addresses are walked in the same order in every build
 OPENROAD ?= setarch $(shell uname -m) -R openroad
@@ -16,7 +18,7 @@ STAGE = $(PYTHON) flow/stage.py
 RTL = rtl/moc_pkg.sv $(filter-out rtl/moc_pkg.sv,$(wildcard rtl/moc*.sv))
 TECH = flow/setup.tcl flow/geometry.json flow/padding.tcl
 
-.PHONY: all test model cases bench macros synth floorplan place early-synth early-place check-place faults xcheck latency scan-flush cts grt drt finish eco views check-views views-commit check-routed routed-report signoff ir-spec clean
+.PHONY: gate-enables-fault gate-assert all test model cases bench macros synth floorplan place early-synth early-place check-place faults xcheck latency trace-compare enable-rates scan-flush cts grt drt finish eco views check-views views-commit check-routed routed-report signoff ir-spec clean
 
 all: place
 
@@ -60,6 +62,17 @@ cts: place
 	  flow/backend.tcl flow/scan.tcl flow/cts.tcl scripts/clock_report.py \
 	  --outputs $(MOC_BUILD)/4_cts.odb -- \
 	  env MOC_THREADS=$(BE_THREADS) $(OPENROAD) -no_init -threads $(BE_THREADS) -exit flow/cts.tcl
+	set -o pipefail; $(PYTHON) scripts/clock_report.py --threads $(BE_THREADS) --macro-pins $(MACRO_CLOCK_PINS) \
+	  $(MOC_BUILD)/4_cts.odb | tee $(MOC_BUILD)/reports/cts/clock.txt
+	set -o pipefail; MOC_GATE_DB=$(MOC_BUILD)/4_cts.odb $(OPENROAD) -no_init -no_splash -threads $(BE_THREADS) \
+	  -exit scripts/gate_enables.tcl | tee $(MOC_BUILD)/reports/cts/gate_enables.txt
+
+# the gate-enable check fails once an enable is joined to an arbiter grant
+gate-enables-fault:
+	! MOC_GATE_BREAK=1 MOC_GATE_DB=$(MOC_BUILD)/4_cts.odb $(OPENROAD) -no_init -no_splash -threads $(BE_THREADS) \
+	  -exit scripts/gate_enables.tcl > $(MOC_BUILD)/reports/cts/gate_enables_fault.txt
+	grep -q "^MISS path from .* through a grant to .*u_rclk_gate/ENA" $(MOC_BUILD)/reports/cts/gate_enables_fault.txt
+	grep -q "^GATE ENABLES FAIL" $(MOC_BUILD)/reports/cts/gate_enables_fault.txt
 
 grt: cts
 	$(STAGE) 5_grt --inputs $(MOC_BUILD)/4_cts.odb constraints $(TECH) flow/backend.tcl flow/trunk.tcl flow/grt.tcl \
@@ -139,9 +152,23 @@ check-place: place
 xcheck:
 	$(PYTHON) tests/xcheck/run_xcheck.py --work build/xcheck
 
+# the macro wrappers' clock-enable assertions, seen firing on copies with an enable held low
+gate-assert:
+	$(PYTHON) tests/gate_assert/run.py --work build/gate_assert --threads $(MOC_THREADS)
+
 # latency check coverage: triangles the RTL latency assertion judged, per bench run
 latency:
 	$(PYTHON) tests/latency/run_latency.py --work build/latency --threads 4
+
+# port traces of every bench run, release 1.1 (5a6ae30) against the working tree, and the compare's self-test
+trace-compare:
+	mkdir -p build/trace/compare
+	$(PYTHON) tests/trace/run_traces.py --ref 5a6ae30 --work build/trace/compare --threads 4
+
+# enable rate of every macro clock gate on the workload run, by pin class
+enable-rates:
+	mkdir -p build/trace/rates
+	$(PYTHON) tests/trace/enable_rates.py --run workload --work build/trace/rates --threads 4
 
 # scan flush through every chain of the final netlist
 scan-flush: finish
@@ -152,7 +179,7 @@ faults: place
 	bash tests/faults/run.sh $(MOC_BUILD)/3_place.odb
 
 # the continuous-integration test: function, then the flow through global placement
-test: model macros xcheck latency
+test: model macros xcheck latency gate-assert trace-compare
 	signoff run signoff/moc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) early-synth early-place check-place
 

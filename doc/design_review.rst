@@ -3,14 +3,17 @@ Design review
 
 The plan was reviewed before any RTL was written, by reading the
 requirements and the plan and working concrete cases through them. A second
-review of the plan added cases R2-1 to R2-5. Each row gives the failing case,
+review of the plan added cases R2-1 to R2-5, and a review of the release 1.2
+change added DR-15 to DR-17. Each row gives the failing case,
 its severity, the change made, and the test or run that covers it. A run
 named in the last column is a run of the top-level testbench (tb/moc_tb.sv)
 unless it names a flow stage. The state column says what the newest run
 showed and names its commit. The newest is release 1.1, built twice side by
 side by 5a6ae30 with equal results (``runs/release-1.1.rst``), whose whole
 sign-off at b4503b8 (its views committed) ran every bench run on the frozen
-RTL and on both netlists.
+RTL and on both netlists. The release 1.2 rows say what has run on that
+release's RTL so far, and name the release 1.2 record for the figures of
+its build.
 
 First review
 ------------
@@ -218,3 +221,78 @@ Second review
        rises.
      - ``reset_sweep``
      - passes (b4503b8)
+
+Release 1.2 review
+------------------
+
+Release 1.2 changes the RTL after freeze (Architecture, 13). Its power job
+gates every macro clock pin by its port's use. The ring's read select is
+rebuilt in the same change, one register for each bank pair, because the
+worst path after global route in the clean rebuild of release 1.0 was a
+ring read into ``clip_rec_data`` (``runs/release-1.0.rst``) and a repeater
+of the same net class missed its slew limit. The change was reviewed once
+before design work on it, in the same way, by reading the requirements and
+the plan. The review traced the workload, back-pressure, retries,
+overlapping workgroups, a ring base restart, a full ring, reset in
+mid-traffic, the first cycle after reset, scan shift and scan capture, and
+checked the power arithmetic. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 32 15 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-15
+     - A macro clock gate below the macro's tile connection delays only the
+       24 macro pins by one gate delay. With 61.6 ps of skew a late macro
+       pin breaks 80 ps once the gate takes more than about 18 ps, and the
+       same delay comes off setup on the remap read data and adds hold need
+       on the macro inputs. Listing the gates' input nets as gated hides
+       the macro pins from the tree builder.
+     - medium
+     - Each gate is a leaf driver on the tile buffers, placed beside its
+       macro's clock pin and driving only that pin. The gates' output nets
+       are the gated nets, each with its macro pin as the only sink.
+     - clock tree stage: ``scripts/clock_report.py --macro-pins 24``
+       (``reports/cts/clock.txt``) lists all 24 macro pins' arrivals;
+       insertion at most 350 ps and skew at most 80 ps over all sinks;
+       setup on the remap read data and hold buffers at the macro inputs
+       against release 1.1
+     - release 1.2 record
+   * - DR-16
+     - ``TL = 4``, requests of lanes 3 and 7 in bank 5 for different words:
+       lane 7 loses and stays, so an enable register loaded from the
+       request registers' next state depends on bank 5's grant, the
+       block's hardest one-cycle path plus three gate levels and up to
+       40 um of wire.
+     - medium
+     - The remap read gate's enable is every valid request register that
+       names the bank, won, lost or waiting for its lane. Nothing from a
+       grant or winner reaches it. Each wrapper asserts that its port
+       enable implies its clock enable.
+     - clock tree stage: ``scripts/gate_enables.tcl`` finds no path
+       through a grant or winner net of ``moc_rewrite`` to a macro gate
+       enable (seen failing with ``MOC_GATE_BREAK=1``, one enable joined
+       to a grant net); ``adversarial`` with the wrapper assertions in
+       force (``make trace-compare``); ``tests/gate_assert/run.py``
+     - ``adversarial`` and the other 10 runs pass with the assertions
+       built in, every port cycle-identical to 5a6ae30; each of the five
+       assertions fires on its broken copy; gate enables: release 1.2
+       record
+   * - DR-17
+     - Both pairs' select registers load the same next state, so synthesis
+       merges the identical flops and one select net crosses the ring
+       again.
+     - medium
+     - Each copy is a ``moc_ring_select`` module of its own, and synthesis
+       keeps every module. The placement check holds each copy and its
+       loads by its pair's banks.
+     - synthesized netlist: one ``moc_ring_select`` for each pair;
+       placement: ``scripts/check_floorplan.py`` item ``ring_select``
+       (``make check-place``)
+     - release 1.2 record

@@ -20,6 +20,18 @@ named (the release layout's are in ``runs/release-1.1.rst``), and a report
 path such as ``reports/floorplan/outline.rpt`` is one of that run's build
 reports.
 
+Release 1.2 changes the RTL after freeze in two places (Architecture, 13).
+Every macro clock pin gets its own clock gate, which is the power job of
+the release (see Macro clock gates and Power). The ring's read select is
+held in one register for each bank pair (see Output ring), because the
+worst path after global route in the clean rebuild of release 1.0 was a
+ring read into ``clip_rec_data`` and a repeater of the same net class
+missed its slew limit. Units, macros, ports, pin order, outline, rules and constraints
+stay as they were, and every port of every bench run is cycle-identical to
+release 1.1 (see Verification). The figures of the
+release 1.2 build are in the release 1.2 record. A figure here that names
+a run of release 1.1 or earlier is that run's.
+
 Data flow
 ---------
 
@@ -86,8 +98,9 @@ Units
      - Keeps records of marked vertices, compacts, rotates by the write slot
      - 6,000
    * - ``moc_ring``
-     - Four banks with a write register each, two reads a cycle, wrap-bit
-       pointers, end-of-workgroup tracking
+     - Four banks with a write register each, two reads a cycle with a read
+       select for each bank pair, wrap-bit pointers, end-of-workgroup
+       tracking
      - 3,500
    * - ``moc_wgctl``, ``moc_reset``
      - Slot and bitmap ownership, reset tree
@@ -242,6 +255,11 @@ the clock tree, repair and routing the block has 65,957 cells without fill
 on the release layout (``runs/release-1.1/l_util.txt``), of which 1,166 are
 clock tree cells and 1,889 hold buffers.
 
+The table is that of the frozen RTL. Release 1.2 adds 24 macro clock gates
+in the macro wrappers and 4 select flops in the ring (two
+``moc_ring_select`` modules of two bits), and its synthesized counts are in
+the release 1.2 record.
+
 Staging
 ~~~~~~~
 
@@ -300,6 +318,36 @@ holds back a workgroup's final records until the packer reports that the
 workgroup's records have ended, so the last beat always carries
 ``clip_rec_last``.
 
+Banks 0 and 1 form pair 0, banks 2 and 3 pair 1, each pair with its own
+channel (see Channels). The output register loads the oldest pending beat,
+whose low record comes from bank ``r mod 4`` and whose high record from
+the next bank. In release 1.1 one two-bit select, taken from the pending
+slot, steered all 512 bits of both halves, so its nets crossed between the
+pairs through repeater chains. From release 1.2 each pair has a select
+register of its own (``u_ring.g_pair[p].u_select``, a ``moc_ring_select``)
+that steers only its own two banks:
+
+* Both registers load ``select_next``, the bank bits of the slot that the
+  oldest pending beat will hold in the next cycle. With ``read_next =
+  pending_read[0] ^ output_load``, that is ``next_slot[1:0]`` when the
+  beat being issued goes into the pending entry ``read_next``, and
+  ``pending_slot[read_next][1:0]`` otherwise.
+* Pair ``p`` gives the low record when ``select[1] == p``, from bank ``2p +
+  select[0]``, and the high record when bit 1 of ``select + 1`` is ``p``.
+  Otherwise its part is zero.
+* Each half of ``clip_rec_data`` is the OR of the two pairs' parts.
+
+For example, with the oldest beat at slot 7 the select is 3: pair 1 gives
+the low record from bank 3 and pair 0 the high record from bank 0.
+
+The two registers always hold the same value, so synthesis would merge
+them. They stay apart because each is a module of its own and synthesis
+keeps every module (``SYNTH_MINIMUM_KEEP_SIZE = 0``). The placement check
+(``scripts/check_floorplan.py``, item ``ring_select``, in ``make
+check-place``) holds each copy, and every load reached from it through
+buffers and inverters, within its pair's banks and channel or up to 20 um
+above them.
+
 Memories and their models
 -------------------------
 
@@ -332,6 +380,145 @@ unchanged (no write-through). ``tests/unit/moc_macros_tb.sv`` checks each
 model's masked write, read latency, hold and read-during-write. The Liberty
 of the three macros is a single typical view, so the constraints give them a
 10% derate.
+
+Wrappers
+~~~~~~~~
+
+Each macro sits in a wrapper of its own, which from release 1.2 also holds
+the clock gate of every clock pin of the macro (see Macro clock gates). The
+register file wrappers write whole words (``wmask_in`` all ones).
+
+.. list-table:: ``moc_sram_remap`` and ``moc_sram_stage``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width, remap / stage
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, into both gates
+   * - ``scan_en``
+     - in
+     - 1
+     - Test enable of both gates
+   * - ``rclk_en``
+     - in
+     - 1
+     - Read clock enable (gate ``u_rclk_gate`` to ``rclk``)
+   * - ``ren``
+     - in
+     - 1
+     - Read enable
+   * - ``raddr``
+     - in
+     - 5 / 7
+     - Read address
+   * - ``rdata``
+     - out
+     - 46 / 64
+     - Read data, after the clock edge, held until the next read
+   * - ``wclk_en``
+     - in
+     - 1
+     - Write clock enable (gate ``u_wclk_gate`` to ``wclk``)
+   * - ``wen``
+     - in
+     - 1
+     - Write enable
+   * - ``waddr``
+     - in
+     - 5 / 7
+     - Write address
+   * - ``wdata``
+     - in
+     - 46 / 64
+     - Write data
+
+.. list-table:: ``moc_sram_ring``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, into the gate
+   * - ``scan_en``
+     - in
+     - 1
+     - Test enable of the gate
+   * - ``clk_en``
+     - in
+     - 1
+     - Clock enable (gate ``u_clk_gate`` to ``clk`` of the macro)
+   * - ``ce``
+     - in
+     - 1
+     - Chip enable
+   * - ``we``
+     - in
+     - 1
+     - Write, with ``ce``
+   * - ``addr``
+     - in
+     - 6
+     - Word address
+   * - ``wdata``
+     - in
+     - 256
+     - Write data
+   * - ``rdata``
+     - out
+     - 256
+     - Read data, unchanged by a write
+
+.. list-table:: ``moc_clock_gate`` and ``moc_ring_select``
+   :header-rows: 1
+
+   * - Module
+     - Port
+     - Dir
+     - Width
+     - Function
+   * - ``moc_clock_gate``
+     - ``clk``
+     - in
+     - 1
+     - Clock
+   * - ``moc_clock_gate``
+     - ``en``
+     - in
+     - 1
+     - Enable, latched while ``clk`` is low
+   * - ``moc_clock_gate``
+     - ``test_en``
+     - in
+     - 1
+     - Test enable, ORed with ``en`` ahead of the latch
+   * - ``moc_clock_gate``
+     - ``gclk``
+     - out
+     - 1
+     - Gated clock, ``clk`` AND the latched enable
+   * - ``moc_ring_select``
+     - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - ``moc_ring_select``
+     - ``select_next``
+     - in
+     - 2
+     - Bank bits of the oldest pending beat's slot in the next cycle
+   * - ``moc_ring_select``
+     - ``select``
+     - out
+     - 2
+     - The same, registered, not reset
 
 Throughput and latency
 ----------------------
@@ -394,7 +581,8 @@ Clock gates are inferred in synthesis for every register group with an
 enable of 16 bits or more, using the kit's integrated clock gate with its
 test enable tied to ``scan_en``. The flow clones each gate so that none
 drives more than one leaf cluster, and gated and free leaves have the same
-depth (see Clock tree).
+depth (see Clock tree). The macro clock pins have gates of their own, written
+in the RTL (see Macro clock gates).
 
 Every flop becomes a scan flop (``SDFH``, whose only output is inverted).
 Sixteen chains are stitched by location after global placement. Once the
@@ -410,6 +598,125 @@ them.
 leaf register in each unit, so every leaf has depth three and the minimum
 reset is four cycles (*Interface of moc*, Reset).
 
+Macro clock gates
+-----------------
+
+From release 1.2 each of the 24 macro clock pins (``rclk`` and ``wclk`` of
+the ten register files, ``clk`` of the four RAMs) has its own clock gate,
+a ``moc_clock_gate`` in the macro's wrapper, and runs only in cycles in
+which its port is used. In simulation the gate is a latch that is open
+while ``clk`` is low, followed by an AND. The synthesis script
+(``flow/orfs/synth.tcl``) maps every instance to the kit's
+``ICGx1_ASAP7_75t_R`` (``flow/orfs/clock_gate_map.v``), under the
+instance's own name, and drops the model. The tree stage swaps each gate to
+the leaf gate cell and places it beside its macro's clock pin (see Clock
+tree). Being clock gates, the 24 cells carry one site of padding
+(Requirements, 5). The flops' inferred gates are unchanged.
+
+Every enable comes from a register, or from logic on registers that is
+settled early in the cycle, and never from the remap arbitration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Enable
+     - Port enable it covers
+   * - Remap write clock, ``g_remap_bank[b].u_bank.u_wclk_gate``
+     - 8
+     - ``remap_wen[b]``, the registered write command of ``moc_psum``
+     - ``wen``, the same signal
+   * - Remap read clock, ``g_remap_bank[b].u_bank.u_rclk_gate``
+     - 8
+     - ``remap_rclk_en[b]`` of ``moc_rewrite``: some lookup request register
+       ``i`` with ``q_valid && !q_done[i] && q_bank[i] == b``
+     - ``ren``, set by the arbitration in the same cycle
+   * - Staging write clock, ``u_tstage.u_stage_low`` and ``u_stage_high``,
+       ``u_wclk_gate``
+     - 2
+     - ``write_valid`` register of ``moc_tstage``
+     - ``wen``, the same signal
+   * - Staging read clock, ``u_tstage.u_stage_low`` and ``u_stage_high``,
+       ``u_rclk_gate``
+     - 2
+     - ``stg_rd_req`` register of ``moc_rewrite``, the read decision made a
+       cycle ahead
+     - ``ren`` (``stg_rd_req && stg_rd_ok``)
+   * - Ring clock, ``u_ring.g_bank[b].u_bank.u_clk_gate``
+     - 4
+     - ``write_valid[b] || (issue && next_banks[b])``: a waiting write, or a
+       read issued to the bank, from the ring's registers and its issue
+       logic on them
+     - ``ce``, equal to the enable
+
+The remap read clock is the one gate whose enable is wider than its port
+enable. ``ren[b]`` comes from the per-bank arbitration of the same cycle,
+the one-cycle path from the request registers to the remap address pins
+(see Timing budget). That is too late for the gate's latch, so the gate's
+enable is set by every valid request register that names the bank and is
+not yet done, whether it wins, loses or waits for its lane. No grant, winner or
+``lane_ready`` reaches the gate (DR-16). An enable register loaded from the
+request registers' next state is not allowed either, because that next
+state depends on the grants: a request that loses stays in its register.
+
+The test enable of every macro gate is ``scan_en``. In shift every gate is
+open, so the shift clock reaches every macro as in release 1.1. In
+``func`` and ``capture`` ``scan_en`` is 0 by case analysis, and each macro
+clock runs only in the cycles in which its enable is high.
+
+A port that is used while its clock is gated off loses a write or returns
+stale data, and the bench may not see it at once. Each wrapper therefore
+asserts at every rising edge of ``clk`` that its port enable implies its
+clock enable: ``ren`` implies ``rclk_en`` and ``wen`` implies ``wclk_en``
+in ``moc_sram_remap`` and ``moc_sram_stage``, ``ce`` implies ``clk_en`` in
+``moc_sram_ring``. A failing assertion prints an ``$error`` naming the
+wrapper and the port. Synthesis drops the assertions, so only RTL
+simulations check them, and only when built with assertions on, as the
+trace compare is (see Verification). ``tests/gate_assert/run.py`` shows
+each of the five firing: in a copy of the RTL it ties one of the five
+enables to 0, runs the workload, and passes only when every copy stops on
+its wrapper's message before ``BENCH PASS``. On the release 1.2 RTL it
+gives ``GATE ASSERT PASS``.
+
+An enable must meet the setup of its gate's latch, whose clock arrives at
+the leaf-driver level, earlier than the flops' clock pins.
+``scripts/gate_enables.tcl`` (openroad, with ``MOC_GATE_DB`` naming the
+clock tree stage's database) lists the setup slack at every macro gate
+enable at each corner, and fails on any timing path through a grant or
+winner net of ``moc_rewrite`` to any of them. With ``MOC_GATE_BREAK=1`` it
+first joins one remap read gate's enable to a grant net, and then fails.
+Its figures are in the release 1.2 record.
+
+Power
+-----
+
+Release 1.1 draws 119.3 mW on the workload at SS (sign-off's power check,
+``runs/release-1.1.rst``). Architecture, 13 splits it from the same check:
+the macros take 84.5 mW, of which 10.8 mW are the requirements' assumed
+macro powers, which the check adds for each instance, and about 74 mW come
+from the macros' Liberty views. Nearly all of the latter is internal power
+at the clock pins, 1.345 pJ for each edge. With two edges a cycle, a clock
+pin that runs every cycle costs ``2 x 1.345 pJ x 1.1 GHz`` = 2.96 mW, and
+the 24 pins running free about 71 mW.
+
+The workload uses the macros far less than every cycle. In a workgroup of
+36.4 cycles a remap bank is written in 8 cycles (psum writes one word into
+every bank a cycle, eight cycles a slot), a staging macro is written and
+read about 31 times, a remap bank is read in most rewrite cycles, and a
+ring bank takes about 16 writes and 16 reads. Gating every macro clock pin
+by its port's use is planned to save about 26 mW, most of it at the remap
+write clocks (about 18 mW) and the remap read clocks (about 7 mW)
+(Architecture, 13). Sign-off's goal ``power_mw`` (``signoff/moc.toml``)
+therefore holds the workload at SS to 95 mW or less, with the throughput
+and cycle behaviour of release 1.1.
+
+``make enable-rates`` (``tests/trace/enable_rates.py``) runs the workload
+with a probe in every macro gate and gives, for each pin class, the share
+of clock edges at which the gate is open. It fails on a gate whose gated
+edges differ from the edges at which its enable or test enable was high.
+The rates and the release 1.2 power are in the release 1.2 record.
+
 Clock tree
 ----------
 
@@ -417,8 +724,10 @@ We build the tree ourselves in ``flow/cts.tcl`` from the placed sinks, so
 that its levels are fixed by the floorplan and not by a tool's choices. All
 clock cells are SLVT, for the shortest insertion delay. From the port the
 clock passes through seven cells to every flop: the root, one repeater, three
-levels of an H-tree, a tile buffer and a leaf driver. Macro clock pins hang
-on the tile buffers, one level higher.
+levels of an H-tree, a tile buffer and a leaf driver. From release 1.2 the
+same holds for every macro clock pin, whose leaf driver is its own clock
+gate. In release 1.1 the macro clock pins hung on the tile buffers, one
+level higher.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +766,8 @@ on the tile buffers, one level higher.
      - ``BUFx16f``
      - 236
      - In each level-3 region, one for each group of at most eight leaf
-       drivers or macro clock pins, 40 fF and 20 um.
+       drivers (macro clock gates included from release 1.2), 40 fF and
+       20 um.
    * - Leaf drivers
      - ``BUFx12f`` (free), ``ICGx8DC`` (gated)
      - 49 free, 801 gated
@@ -467,6 +777,10 @@ on the tile buffers, one level higher.
        clusters. The 48 inferred gates, each cloned once for each of its
        clusters, make 801 (753 clones) for the 14,507 gated flops, about
        18 a cluster. 86 of the leaves hold the 1,795 port registers.
+   * - Macro clock gates (release 1.2)
+     - ``ICGx8DC``
+     - 24
+     - One for each macro clock pin, not cloned, beside the pin.
    * - Port-leaf delay buffers
      - ``BUFx12f``
      - 29
@@ -475,16 +789,33 @@ on the tile buffers, one level higher.
        reached 67.8 ps of slew at TT against 60 ps on the first routed
        layout (``runs/route-9fc415d.rst``).
 
-In all the tree has 1,166 cells. Its trunk, which routes on M6 and M7
-only, is every clock net that drives a buffer or a clock gate
-(``flow/trunk.tcl``): the port net, the root and repeater nets, the H-tree
-nets, the tile nets that feed leaf drivers and the nets of the port-leaf
-delay buffers, 297 nets in all on the release layout
-(``runs/release-1.1/rules.txt``). Tile nets that drive macro clock pins
-alone route like the leaf nets.
+The counts are those of the release 1.1 layout, and release 1.2's are in
+the release 1.2 record. In all the tree has 1,166 cells. Its trunk, which
+routes on M6 and M7 only, is every clock net that drives a buffer or a
+clock gate (``flow/trunk.tcl``): the port net, the root and repeater nets,
+the H-tree nets, the tile nets that feed leaf drivers and the nets of the
+port-leaf delay buffers, 297 nets in all on the release 1.1 layout
+(``runs/release-1.1/rules.txt``). In release 1.1 the tile nets that drove
+macro clock pins alone routed like the leaf nets. From release 1.2 those
+tile nets feed macro clock gates and so belong to the trunk, while each
+gate's output net, which drives only its macro pin, routes like a leaf net.
+
+A macro clock gate leaves synthesis as ``ICGx1_ASAP7_75t_R``. The tree
+stage swaps it to the leaf gate cell, ``ICGx8DC_ASAP7_75t_SL``, and places
+it just outside the macro's halo (halo plus 0.5 um), level with the clock
+pin, on the pin's side. Its clock input joins the leaves that the tile
+buffers are built for, so the gate takes the place of a leaf driver, and
+its output net is listed to the tree builder as a gated net with the macro
+pin as its only sink (DR-15). Listing the gates' input nets as gated
+instead would hide the macro pins from the tree builder. The stage stops
+on a macro clock pin that is still on the port's clock net without a gate,
+and on a macro clock gate that drives anything besides its macro pin.
 
 The tree may insert at most 350 ps and skew at most 80 ps over all sinks,
-macro clock pins included, at each corner (``scripts/clock_report.py``). With
+macro clock pins included, at each corner (``scripts/clock_report.py``).
+After the tree stage ``make cts`` runs it with ``--macro-pins 24``, which
+also lists the arrival of every macro clock pin at each corner and fails
+unless there are exactly 24 (``reports/cts/clock.txt``). With
 seven cells and eight nets from the port to a flop, the insertion limit
 leaves about 44 ps for each stage at SS. The skew limit is spent mostly in
 the trunk, whose three quadrant branches differ in length (77, 103 and
@@ -555,11 +886,24 @@ extracted after the ECO, 5% OCV and the flow's constraints).
 So the routed tree inserts 301.8 ps at SS (48.2 ps inside the limit) and
 skews 61.6 ps (18.4 ps inside). At FF it is 195.7 and 42.9 ps. The spread
 is 26.5 ps at the tile inputs and 52.2 ps at the leaf drivers, and the leaf
-nets add the rest. The macros' clock pins skip the leaf level, so they see
-the clock one buffer earlier than the flops of their tile, which helps the
-SRAM inputs' 50 ps of hold. On the routed run of 76ee65a the same tree stage
-without the port leaves, the clearance rule and the scan order inserted
-320.3 ps and skewed 75.2 ps at SS.
+nets add the rest. In release 1.1 the macros' clock pins skipped the leaf
+level, so they saw the clock one buffer earlier than the flops of their
+tile, which helped the SRAM inputs' 50 ps of hold. On the routed run of
+76ee65a the same tree stage without the port leaves, the clearance rule and
+the scan order inserted 320.3 ps and skewed 75.2 ps at SS.
+
+The arrival table is release 1.1's. From release 1.2 the macro clock pins
+sit at the flops' depth, behind their gates. A gate placed below the old tile
+connection instead would have delayed only the 24 macro pins by one gate
+delay: with 61.6 ps of skew, a macro pin that was already late would break
+80 ps once the gate took more than about 18 ps, and the same delay would
+come off setup on the remap read data and add hold need on the macro
+inputs (DR-15). As a leaf driver the gate keeps the macros in step with the
+flops, but the macro inputs lose the one buffer of hold margin they had.
+Insertion and skew over all sinks, setup on the remap read data and the
+hold buffers at the macro inputs are judged after the tree stage, since
+placement with ideal clocks cannot show the gate's delay. The figures are
+in the release 1.2 record.
 
 Timing budget
 -------------
@@ -879,7 +1223,10 @@ Flow
 ----
 
 ORFS runs synthesis only (``flow/orfs/config.mk``): hierarchical, with clock
-gates inferred and only flops that have scan twins. The project's own Tcl
+gates inferred and only flops that have scan twins. Every module is kept
+(``SYNTH_MINIMUM_KEEP_SIZE = 0``), which keeps the two ring select copies
+apart, and every ``moc_clock_gate`` is mapped to the kit's integrated clock
+gate before synthesis proper (see Macro clock gates). The project's own Tcl
 stages then run floorplan, place, cts, grt, drt, eco and finish, each reading
 the previous stage's database from ``build/moc`` and writing its own.
 ``flow/stage.py`` reruns a stage only when the content of its inputs changes.
@@ -911,3 +1258,14 @@ testbench ``tb/moc_tb.sv`` plays a run against the block, with the exporter
 and clip-unit models keeping the interface rules and asserting them, and
 compares every output beat. The runs are listed in the README with their
 results, and the review cases they cover are in *Design review*.
+
+The bench is locked for release 1.2, and the reference model is unchanged.
+``make trace-compare`` (``tests/trace/run_traces.py``) builds the bench
+twice with assertions on, once on the RTL of release 1.1 (5a6ae30) and once
+on the working tree, runs all 11 bench runs on both and compares a trace of
+every port of ``moc`` at every rising edge of ``clk``. Before its verdict it
+shows the compare failing on a copy of a trace with ``exp_ready`` delayed
+by one cycle. On the release 1.2 RTL every run passes on both trees and
+every trace is cycle-identical (``TRACE PASS``), the adversarial run with
+every lookup in one remap bank included, with the wrapper assertions in
+force.

@@ -82,16 +82,28 @@ proc output_of {inst} {
   error "cts: [$inst getName] has no output"
 }
 
+# The gated list: each gate with the sinks on its output. A macro clock gate
+# (Architecture, 13) drives its macro's clock pin and nothing else.
 set gated_sinks [dict create]
+set macro_gates [dict create]
 foreach gate $gates {
   set output [output_of $gate]
   set sinks {}
+  set macro_pins 0
   foreach iterm [[$output getNet] getITerms] {
     if {$iterm eq $output} continue
-    if {![get_property [get_pins [$iterm getName /]] is_register_clock]} {
-      error "cts: [$iterm getName /] behind clock gate [$gate getName] is not a register clock pin"
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      incr macro_pins
+    } elseif {![get_property [get_pins [$iterm getName /]] is_register_clock]} {
+      error "cts: [$iterm getName /] behind clock gate [$gate getName] is not a register or macro clock pin"
     }
     lappend sinks [sink_of $iterm]
+  }
+  if {$macro_pins && ($macro_pins != 1 || [llength $sinks] != 1)} {
+    error "cts: clock gate [$gate getName] drives a macro clock pin and [expr {[llength $sinks] - 1}] other sinks"
+  }
+  if {$macro_pins} {
+    dict set macro_gates $gate 1
   }
   dict set gated_sinks $gate $sinks
 }
@@ -297,19 +309,41 @@ foreach {kind cluster} [leaf_clusters $free_sinks] {
 }
 set free_leaves $index
 
-# Macro clock pins skip the leaf level and hang on the tile buffers, one
-# buffer delay (about 20 ps at FF) ahead of the registers: the SRAMs' inputs
-# need 50 ps of hold, while their setup had about 150 ps to spare at SS on
-# the development tree (runs/cts-3c439e4.rst).
-foreach point $macro_sinks {
-  lappend leaves $point
+# Every macro clock pin is behind its own clock gate (Architecture, 13), which
+# takes the place of a leaf driver on the tile buffers.
+if {[llength $macro_sinks]} {
+  error "cts: [llength $macro_sinks] macro clock pins on the port's clock net, not behind a clock gate"
+}
+
+# A macro clock gate stands just outside its macro's halo, level with the
+# clock pin, on the pin's side.
+proc beside_macro_pin {point} {
+  lassign $point x y load iterm
+  set box [[$iterm getInst] getBBox]
+  set gap [expr {$::macro_halo + round(0.5 * $::dbu)}]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - $gap}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  list $x $y
 }
 
 # Gated leaves: the gate is cloned once a cluster and each copy drives its
 # cluster directly, so gated and free flops sit at the same depth (DR-12).
 set gated_leaves 0
+set macro_leaves 0
 dict for {gate sinks} $gated_sinks {
   $gate swapMaster [$db findMaster $leaf_gate]
+  if {[dict exists $macro_gates $gate]} {
+    set location [beside_macro_pin [lindex $sinks 0]]
+    place_at $gate $location
+    set input [clock_input_of $gate]
+    set lib_pin [lindex [get_lib_pins -quiet */$leaf_gate/[[$input getMTerm] getName]] 0]
+    lappend leaves [list {*}$location [get_property $lib_pin capacitance] $input]
+    incr macro_leaves
+    continue
+  }
   set gated_net [[output_of $gate] getNet]
   set index 0
   foreach {kind cluster} [leaf_clusters $sinks] {
@@ -334,7 +368,7 @@ dict for {gate sinks} $gated_sinks {
     odb::dbNet_destroy $gated_net
   }
 }
-puts "cts: $free_leaves free and $gated_leaves gated leaves from [llength $free_sinks] free sinks and [llength $gates] clock gates; [llength $macro_sinks] macro clock pins on the tile buffers"
+puts "cts: $free_leaves free and $gated_leaves gated leaves from [llength $free_sinks] free sinks and [expr {[llength $gates] - $macro_leaves}] clock gates; $macro_leaves macro clock gates on the tile buffers"
 puts "cts: [dict size $port_registers] port registers on [llength $port_leaves] leaves of their own"
 
 # Scan chains in leaf order. Each chain keeps the placement stage's order,

@@ -38,9 +38,9 @@ proc cut_copy_wire {net source} {
 if {[info exists ::env(MOC_CUT_REPAIR)]} {
   source [file join [file dirname [info script]] setup.tcl]
   source [file join [file dirname [info script]] backend.tcl]
+  source [file join [file dirname [info script]] trunk.tcl]
   moc_read_db $::env(MOC_CUT_REPAIR)
   set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
   set_routing_layers -signal M2-M7 -clock M6-M7
   set trunk [lmap name $::env(MOC_CUT_REPAIR_TRUNK) {$block findNet $name}]
   set others {}
@@ -74,50 +74,13 @@ if {[info exists ::env(MOC_CUT_REPAIR)]} {
         }
       }
     }
-    # pin windows, and the die less the windows in bands cut at every window edge
-    # 0.3 um. At 0.8 um (07e8e21, bfba19d) the round joined a trunk buffer's
-    # output and a tile buffer's input 1.2 um above it by a 1.46 um M3 wire
-    # through both windows (clock_trunk_3_6_output, release 1.1 builds), off
-    # M6/M7 beyond the 1 um the rule allows; pins beside a supply strap get
-    # their wider window in the detailed route stage's fourth trunk round.
-    set reach [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
-    set windows {}
-    foreach net $trunk {
-      foreach term [concat [$net getITerms] [$net getBTerms]] {
-        set box [$term getBBox]
-        lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-      }
-    }
-    set die [$block getDieArea]
-    set edges [list [$die yMin] [$die yMax]]
-    foreach window $windows {
-      lassign $window x1 y1 x2 y2
-      lappend edges [expr {max([$die yMin], min([$die yMax], $y1))}] [expr {max([$die yMin], min([$die yMax], $y2))}]
-    }
-    set edges [lsort -integer -unique $edges]
-    set cover {}
-    foreach y1 [lrange $edges 0 end-1] y2 [lrange $edges 1 end] {
-      set spans [lmap window $windows {
-        expr {[lindex $window 1] <= $y1 && [lindex $window 3] >= $y2 ? [list [lindex $window 0] [lindex $window 2]] : [continue]}
-      }]
-      set x [$die xMin]
-      foreach span [lsort -integer -index 0 $spans] {
-        lassign $span x1 x2
-        if {$x1 > $x} {
-          lappend cover [list $x $y1 $x1 $y2]
-        }
-        set x [expr {max($x, $x2)}]
-      }
-      if {$x < [$die xMax]} {
-        lappend cover [list $x $y1 [$die xMax] $y2]
-      }
-    }
-    foreach layer {M2 M3 M4 M5} {
-      foreach box $cover {
-        lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
-      }
-    }
+    # M2 to M5 blocked outside 0.3 um of the pins. At 0.8 um (07e8e21,
+    # bfba19d) the round joined a trunk buffer's output and a tile buffer's
+    # input 1.2 um above it by a 1.46 um M3 wire through both windows
+    # (clock_trunk_3_6_output, release 1.1 builds), off M6/M7 beyond the 1 um
+    # the rule allows; pins beside a supply strap get their wider window in
+    # the detailed route stage's fourth trunk round.
+    set blockages [moc_block_lower_layers $block [moc_pin_windows $block $trunk 0.3]]
   }
   # the trunk round keeps the access points of the round before, as the
   # trunk rounds of the stage do
@@ -275,44 +238,10 @@ proc cut_lines {block label hits} {
 # still move a trunk wire (clock_tile_63_output took a 1.1 um M3 segment in
 # the rebuild of 7b2ca7c); such a net is rerouted in the trunk round too.
 proc cut_off_layer_trunk {block} {
-  set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-  set found {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || ![moc_is_trunk $net]} continue
-    set windows {}
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-      set box [$term getBBox]
-      lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-    set off 0
-    $paths begin [$net getWire]
-    while {!$off && [$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia] || [[$shape getTechLayer] getName] in {M6 M7}} continue
-        set inside 0
-        foreach window $windows {
-          lassign $window x1 y1 x2 y2
-          if {$x1 <= [$shape xMin] && $y1 <= [$shape yMin] && [$shape xMax] <= $x2 && [$shape yMax] <= $y2} {
-            set inside 1
-            break
-          }
-        }
-        if {!$inside} {
-          set off 1
-          break
-        }
-      }
-    }
-    if {$off} {
-      lappend found [$net getName]
-    }
-  }
-  return $found
+  set trunk [lmap net [$block getNets] {
+    expr {[$net isSpecial] || [$net getWire] eq "NULL" || ![moc_is_trunk $net] ? [continue] : $net}
+  }]
+  lmap net [moc_off_layer_nets $block $trunk] {$net getName}
 }
 
 set cut_start [clock seconds]

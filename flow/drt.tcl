@@ -19,9 +19,13 @@ set_thread_count 8
 # run on M4 and M5 through other nets' windows: 51 nets were off M6/M7 after
 # round 1 and 45 after round 2, against 11 and 1 at 0.3 um. Round 4 routes
 # the nets still off M6/M7 with 0.8 um (within the 1 um that the clock-trunk
-# rule allows for pin access) around their own pins alone.
+# rule allows for pin access) around their own pins alone. Two such nets
+# whose widened windows come within trunk_group_gap um of each other could
+# run through each other's windows, so round 4 routes its nets in groups, in
+# order of name, no two such nets in one group, one pass for each group.
 set trunk_reach 0.3
 set trunk_reach_last 0.8
+set trunk_group_gap 2.0
 
 # The detailed router leaves its guides where a lower layer is cheaper, so
 # the trunk is routed first and alone, in sessions of its own, with M2 to
@@ -31,10 +35,14 @@ set trunk_reach_last 0.8
 # as they are. In one session, the second route then found the restored
 # guides unconnected (DRT-0218).
 if {[info exists ::env(MOC_TRUNK_PASS)]} {
-  set round $::env(MOC_TRUNK_PASS)
-  moc_read_db [expr {$round == 1 ? "$moc_build/5_grt.odb" : "$moc_build/6_trunk_[expr {$round - 1}].odb"}]
+  # pass 4 is the first group of round 4, 4_2 its second, and so on
+  set pass $::env(MOC_TRUNK_PASS)
+  lassign [split $pass _] round group
+  if {$group eq ""} {
+    set group 1
+  }
+  moc_read_db $::env(MOC_TRUNK_IN)
   set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
   set_routing_layers -signal M2-M7 -clock M6-M7
   set trunk {}
@@ -48,61 +56,6 @@ if {[info exists ::env(MOC_TRUNK_PASS)]} {
     }
   }
 
-  # pin boxes of the nets, widened by a reach in um
-  proc pin_windows {nets reach_um} {
-    set reach [expr {round($reach_um * $::dbu)}]
-    set windows {}
-    foreach net $nets {
-      foreach term [concat [$net getITerms] [$net getBTerms]] {
-        set box [$term getBBox]
-        lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-      }
-    }
-    return $windows
-  }
-
-  # M2 to M5 blocked over the die less the windows, in horizontal bands cut
-  # at every window edge
-  proc block_lower_layers {windows} {
-    set die [$::block getDieArea]
-    set edges [list [$die yMin] [$die yMax]]
-    foreach window $windows {
-      lassign $window x1 y1 x2 y2
-      lappend edges [expr {max([$die yMin], min([$die yMax], $y1))}] [expr {max([$die yMin], min([$die yMax], $y2))}]
-    }
-    set edges [lsort -integer -unique $edges]
-    set cover {}
-    for {set i 0} {$i < [llength $edges] - 1} {incr i} {
-      set y1 [lindex $edges $i]
-      set y2 [lindex $edges [expr {$i + 1}]]
-      set spans {}
-      foreach window $windows {
-        if {[lindex $window 1] <= $y1 && [lindex $window 3] >= $y2} {
-          lappend spans [list [lindex $window 0] [lindex $window 2]]
-        }
-      }
-      set x [$die xMin]
-      foreach span [lsort -integer -index 0 $spans] {
-        lassign $span x1 x2
-        if {$x1 > $x} {
-          lappend cover [list $x $y1 $x1 $y2]
-        }
-        set x [expr {max($x, $x2)}]
-      }
-      if {$x < [$die xMax]} {
-        lappend cover [list $x $y1 [$die xMax] $y2]
-      }
-    }
-    set blockages {}
-    foreach layer {M2 M3 M4 M5} {
-      foreach box $cover {
-        lappend blockages [odb::dbObstruction_create $::block [$::tech findLayer $layer] {*}$box]
-      }
-    }
-    return $blockages
-  }
-
   set guides [moc_save_guides $others]
   foreach net $others {
     $net setSpecial
@@ -111,50 +64,14 @@ if {[info exists ::env(MOC_TRUNK_PASS)]} {
     }
   }
 
-  # Trunk nets with a wire off M6 and M7 outside 1 um of their own pins,
-  # as the clock-trunk rule reads them
-  proc off_layer_nets {nets} {
-    set found {}
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    foreach net $nets {
-      if {[$net getWire] eq "NULL"} continue
-      set windows [pin_windows [list $net] 1.0]
-      set off 0
-      $paths begin [$net getWire]
-      while {!$off && [$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-          set shape [$path_shape cget -shape]
-          if {[$shape isVia] || [[$shape getTechLayer] getName] in {M6 M7}} continue
-          set inside 0
-          foreach window $windows {
-            lassign $window x1 y1 x2 y2
-            if {$x1 <= [$shape xMin] && $y1 <= [$shape yMin] && [$shape xMax] <= $x2 && [$shape yMax] <= $y2} {
-              set inside 1
-              break
-            }
-          }
-          if {!$inside} {
-            set off 1
-            break
-          }
-        }
-      }
-      if {$off} {
-        lappend found $net
-      }
-    }
-    return $found
-  }
-
   # Round 1: the whole trunk. Round 2: the nets that still left M6 and M7
   # after it, with their neighbours' wires taken up and their neighbours'
   # pins closed. A driver and a load a row or two apart had been joined by a
   # short M3 or M5 wire through the windows of other tree cells' pins
   # (routed run of 9fc415d). A neighbour is a trunk net with a window that
   # meets an offender's. Round 3: the neighbours, with every window open.
-  # Round 4: the nets still off M6/M7, their own windows widened.
+  # Round 4: the nets still off M6/M7, their own windows widened, in the
+  # groups that its first pass writes to trunk_groups.txt.
   set reroute_file $reports/trunk_reroute.txt
   switch $round {
     1 {
@@ -162,13 +79,13 @@ if {[info exists ::env(MOC_TRUNK_PASS)]} {
       set open $trunk
     }
     2 {
-      set offenders [off_layer_nets $trunk]
-      set offender_windows [pin_windows $offenders 0.3]
+      set offenders [moc_off_layer_nets $block $trunk]
+      set offender_windows [moc_pin_windows $block $offenders 0.3]
       set neighbours {}
       foreach net $trunk {
         if {$net in $offenders} continue
         set near 0
-        foreach window [pin_windows [list $net] 0.3] {
+        foreach window [moc_pin_windows $block [list $net] 0.3] {
           lassign $window x1 y1 x2 y2
           foreach other $offender_windows {
             lassign $other ox1 oy1 ox2 oy2
@@ -213,8 +130,21 @@ if {[info exists ::env(MOC_TRUNK_PASS)]} {
       set open $trunk
     }
     4 {
-      set route [off_layer_nets $trunk]
-      puts "drt: [llength $route] trunk nets off M6/M7 after round 3: [lmap net $route {$net getName}]"
+      set group_file $reports/trunk_groups.txt
+      if {$group == 1} {
+        set offenders [moc_off_layer_nets $block $trunk]
+        puts "drt: [llength $offenders] trunk nets off M6/M7 after round 3: [lmap net $offenders {$net getName}]"
+        set groups [moc_window_groups [lmap net $offenders {
+          list [$net getName] [moc_pin_windows $block [list $net] $::trunk_reach_last]
+        }] [expr {round($::trunk_group_gap * $dbu)}]]
+        puts "drt: [llength $groups] groups in round 4, one pass each: [join $groups {; }]"
+        set stream [open $group_file w]
+        puts $stream [join $groups \n]
+        close $stream
+      }
+      set stream [open $group_file]
+      set route [lmap name [lindex [split [string trim [read $stream]] \n] [expr {$group - 1}]] {$block findNet $name}]
+      close $stream
       set open $trunk
     }
   }
@@ -226,18 +156,18 @@ if {[info exists ::env(MOC_TRUNK_PASS)]} {
     }
     if {$round == 4} {
       set others_open [lmap net $open {expr {$net in $route ? [continue] : $net}}]
-      set windows [concat [pin_windows $others_open $::trunk_reach] [pin_windows $route $::trunk_reach_last]]
+      set windows [concat [moc_pin_windows $block $others_open $::trunk_reach] [moc_pin_windows $block $route $::trunk_reach_last]]
     } else {
-      set windows [pin_windows $open $::trunk_reach]
+      set windows [moc_pin_windows $block $open $::trunk_reach]
     }
-    set blockages [block_lower_layers $windows]
-    puts "drt: trunk round $round over [llength $route] nets, [llength $blockages] blockages"
-    detailed_route -no_pin_access -output_drc $reports/trunk_drc_$round.rpt -droute_end_iter 64 -verbose 1
+    set blockages [moc_block_lower_layers $block $windows]
+    puts "drt: trunk round $pass over [llength $route] nets, [llength $blockages] blockages"
+    detailed_route -no_pin_access -output_drc $reports/trunk_drc_$pass.rpt -droute_end_iter 64 -verbose 1
     foreach blockage $blockages {
       odb::dbObstruction_destroy $blockage
     }
   }
-  puts "drt: [llength [off_layer_nets $trunk]] trunk nets off M6/M7 after round $round"
+  puts "drt: [llength [moc_off_layer_nets $block $trunk]] trunk nets off M6/M7 after round $pass"
   foreach net $trunk {
     $net clearSpecial
   }
@@ -245,17 +175,30 @@ if {[info exists ::env(MOC_TRUNK_PASS)]} {
     $net clearSpecial
   }
   moc_restore_guides $guides
-  write_db $moc_build/6_trunk_$round.odb
+  write_db $moc_build/6_trunk_$pass.odb
   exit
 }
-# each round in a session of its own: a second detailed_route in one
-# session routed the first round's nets again, its blockages unseen
-foreach round {1 2 3 4} {
-  set ::env(MOC_TRUNK_PASS) $round
-  exec openroad -no_init -no_splash -threads 8 -exit [info script] > $reports/trunk_$round.log 2>@1
+# each pass in a session of its own: a second detailed_route in one
+# session routed the first round's nets again, its blockages unseen. Round
+# 4 takes a pass for each line of trunk_groups.txt, which its first pass writes.
+set passes {1 2 3 4}
+set ::env(MOC_TRUNK_IN) $moc_build/5_grt.odb
+for {set i 0} {$i < [llength $passes]} {incr i} {
+  set pass [lindex $passes $i]
+  set ::env(MOC_TRUNK_PASS) $pass
+  exec openroad -no_init -no_splash -threads 8 -exit [info script] > $reports/trunk_$pass.log 2>@1
+  set ::env(MOC_TRUNK_IN) $moc_build/6_trunk_$pass.odb
+  if {$pass eq "4"} {
+    set stream [open $reports/trunk_groups.txt]
+    set groups [split [string trim [read $stream]] \n]
+    close $stream
+    for {set group 2} {$group <= [llength $groups]} {incr group} {
+      lappend passes 4_$group
+    }
+  }
 }
-unset ::env(MOC_TRUNK_PASS)
-file copy -force $moc_build/6_trunk_4.odb $moc_build/6_trunk.odb
+file copy -force $::env(MOC_TRUNK_IN) $moc_build/6_trunk.odb
+unset ::env(MOC_TRUNK_PASS) ::env(MOC_TRUNK_IN)
 # the trunk alone, held to the clock-trunk rule; a failure is reported, not fatal here
 catch {exec openroad -python -no_init -no_splash scripts/check_rules.py --rule clock_trunk $moc_build/6_trunk.odb} rule
 set stream [open $reports/trunk_rule.txt w]

@@ -24,6 +24,14 @@ foreach layer {M5 M6 M8 M9} {
     -spacing [grid_value $layer spacing_um] -pitch [grid_value $layer pitch_um] \
     -offset [grid_value $layer offset_um]
 }
+# One more VSS M5 strap, half a pitch west of the first pair: the die's west edge
+# is the farthest point from the VSS bumps, and its flops drew their current 4.4 um
+# along the rails to a strap. The M6 straps now reach it, and M6-M8 stacks join them
+# to the west M9 pin above it. Own drop check (ir_final.tcl) on a copy of build B3
+# of release 1.1 with this strap added by odb: 1.93% VSS without, 1.78% with.
+add_pdn_stripe -grid core -layer M5 -width [grid_value M5 width_um] -nets VSS \
+  -pitch [grid_value M5 pitch_um] -number_of_straps 1 \
+  -offset [expr {[grid_value M5 offset_um] - [grid_value M5 pitch_um] / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -184,6 +184,36 @@ if {$moved != 4 * 256} {
   error "place: $moved ring write registers found, 1024 expected"
 }
 
+# Ring read select of each bank pair (DR-17): the cells of a pair's select
+# module, its register and its muxes, go into the column over the pair's two
+# banks, 2 um inside its sides so that legalization keeps them there. Left
+# where global placement put them, pair 0's muxes reached 42 um into pair 1's
+# column, towards the record registers of their bits (placement of 339ed69's
+# RTL), and its select nets went with them.
+set pair_margin [dbu 2]
+set pair 0
+foreach {west east} $ring_banks {
+  set x1 [expr {[[$west getBBox] xMin] + $pair_margin}]
+  set x2 [expr {[[$east getBBox] xMax] - $pair_margin}]
+  set cells 0
+  set pulled 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_ring/g_pair\\\[([0-9]+)\\\]\.u_select/} [$inst getName] -> index] || $index != $pair} continue
+    lassign [$inst getLocation] x y
+    set inside [expr {min(max($x, $x1), $x2 - [[$inst getMaster] getWidth])}]
+    if {$inside != $x} {
+      $inst setLocation $inside $y
+      incr pulled
+    }
+    incr cells
+  }
+  puts "place: ring read select of pair $pair: $cells cells, $pulled pulled into the pair's column"
+  if {$cells == 0} {
+    error "place: no cell of the ring read select of pair $pair"
+  }
+  incr pair
+}
+
 # scan chains and port buffers
 step "scan stitch"
 moc_scan_stitch $reports/scan_chains.csv

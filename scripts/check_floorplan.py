@@ -278,6 +278,56 @@ def check_macros(checks: Checks, block: odb.dbBlock, geometry: dict, width: int,
                   ", ".join(f"{len(insts)} {name}" for name, insts in groups.items()) + f"; {len(misses)} misses", misses)
 
 
+def check_ring_select(checks: Checks, block: odb.dbBlock, geometry: dict, classes: dict[str, str]) -> None:
+    """One read select copy per ring bank pair, by its pair's channel, its nets within its pair (DR-17)."""
+    dbu = block.getDbUnitsPerMicron()
+    misses: list[str] = []
+    ring = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == geometry["macros"]["ring"]["master"]),
+                  key=lambda inst: inst.getBBox().xMin())
+    pairs = geometry["macros"]["ring"]["pairs"]
+    if len(ring) != 2 * pairs:
+        checks.report("ring_select", False, f"{len(ring)} ring banks, expected {2 * pairs}")
+        return
+    copies: dict[int, list[odb.dbInst]] = {}
+    for inst in block.getInsts():
+        match = re.search(r"u_ring[./]g_pair\\?\[(\d+)\\?\][./]u_select[./]", inst.getName())
+        if match and classes.get(inst.getMaster().getName()) == "sequential":
+            copies.setdefault(int(match.group(1)), []).append(inst)
+    if sorted(copies) != list(range(pairs)):
+        misses.append(f"select copies for pairs {sorted(copies)}, expected {list(range(pairs))}")
+    # a pair's zone: the column over its two banks and their channel, from the
+    # south edge up to the clip edge at half height, where the record pins are
+    for pair, flops in sorted(copies.items()):
+        west, east = ring[2 * pair], ring[2 * pair + 1]
+        zone = (west.getBBox().xMin(), 0, east.getBBox().xMax(), block.getDieArea().yMax() // 2)
+        if len(flops) != 2:
+            misses.append(f"pair {pair}: {len(flops)} select flops, expected 2")
+        for flop in flops:
+            x, y = flop.getLocation()
+            if not (zone[0] <= x <= zone[2] and zone[1] <= y <= zone[3]):
+                misses.append(f"pair {pair}: {flop.getName()} at ({x / dbu:.1f}, {y / dbu:.1f}) is off its pair's zone")
+            # every load of the flop's outputs, through buffers and inverters, in the zone
+            pending = [iterm.getNet() for iterm in flop.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
+            seen = set()
+            while pending:
+                net = pending.pop()
+                if net.getName() in seen:
+                    continue
+                seen.add(net.getName())
+                for iterm in net.getITerms():
+                    if not iterm.isInputSignal():
+                        continue
+                    load = iterm.getInst()
+                    lx, ly = load.getLocation()
+                    if not (zone[0] <= lx <= zone[2] and zone[1] <= ly <= zone[3]):
+                        misses.append(f"pair {pair}: {flop.getName()} reaches {load.getName()} at ({lx / dbu:.1f}, {ly / dbu:.1f}), off its pair's zone")
+                    name = load.getMaster().getName()
+                    if name.startswith(("BUF", "INV", "HB")):
+                        pending += [out.getNet() for out in load.getITerms() if out.isOutputSignal() and out.getNet()]
+    checks.report("ring_select", not misses,
+                  f"{sum(len(flops) for flops in copies.values())} select flops in {len(copies)} pairs; {len(misses)} misses", misses)
+
+
 # scan
 
 def repeaters_reach(net: odb.dbNet, pins: dict[str, tuple[int, int]],
@@ -545,6 +595,7 @@ def main() -> int:
         check_utilization(checks, block, floorplan)
         check_pins(checks, block, geometry, width, height, Path(args.pin_order))
         check_macros(checks, block, geometry, width, height)
+        check_ring_select(checks, block, geometry, classes)
         check_scan(checks, block, classes, pins, Path(args.chains) if args.chains else None, args.before_stitch)
         check_layers(checks, block, limits)
         check_settings(checks, geometry, block)

@@ -92,6 +92,8 @@ def parse_arguments() -> argparse.Namespace:
     parser.add_argument("--clock", default="core_clk", help="SDC clock to measure")
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
     parser.add_argument("--threads", default=os.environ.get("MOC_THREADS", "4"))
+    parser.add_argument("--macro-pins", type=int, default=None, metavar="N",
+                        help="list every macro clock pin's arrival, and fail unless there are N")
     return parser.parse_args()
 
 
@@ -170,6 +172,17 @@ def main() -> int:
         for driver in sorted(groups):
             times = groups[driver]
             print(f"{corner:8}{driver:24}{len(times):>7}{min(times):>13.1f}{max(times):>11.1f}")
+
+    if arguments.macro_pins is not None:
+        macro_pins = sorted(pin for pin in kinds if kinds[pin].startswith("fake"))
+        corners = sorted(arrivals)
+        print()
+        print(f"macro clock pins: {len(macro_pins)}, arrival in ps")
+        print(f"{'pin':56}{'driver':24}" + "".join(f"{corner:>9}" for corner in corners))
+        for pin in macro_pins:
+            print(f"{pin:56}{drivers[pin]:24}" + "".join(f"{arrivals[corner][pin]:>9.1f}" for corner in corners))
+        if len(macro_pins) != arguments.macro_pins:
+            missed.append(f"{len(macro_pins)} macro clock pins, expected {arguments.macro_pins}")
 
     print()
     for miss in missed:

@@ -66,6 +66,13 @@ command = "openroad -python -no_init -no_splash scripts/check_rules.py --handoff
 says = "rule reserved_m7: FAIL"
 needs = ["build/moc/6_final.odb"]
 
+# Power on the workload at SS with the macro clock gates (Architecture, 13):
+# release 1.1 drew 119.3 mW with every macro clock pin running free; the plan
+# is 95 mW or less.
+[[goal]]
+figure = "power_mw"
+max = 95
+
 # hand-off views committed under views/ (make views-commit), held to the ones make views just built
 [[rebuilt]]
 built = "$build/views/moc.lef"
