@@ -175,12 +175,12 @@ proc flavour_of {master} {
   }
   return {}
 }
-proc swap_flavour {inst flavour} {
+proc swap_flavour {inst flavour {allowed {}}} {
   lassign [flavour_of [[$inst getMaster] getName]] stem old
   # the synthesis list bars the scan flops (SDF*), which the scan stage
   # swaps in itself; a scan flop may still change flavour
   foreach pattern $::dont_use {
-    if {[string match $pattern $stem$flavour] && ![string match SDF* $stem]} {
+    if {[string match $pattern $stem$flavour] && ![string match SDF* $stem] && $pattern ni $allowed} {
       return 0
     }
   }
@@ -244,11 +244,19 @@ proc faster_cell {pin} {
   if {[lindex $parts 1] eq "L" && double($::slvt_cells) / $::flavoured_cells >= 0.245} {
     return 0
   }
-  swap_flavour $inst [lindex $::flavours [expr {[lsearch $::flavours [lindex $parts 1]] - 1}]]
+  swap_flavour $inst [lindex $::flavours [expr {[lsearch $::flavours [lindex $parts 1]] - 1}]] $::setup_allowed
 }
-# Swaps go on to 5 ps of setup slack: sign-off's extraction and timer read a
-# few ps apart from the flow's (-0.1 ps left at 0 in the rebuild of 7b2ca7c).
-set setup_margin 5
+# Buffers on a failing setup path may go SLVT here. Synthesis bars SLVT
+# buffers only to keep the share of SLVT cells under 25% (flow/orfs/config.mk);
+# the swaps hold it under 24.5% themselves. With the bar, the ECO of release
+# 1.2's builds stopped swapping with 24 endpoints under 5 ps, on paths into
+# the ring's write-register gates where most delay is in LVT buffers.
+set setup_allowed {BUFx*_ASAP7_75t_SL}
+# Swaps go on to 10 ps of setup slack: sign-off's extraction and timer read a
+# few ps apart from the flow's (-0.1 ps left at 0 in the rebuild of 7b2ca7c),
+# and release 1.2 keeps sign-off's setup at or above release 1.1's +7.6 ps,
+# which a 5 ps target gave there.
+set setup_margin 10
 for {set pass 1} {$pass <= 8} {incr pass} {
   set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin]
   if {![llength $paths]} break
@@ -334,6 +342,27 @@ proc slower_driver {pin depth} {
   }
   return [slower_driver $worst [expr {$depth - 1}]]
 }
+# Drivers of slew misses one flavour faster, which keeps their footprint and
+# their wires. On release 1.2's builds one OR input of the ring's record
+# register was left at 321.1 ps against 320 after the route, 100 um from its
+# BUFx12f_R driver, and repair_design in the round below did not take it
+# under the limit.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  with_output_to_variable slew_report {report_check_types -max_slew -violators}
+  set changed 0
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $slew_report] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set driver [driver_of $pin]
+    if {$driver ne ""} {
+      incr changed [faster_cell $driver]
+    }
+  }
+  incr swaps_setup $changed
+  puts "eco: slew pass $pass, [sta::max_slew_violation_count] slew misses, $changed drivers one flavour faster"
+  if {!$changed} break
+}
+
 # Hold target at FF: 6 ps that the cluster's flat timing reads worse than
 # the block alone (the asap7 notes of signoff's closing help give 4 to 6 ps),
 # and 3 ps for the reroute of the nets that hold buffers split. Swaps go

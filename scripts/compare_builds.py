@@ -22,6 +22,7 @@ FILES = [
     "views/moc.lef", "views/moc_ss.lib", "views/moc_ff.lib",
     "views/moc_func.sdc", "views/moc_capture.sdc", "views/moc_shift.sdc",
     "reports/place/scan_chains.csv", "reports/cts/scan_chains.csv", "reports/cts/timing.txt",
+    "reports/cts/clock.txt", "reports/cts/gate_enables.txt", "reports/drt/trunk_groups.txt",
     "reports/grt/timing.txt", "reports/drt/timing.txt", "reports/eco/timing.txt",
     "reports/eco/cut_repair.txt", "reports/eco/cut_check.txt",
     "reports/final/clock.txt", "reports/final/hold_buffers.txt", "reports/final/l_util.txt",

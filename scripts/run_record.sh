@@ -12,6 +12,8 @@ out=runs/$name
 files=(
   stage_times.csv:stamps/times.csv
   port_leaves.txt:reports/cts/port_leaves.txt
+  cts_clock.txt:reports/cts/clock.txt
+  gate_enables.txt:reports/cts/gate_enables.txt
   grt_timing.txt:reports/grt/timing.txt
   drt_timing.txt:reports/drt/timing.txt
   eco_timing.txt:reports/eco/timing.txt
