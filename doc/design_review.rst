@@ -263,7 +263,11 @@ checked the power arithmetic. No requirement was eased.
        insertion at most 350 ps and skew at most 80 ps over all sinks;
        setup on the remap read data and hold buffers at the macro inputs
        against release 1.1
-     - release 1.2 record
+     - met with cost (release 1.2 record, build R1 of 9c577b2): the 24
+       macro pins at 260.2 to 297.9 ps at SS once routed, inside all sinks'
+       241.5 to 311.2 ps; insertion 311.2 ps and skew 69.7 ps (release 1.1:
+       301.8 and 61.6); setup at sign-off +5.7 ps, the worst path not on the
+       remap read data; hold buffers on macro inputs 454 (release 1.1: 347)
    * - DR-16
      - ``TL = 4``, requests of lanes 3 and 7 in bank 5 for different words:
        lane 7 loses and stays, so an enable register loaded from the
@@ -282,17 +286,28 @@ checked the power arithmetic. No requirement was eased.
        force (``make trace-compare``); ``tests/gate_assert/run.py``
      - ``adversarial`` and the other 10 runs pass with the assertions
        built in, every port cycle-identical to 5a6ae30; each of the five
-       assertions fires on its broken copy; gate enables: release 1.2
-       record
+       assertions fires on its broken copy; gate enables pass at the
+       tree stage of both release builds, worst enable slack +180.7 ps at SS
+       (release 1.2 record)
    * - DR-17
      - Both pairs' select registers load the same next state, so synthesis
        merges the identical flops and one select net crosses the ring
        again.
      - medium
-     - Each copy is a ``moc_ring_select`` module of its own, and synthesis
-       keeps every module. The placement check holds each copy and its
-       loads by its pair's banks.
+     - Each copy is a ``moc_ring_select`` module of its own, holding the
+       pair's select register and the muxes of its two banks, and
+       synthesis keeps every module; with the muxes in ``moc_ring``
+       synthesis merged both pairs' muxes into single cells. After global
+       placement every cell of a pair's module is pulled into the column
+       over the pair's two banks. The placement check holds each copy and
+       its loads in that column and its channel, from the south edge up
+       to half the die height, where the record pins are.
      - synthesized netlist: one ``moc_ring_select`` for each pair;
        placement: ``scripts/check_floorplan.py`` item ``ring_select``
-       (``make check-place``)
-     - release 1.2 record
+       (``make check-place``), seen failing with 46 misses on the
+       placement without the pull (the same netlist)
+     - met (release 1.2 record): two ``moc_ring_select`` in the netlist,
+       2 select flops each; ``ring_select`` passes on the placement and on
+       the global route of both release builds; the worst global-route path
+       into ``clip_rec_data`` has +112.8 ps at SS, its select net inside pair
+       1's module

@@ -8,8 +8,8 @@ one reset, the export port on its west edge, the clip port on the inner
 north-facing edge and sixteen scan chains. ``make views`` writes everything
 the cluster needs into ``build/moc/views``.
 
-The figures below come from the release layout (run record *Release 1.1: a
-build that repeats*, build B3)
+The figures below come from the release layout (run record *Release 1.2:
+macro clock gating*, build R1)
 and from ``make views`` and ``make check-views`` on its final database.
 
 Outline
@@ -117,6 +117,14 @@ the grid's straps below M9 and is obstruction in the abstract, not pin.
      - 57
      - 2.28 to 3.88
 
+On the workload at SS the block draws 79.4 mW (sign-off's power check on
+the release layout): 44.1 mW in the macros (their Liberty power plus the
+requirements' 10.8 mW), 11.6 mW in the clock network, 10.0 mW sequential
+and 13.7 mW combinational, 3.9 mW of it leakage. Every macro clock pin is
+gated by its port's use; with ``scan_en`` high every gate is open. The
+Liberty timing models carry no power groups, so a cluster power analysis
+takes the block's figure from here or runs on ``moc.v`` with the SPEF.
+
 The block's drop is judged with these assumptions (*Specification of moc*,
 Power grid):
 
@@ -136,11 +144,11 @@ Power grid):
    * - Macros
      - 4 x 1.5 + 2 x 0.8 + 8 x 0.4 = 10.8 mW
    * - Cells
-     - 34.7 mW, from sign-off's power run
+     - 35.3 mW, from sign-off's power run
 
-With these, the routed block drops 1.44% on VDD and 1.93% on VSS
+With these, the routed block drops 1.49% on VDD and 1.79% on VSS
 (``make ir-spec`` on the release layout), so both rails are within the
-limit, VSS by 0.07 points. Sign-off's own drop figure (5.1% and 5.9%) counts
+limit, VSS by 0.21 points. Sign-off's own drop figure (2.56% and 3.18%) counts
 the macros' Liberty power on top of these macro powers and is not the one
 the requirement is judged by. The
 cluster's own grid and bumps add their drop to ours, so the cluster must
@@ -153,7 +161,9 @@ Clock
 ``clk`` is the only clock port, on M5 at x = 100.62 on the south edge. It
 carries ``core_clk`` (909 ps) in the modes ``func`` and ``capture`` and
 ``scan_clk`` (10 ns) in ``shift``. The tree inside is built and balanced
-over all 15,070 sinks, the 24 macro clock pins included.
+over all 15,074 sinks, the 24 macro clock pins included; each macro clock
+pin has its own clock gate inside the block, open whenever ``scan_en`` is
+high.
 
 .. list-table::
    :header-rows: 1
@@ -164,19 +174,19 @@ over all 15,070 sinks, the 24 macro clock pins included.
      - Skew (ps)
      - Model, min to max tree path (ps)
    * - SS
-     - 240.2
-     - 301.8
-     - 61.6
-     - 181.1 to 246.2
+     - 241.5
+     - 311.2
+     - 69.7
+     - 181.9 to 254.9
    * - FF
-     - 152.8
-     - 195.7
-     - 42.9
-     - 126.5 to 171.7
+     - 153.6
+     - 206.1
+     - 52.6
+     - 127.1 to 181.6
 
 The first three columns are the late rise arrival at every sink with the
 block's constraints (a ``BUFx4`` driving ``clk``) and 5% OCV
-(``runs/release-1.1/clock.txt``). The last is what the timing models give
+(``runs/release-1.2/clock.txt``). The last is what the timing models give
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` for a rising edge,
 with an ideal edge at ``clk`` and no derate. A tree builder that balances the
 cluster's registers against ``moc`` reads these. The first three columns are
@@ -219,7 +229,7 @@ shifts, at ``scan_clk`` (100 MHz) on ``clk``. In ``func`` and ``capture``,
 Each scan flop passes its inverted output to the next, so a chain of odd
 length delivers the complement of what was shifted in. A bit reaches
 ``scan_out[n]`` after as many shift edges as its chain has flops. The chains
-hold 15,046 flops (``reports/cts/scan_chains.csv`` of the build), and the
+hold 15,050 flops (``reports/cts/scan_chains.csv`` of the build), and the
 flush through all sixteen passes on the final netlist of the release
 layout.
 
@@ -230,8 +240,8 @@ The cluster times ``moc`` flat, and the asap7 notes of signoff's closing
 help read hold inside a block 4 to 6 ps worse there than in the block
 alone. The ECO therefore holds every endpoint to 9 ps of hold at FF on
 the block's extracted parasitics (6 ps for that, 3 ps for the reroute of
-the nets that hold buffers split), and sign-off of release 1.1 reads
-+9.0 ps at FF in every mode.
+the nets that hold buffers split), and sign-off of release 1.2 reads
++8.2 ps at FF in every mode.
 
 Port budgets
 ------------
@@ -320,7 +330,7 @@ an SDC without a driving cell, which the model would count into every arc.
 two interfaces, at a rising and a falling edge, flat (``moc.v`` with the
 corner's SPEF) and through the corner's model, both with ``moc_model.sdc``,
 and compares them. It allows 2 ps, four times the largest difference seen on
-sound views (0.5 ps on the views of 76ee65a, 0.3 ps on the release's). A driving cell counted into the arcs would add about 25 ps.
+sound views (0.5 ps on the views of 76ee65a, 0.3 ps on release 1.1's, 0.5 ps on release 1.2's). A driving cell counted into the arcs would add about 25 ps.
 
 .. list-table::
    :header-rows: 1
@@ -331,17 +341,17 @@ sound views (0.5 ps on the views of 76ee65a, 0.3 ps on the release's). A driving
      - Early clock-to-output, model later by up to (ps)
    * - SS
      - 0.0
-     - 0.3
-     - 20.1
+     - 0.5
+     - 20.7
    * - FF
      - 0.0
-     - 0.3
-     - 11.6
+     - 0.5
+     - 11.7
 
 A model has one delay table for each output arc, the late one, so its early
 clock-to-output is later than the block's own. Hold checks at the cluster on
 paths that start at ``moc``'s outputs are therefore optimistic by up to
-11.6 ps at FF. Keep that margin there, or time those paths flat with
+11.7 ps at FF. Keep that margin there, or time those paths flat with
 ``moc.v``, the SPEF and ``moc_func.sdc``.
 
 Rebuilding the views
@@ -354,8 +364,8 @@ Rebuilding the views
      - Does
    * - ``make views``
      - Writes ``build/moc/views`` from ``build/moc/6_final.odb`` and
-       ``6_final.gds`` (8.8 minutes on eight threads for the release
-       layout, with a second build beside it)
+       ``6_final.gds`` (8.3 minutes on eight threads for the release
+       layout)
    * - ``make check-views``
      - Checks the abstract against the database and the models against
        flat timing

@@ -23,7 +23,8 @@ reports.
 Release 1.2 changes the RTL after freeze in two places (Architecture, 13).
 Every macro clock pin gets its own clock gate, which is the power job of
 the release (see Macro clock gates and Power). The ring's read select is
-held in one register for each bank pair (see Output ring), because the
+held in one register for each bank pair, with that pair's muxes (see
+Output ring), because the
 worst path after global route in the clean rebuild of release 1.0 was a
 ring read into ``clip_rec_data`` and a repeater of the same net class
 missed its slew limit. Units, macros, ports, pin order, outline, rules and constraints
@@ -256,9 +257,10 @@ on the release layout (``runs/release-1.1/l_util.txt``), of which 1,166 are
 clock tree cells and 1,889 hold buffers.
 
 The table is that of the frozen RTL. Release 1.2 adds 24 macro clock gates
-in the macro wrappers and 4 select flops in the ring (two
-``moc_ring_select`` modules of two bits), and its synthesized counts are in
-the release 1.2 record.
+in the macro wrappers and 4 select flops in the ring, which sit with the
+ring's read muxes in two ``moc_ring_select`` modules (see Output ring): at
+``TL = 4`` it synthesizes to 58,516 cells (21.7% SLVT) and routes to 66,398
+without fill (release 1.2 record, build R1 of 9c577b2).
 
 Staging
 ~~~~~~~
@@ -323,30 +325,54 @@ channel (see Channels). The output register loads the oldest pending beat,
 whose low record comes from bank ``r mod 4`` and whose high record from
 the next bank. In release 1.1 one two-bit select, taken from the pending
 slot, steered all 512 bits of both halves, so its nets crossed between the
-pairs through repeater chains. From release 1.2 each pair has a select
-register of its own (``u_ring.g_pair[p].u_select``, a ``moc_ring_select``)
-that steers only its own two banks:
+pairs through repeater chains. From release 1.2 each pair has a read
+select of its own (``u_ring.g_pair[p].u_select``, a ``moc_ring_select``
+with ``PAIR = p``), which holds its own copy of the two-bit select
+register, not reset, and the muxes of the pair's two banks, ``2p`` (west)
+and ``2p + 1`` (east):
 
 * Both registers load ``select_next``, the bank bits of the slot that the
   oldest pending beat will hold in the next cycle. With ``read_next =
   pending_read[0] ^ output_load``, that is ``next_slot[1:0]`` when the
   beat being issued goes into the pending entry ``read_next``, and
   ``pending_slot[read_next][1:0]`` otherwise.
-* Pair ``p`` gives the low record when ``select[1] == p``, from bank ``2p +
-  select[0]``, and the high record when bit 1 of ``select + 1`` is ``p``.
-  Otherwise its part is zero.
-* Each half of ``clip_rec_data`` is the OR of the two pairs' parts.
+* ``low_part`` is ``select[0] ? east_rdata : west_rdata`` when
+  ``select[1] == PAIR`` and zero otherwise; ``high_part`` is the same
+  with ``second = select + 1`` in place of ``select``.
+* The ring ORs the two pairs' parts: the low half of ``clip_rec_data``
+  is pair 0's ``low_part`` OR pair 1's, the high half likewise from
+  ``high_part``.
 
 For example, with the oldest beat at slot 7 the select is 3: pair 1 gives
 the low record from bank 3 and pair 0 the high record from bank 0.
 
 The two registers always hold the same value, so synthesis would merge
 them. They stay apart because each is a module of its own and synthesis
-keeps every module (``SYNTH_MINIMUM_KEEP_SIZE = 0``). The placement check
-(``scripts/check_floorplan.py``, item ``ring_select``, in ``make
-check-place``) holds each copy, and every load reached from it through
-buffers and inverters, within its pair's banks and channel or up to 20 um
-above them.
+keeps every module (``SYNTH_MINIMUM_KEEP_SIZE = 0``). The muxes are in the
+same module for the same reason. In the first synthesis of the per-pair
+registers the muxes were still in ``moc_ring``, and synthesis merged both
+pairs' muxes into single cells for each bit, so both select copies reached
+loads across both pairs' columns: in its placement pair 0's select loads
+lay from x = 140 to 278 um. In a module of their own each pair's muxes
+stay apart. Synthesis maps the two modules without SLVT cells (see Flow).
+
+After global placement ``flow/place.tcl`` pulls every cell of a pair's
+select module, its register and its muxes, into the column over the pair's
+two banks: x from the west bank's west edge to the east bank's east edge,
+2 um inside each side so that legalization keeps the cells there, and y
+unchanged. Left where global placement put them, pair 0's muxes reached
+42 um into pair 1's column (to x = 248 um), towards the record registers
+of their bits (placement of 339ed69's RTL). With the pull, placement moved
+54 cells of pair 0 and none of pair 1 (the stage's ``place: ring read
+select of pair`` lines).
+
+The placement check (``scripts/check_floorplan.py``, item ``ring_select``,
+in ``make check-place``) holds the two select flops of each pair, and every
+load reached from them through buffers and inverters, in the pair's zone:
+the column over its two banks and their channel, from the south edge up to
+half the die height, the clip edge, where the record pins are. On the
+placement without the pull (the same netlist) it failed with 46 misses,
+and with the pull it passes.
 
 Memories and their models
 -------------------------
@@ -476,6 +502,9 @@ register file wrappers write whole words (``wmask_in`` all ones).
      - 256
      - Read data, unchanged by a write
 
+``moc_ring_select`` has one parameter, ``PAIR``, the number of its bank
+pair (0 or 1).
+
 .. list-table:: ``moc_clock_gate`` and ``moc_ring_select``
    :header-rows: 1
 
@@ -515,10 +544,27 @@ register file wrappers write whole words (``wmask_in`` all ones).
      - 2
      - Bank bits of the oldest pending beat's slot in the next cycle
    * - ``moc_ring_select``
-     - ``select``
+     - ``west_rdata``
+     - in
+     - 256 (``REC_W``)
+     - Read data of bank ``2 * PAIR``
+   * - ``moc_ring_select``
+     - ``east_rdata``
+     - in
+     - 256 (``REC_W``)
+     - Read data of bank ``2 * PAIR + 1``
+   * - ``moc_ring_select``
+     - ``low_part``
      - out
-     - 2
-     - The same, registered, not reset
+     - 256 (``REC_W``)
+     - The pair's part of the beat's low record, zero when the first slot
+       is in the other pair
+   * - ``moc_ring_select``
+     - ``high_part``
+     - out
+     - 256 (``REC_W``)
+     - The pair's part of the beat's high record, zero when the slot after
+       it is in the other pair
 
 Throughput and latency
 ----------------------
@@ -686,7 +732,8 @@ clock tree stage's database) lists the setup slack at every macro gate
 enable at each corner, and fails on any timing path through a grant or
 winner net of ``moc_rewrite`` to any of them. With ``MOC_GATE_BREAK=1`` it
 first joins one remap read gate's enable to a grant net, and then fails.
-Its figures are in the release 1.2 record.
+On both release 1.2 builds it passes, the worst enable slack +180.7 ps at
+SS (remap bank 7's read gate; release 1.2 record).
 
 Power
 -----
@@ -715,7 +762,11 @@ and cycle behaviour of release 1.1.
 with a probe in every macro gate and gives, for each pin class, the share
 of clock edges at which the gate is open. It fails on a gate whose gated
 edges differ from the edges at which its enable or test enable was high.
-The rates and the release 1.2 power are in the release 1.2 record.
+On the workload (RTL of aaac93a) the gates are open at 0.207 of the edges
+(remap write), 0.344 (remap read, mean of eight), 0.653 and 0.694 (staging
+write and read) and 0.827 (ring). Sign-off's power on the release 1.2 layout
+is 79.4 mW at SS, 44.1 mW of it in the macros (release 1.1: 119.3 and 84.5;
+release 1.2 record).
 
 Clock tree
 ----------
@@ -789,8 +840,9 @@ level higher.
        reached 67.8 ps of slew at TT against 60 ps on the first routed
        layout (``runs/route-9fc415d.rst``).
 
-The counts are those of the release 1.1 layout, and release 1.2's are in
-the release 1.2 record. In all the tree has 1,166 cells. Its trunk, which
+The counts are those of the release 1.1 layout; release 1.2 adds the 24
+macro clock gates as leaf drivers (release 1.2 record). In all the tree of
+release 1.1 has 1,166 cells. Its trunk, which
 routes on M6 and M7 only, is every clock net that drives a buffer or a
 clock gate (``flow/trunk.tcl``): the port net, the root and repeater nets,
 the H-tree nets, the tile nets that feed leaf drivers and the nets of the
@@ -902,8 +954,11 @@ inputs (DR-15). As a leaf driver the gate keeps the macros in step with the
 flops, but the macro inputs lose the one buffer of hold margin they had.
 Insertion and skew over all sinks, setup on the remap read data and the
 hold buffers at the macro inputs are judged after the tree stage, since
-placement with ideal clocks cannot show the gate's delay. The figures are
-in the release 1.2 record.
+placement with ideal clocks cannot show the gate's delay. On the release
+1.2 layout the macro pins arrive at 260.2 to 297.9 ps at SS, inside all
+sinks' 241.5 to 311.2 ps (insertion 311.2 ps, skew 69.7 ps; release 1.1:
+301.8 and 61.6), and the macro inputs take 454 hold buffers (release 1.1:
+347; release 1.2 record).
 
 Timing budget
 -------------
@@ -1226,9 +1281,15 @@ ORFS runs synthesis only (``flow/orfs/config.mk``): hierarchical, with clock
 gates inferred and only flops that have scan twins. Every module is kept
 (``SYNTH_MINIMUM_KEEP_SIZE = 0``), which keeps the two ring select copies
 apart, and every ``moc_clock_gate`` is mapped to the kit's integrated clock
-gate before synthesis proper (see Macro clock gates). The project's own Tcl
-stages then run floorplan, place, cts, grt, drt, eco and finish, each reading
-the previous stage's database from ``build/moc`` and writing its own.
+gate before synthesis proper (see Macro clock gates). ABC maps the
+``moc_ring_select`` modules first, without SLVT cells (``abc -dont_use
+*_ASAP7_75t_SL`` on ``moc_ring_select*`` in ``flow/orfs/synth.tcl``), and
+then the rest. Mapped in one ``abc`` run with the rest, their muxes came
+out 2,055 more SLVT cells in the ring, 25.1% SLVT of all cells at
+synthesis against the 25% of Requirements, 6. Mapped apart they give
+21.7% (synthesis of 339ed69, ``reports/synth/cells.txt``). The project's
+own Tcl stages then run floorplan, place, cts, grt, drt, eco and finish,
+each reading the previous stage's database from ``build/moc`` and writing its own.
 ``flow/stage.py`` reruns a stage only when the content of its inputs changes.
 
 A build repeats: two builds of one commit give the same database at every

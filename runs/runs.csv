@@ -15,3 +15,6 @@ builds-eeee0fe,eeee0fe,6_drt (two builds side by side from empty folders; stoppe
 trunk-07e8e21,07e8e21,6_drt (trunk rounds on the global route of builds-eeee0fe; stopped after round 2 with 45 trunk nets off M6/M7),,,,0,not run,,,runs/release-1.1.rst
 builds-bfba19d,bfba19d,6_eco (two builds from copies of builds-eeee0fe's first five stages; detailed route equal and clean; stopped in the ECO after its cut repair left clock_trunk_3_6_output off M6/M7),-11.7 (detailed route),-66.5 (detailed route),-11.0 (FF; detailed route),0,0 router violations,,,runs/release-1.1.rst
 release-1.1,5a6ae30,signoff (whole run of b4503b8 on build B3; B3 and B4 equal in all 39 stage outputs; first five stages copied from builds-eeee0fe),+7.6,0,+9.0 (FF),0,0 (signoff drc passes),11240,0.546,runs/release-1.1.rst
+dev-339ed69,339ed69,5_grt (development builds: D3 and D4 of 339ed69's RTL, D1 and D2 of earlier uncommitted forms of it; D3's global route stopped),-11.9 (tree; D3),-39.6 (tree; D3),+5.3 (FF; tree; D3),not run,not run,,0.515,runs/release-1.2.rst
+builds-aaac93a,aaac93a,6_eco (two builds side by side from empty folders; equal up to the ECO; the ECO stopped on a slew miss of 321.1 ps left),-16.4 (ECO),-181.0 (ECO),+8.5 (FF; ECO),0,0 router violations,,,runs/release-1.2.rst
+release-1.2,9c577b2,signoff (whole run of 2bf2eb7 on build R1; R1 and R2 from empty folders equal in all 42 stage outputs; ECO and later stages at 9c577b2),+5.7,0,+8.2 (FF),0,0 (signoff drc passes),11316,0.548,runs/release-1.2.rst
