@@ -1305,9 +1305,12 @@ it takes off M6 and M7 go to the ECO, which stops on any router violation,
 any router via next to a pin's own V1 cut, any trunk net off M6 and M7 and
 any slew or capacitance violation left after its last route. Its last route
 is a route of the whole database, the router's own check of what the cut
-repair merged in. The ECO holds FF hold to a target of 9 ps (6 ps for the
-cluster's flat timing, 3 ps for the reroute of split nets), with flavour
-swaps first and hold buffers for what they leave.
+repair merged in. The ECO takes cells on setup paths under 10 ps one
+flavour faster (buffers may go SLVT there, the share held under 24.5%;
+from release 1.2, 9c577b2), then the drivers of slew misses, and holds FF
+hold to a target of 9 ps (6 ps for the cluster's flat timing, 3 ps for the
+reroute of split nets), with flavour swaps first and hold buffers for what
+they leave.
 
 Verification
 ------------

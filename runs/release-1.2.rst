@@ -75,6 +75,13 @@ What changed since release 1.1, and why
        on release 1.1's build B3: the moved procedures give the old copies'
        results on its trunk rounds' databases; the grouping splits near nets
        and keeps far ones together
+   * - The ECO's setup swaps may take buffers to SLVT (the synthesis list
+       bars SLVT buffers; the swaps hold the share under 24.5%) and go on to
+       10 ps; the drivers of slew misses go one flavour faster before the
+       round's ``repair_design`` (9c577b2)
+     - The ECO of aaac93a's builds stopped at -16.4 ps with 24 endpoints
+       under its 5 ps target that no swap could take, and on one slew miss
+       of 321.1 ps (run 5 below)
    * - A goal of at most 95 mW on ``power_mw`` in ``signoff/moc.toml``
        (aaac93a)
      - Architecture, 13
@@ -204,8 +211,8 @@ Own measures of the final database (``make routed-report``, R1): insertion
 record-queue flops of ``u_xbus`` behind gated leaves (309.9 to 311.2 ps),
 the earliest the reset stage (241.5 ps); the cause of the 9.4 ps more
 insertion than release 1.1 was not traced further. 2,078 hold buffers, 1,159
-on ports, 454 on macro inputs (release 1.1: 347), since the macro pins now
-sit at the flops' depth instead of one buffer ahead (DR-15;
+on ports, 454 on macro inputs (release 1.1: 347); the macro pins now sit at
+the flops' depth, where release 1.1 had them one buffer ahead (DR-15;
 ``release-1.2/hold_buffers.txt``); SLVT 21.5%; L utilization 54.8%; 66,398
 cells; the three rules pass (``release-1.2/rules.txt``). Check-views passes
 (``release-1.2/abstract.txt``, ``release-1.2/model.txt``); the scan flush
