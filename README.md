@@ -52,7 +52,7 @@ Build R2, beside it, gave the same stage outputs.
 | Cells | about 48,000 (ceiling 96,000) | 58,516 synthesized (TL = 4), 66,398 routed without fill | 58,247, 65,957 | 22% over the estimate at synthesis, reported as it is |
 | Outline | at most 47,704 um2 | 47,703.4 um2 | the same | met |
 | SLVT share | at most 25% of cells | 21.5% (routed) | 22.4% | met |
-| L utilization | 50% at the floorplan | 50.5% at the floorplan, 54.8% routed (fill not counted) | 50.0%, 54.6% | met |
+| L utilization | 50% at the floorplan | 50.5% at the floorplan (check-place in the CI trial of dd8d74a), 54.8% routed (fill not counted) | 50.0%, 54.6% | met |
 | Setup, func and capture, SS | 0 or better; release 1.1's +7.6 ps kept (issue) | +5.7 ps | +7.6 ps | met; 1.1's margin not kept |
 | Hold, every mode, FF | 0 or better; 6 ps kept for the cluster's flat timing | +8.2 ps (from the ECO's swaps and 8 hold buffers) | +9.0 ps | met |
 | Clock insertion over all sinks (extracted) | at most 350 ps | 311.2 ps SS, 206.1 ps FF | 301.8, 195.7 | met, 9.4 ps more than 1.1 |
