@@ -18,7 +18,7 @@ STAGE = $(PYTHON) flow/stage.py
 RTL = rtl/moc_pkg.sv $(filter-out rtl/moc_pkg.sv,$(wildcard rtl/moc*.sv))
 TECH = flow/setup.tcl flow/geometry.json flow/padding.tcl
 
-.PHONY: gate-enables-fault gate-assert all test model cases bench macros synth floorplan place early-synth early-place check-place faults xcheck latency trace-compare enable-rates scan-flush cts grt drt finish eco views check-views views-commit check-routed routed-report signoff ir-spec clean
+.PHONY: gate-enables-fault gate-assert rtl-monitors all test model cases bench macros synth floorplan place early-synth early-place check-place faults xcheck latency trace-compare enable-rates scan-flush cts grt drt finish eco views check-views views-commit check-routed routed-report signoff ir-spec clean
 
 all: place
 
@@ -85,7 +85,7 @@ drt: grt
 	  env MOC_THREADS=$(BE_THREADS) $(OPENROAD) -no_init -threads $(BE_THREADS) -exit flow/drt.tcl
 
 eco: drt
-	$(STAGE) 6_eco --inputs $(MOC_BUILD)/6_drt.odb constraints $(TECH) flow/backend.tcl flow/padding.tcl flow/trunk.tcl flow/eco.tcl flow/cut_repair.tcl scripts/check_rules.py \
+	$(STAGE) 6_eco --inputs $(MOC_BUILD)/6_drt.odb constraints $(TECH) flow/backend.tcl flow/padding.tcl flow/trunk.tcl flow/eco.tcl flow/eco_swaps.tcl flow/cut_repair.tcl scripts/check_rules.py \
 	  --outputs $(MOC_BUILD)/6_eco.odb -- \
 	  env MOC_THREADS=$(BE_THREADS) $(OPENROAD) -no_init -threads $(BE_THREADS) -exit flow/eco.tcl
 
@@ -156,6 +156,10 @@ xcheck:
 gate-assert:
 	$(PYTHON) tests/gate_assert/run.py --work build/gate_assert --threads $(MOC_THREADS)
 
+# a monitor on every macro clock gate and the remap kept-flag assertion, on the RTL and seen failing on broken copies
+rtl-monitors:
+	$(PYTHON) tests/rtl_monitors/run.py --work build/rtl_monitors --threads $(MOC_THREADS)
+
 # latency check coverage: triangles the RTL latency assertion judged, per bench run
 latency:
 	$(PYTHON) tests/latency/run_latency.py --work build/latency --threads 4
@@ -179,7 +183,7 @@ faults: place
 	bash tests/faults/run.sh $(MOC_BUILD)/3_place.odb
 
 # the continuous-integration test: function, then the flow through global placement
-test: model macros xcheck latency gate-assert trace-compare
+test: model macros xcheck latency gate-assert rtl-monitors trace-compare
 	signoff run signoff/moc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) early-synth early-place check-place
 

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] trunk.tcl]
+source [file join [file dirname [info script]] eco_swaps.tcl]
 moc_read_db [expr {[info exists ::env(MOC_ECO_DATABASE)] ? $::env(MOC_ECO_DATABASE) : "$moc_build/6_drt.odb"}]
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
@@ -13,14 +14,6 @@ set reports $moc_build/reports/eco
 file mkdir $reports
 set start_time [clock seconds]
 set block [ord::get_db_block]
-
-# cells that may not be used: the synthesis list
-set config [open flow/orfs/config.mk]
-# a line that ends in a backslash continues on the next
-if {![regexp -line {^\s*(?:override\s+)?(?:export\s+)?DONT_USE_CELLS\s*=\s*(.*)$} [regsub -all {\\\n} [read $config] " "] -> dont_use]} {
-  error "eco: no DONT_USE_CELLS in flow/orfs/config.mk"
-}
-close $config
 
 # Parasitics of the routed database come from a session of its own:
 # extract_parasitics drops the router's patches from the database that it
@@ -168,53 +161,7 @@ set summary [timing_summary before]
 
 # Flavour swaps first: they keep the footprint and the pins, so the routed
 # metal stays as it is. Hold misses that they leave get buffers below.
-set flavours {SL L R}
-proc flavour_of {master} {
-  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
-    return [list $stem $flavour]
-  }
-  return {}
-}
-proc swap_flavour {inst flavour {allowed {}}} {
-  lassign [flavour_of [[$inst getMaster] getName]] stem old
-  # the synthesis list bars the scan flops (SDF*), which the scan stage
-  # swaps in itself; a scan flop may still change flavour
-  foreach pattern $::dont_use {
-    if {[string match $pattern $stem$flavour] && ![string match SDF* $stem] && $pattern ni $allowed} {
-      return 0
-    }
-  }
-  set master [[ord::get_db] findMaster $stem$flavour]
-  if {$master eq "NULL"} {
-    return 0
-  }
-  $inst swapMaster $master
-  incr ::slvt_cells [expr {($flavour eq "SL") - ($old eq "SL")}]
-  return 1
-}
-
-# the core cell behind a pin that a flavour swap may change: no tree cell,
-# clock gate or latch, and a flop only where asked (a launching flop, for hold)
-proc swappable_cell {pin {flops 0}} {
-  set cell [get_cells -quiet -of_objects $pin]
-  if {$cell eq ""} {
-    return NULL
-  }
-  # by the timer's object: a name with brackets is escaped in the database
-  set inst [sta::sta_to_db_inst $cell]
-  if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
-    return NULL
-  }
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[string match clock_* $name] || [regexp {^(ICG|DHL|DLL)} $master]} {
-    return NULL
-  }
-  if {!$flops && [regexp {^(SDF|DFF)} $master]} {
-    return NULL
-  }
-  return $inst
-}
+# The swaps and the synthesis list they keep to are in flow/eco_swaps.tcl.
 
 # cells with a flavour, and those in SLVT, counted once and kept up by
 # swap_flavour
@@ -232,26 +179,6 @@ set swaps_hold 0
 
 # setup: cells on failing paths one flavour faster, while the SLVT share
 # stays within its limit
-proc faster_cell {pin} {
-  set inst [swappable_cell $pin]
-  if {$inst eq "NULL"} {
-    return 0
-  }
-  set parts [flavour_of [[$inst getMaster] getName]]
-  if {![llength $parts] || [lindex $parts 1] eq "SL"} {
-    return 0
-  }
-  if {[lindex $parts 1] eq "L" && double($::slvt_cells) / $::flavoured_cells >= 0.245} {
-    return 0
-  }
-  swap_flavour $inst [lindex $::flavours [expr {[lsearch $::flavours [lindex $parts 1]] - 1}]] $::setup_allowed
-}
-# Buffers on a failing setup path may go SLVT here. Synthesis bars SLVT
-# buffers only to keep the share of SLVT cells under 25% (flow/orfs/config.mk);
-# the swaps hold it under 24.5% themselves. With the bar, the ECO of release
-# 1.2's builds stopped swapping with 24 endpoints under 5 ps, on paths into
-# the ring's write-register gates where most delay is in LVT buffers.
-set setup_allowed {BUFx*_ASAP7_75t_SL}
 # Swaps go on to 10 ps of setup slack: sign-off's extraction and timer read a
 # few ps apart from the flow's (-0.1 ps left at 0 in the rebuild of 7b2ca7c),
 # and release 1.2 keeps sign-off's setup at or above release 1.1's +7.6 ps,

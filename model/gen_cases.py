@@ -9,6 +9,10 @@ $fscanf, one record a line; counts are decimal and data fields hex:
     I cycles                        initial reset length
     F name warmup count             figure: mean cycles between completions
     C case name                     case number and name
+    Q case cycles                   pace: with clip_tri_ready high, each
+                                    triangle beat of a workgroup of the case
+                                    after its first leaves at most 'cycles'
+                                    cycles after the one before
     G mode beat delay cycles        a segment, and the reset that ends it:
                                     0 none (end of run), 1 after input beat
                                     'beat' is taken plus 'delay' cycles,
@@ -95,6 +99,7 @@ class CaseFile:
         self.tags = TagSource(seed * 0x9E3779B1)
         self.description = description
         self.cases: list[str] = []
+        self.paces: dict[int, int] = {}
         self.segments: list[Segment] = []
         self.initial_reset = 8
         self.figure: tuple[str, int, int] | None = None
@@ -125,6 +130,8 @@ class CaseFile:
             lines.append(f"F {self.figure[0]} {self.figure[1]} {self.figure[2]}")
         for number, name in enumerate(self.cases):
             lines.append(f"C {number} {name}")
+        for number, cycles in self.paces.items():
+            lines.append(f"Q {number} {cycles}")
         totals = {"beats": 0, "tri": 0, "rec": 0, "wg": 0}
         for seg in self.segments:
             seg_lines, counts = render_segment(seg, self.rng)
@@ -487,14 +494,47 @@ def run_limits() -> CaseFile:
     return cf
 
 
+def spread_words(rng: random.Random, tags: TagSource, rows: int, phase: int) -> WorkgroupSpec:
+    """Rows of four surviving triangles whose twelve lookups need one word in each bank.
+
+    Lookup k of a row (index k mod 3 of triangle k / 3) goes to bank k mod 8,
+    and row r reads word (bank + r + phase) mod 8 of each bank, so a row
+    names eight different words but never two in one bank.
+    """
+    triangles: list[tuple[tuple[int, int, int], bool]] = []
+    for row in range(rows):
+        for lane in range(4):
+            vertices = []
+            for index in range(3):
+                bank = (3 * lane + index) % 8
+                word = (bank + row + phase) % 8
+                vertices.append((word << 5) | (bank << 2) | rng.randrange(4))
+            triangles.append(((vertices[0], vertices[1], vertices[2]), False))
+    return WorkgroupSpec(triangles=triangles, records=tags.take(256), rpv=1)
+
+
 def run_adversarial() -> CaseFile:
-    """Every lookup in one remap bank: the floor of the rewrite rate."""
-    cf = CaseFile("adversarial", 5, "26 workgroups, all indices in remap bank 0")
+    """Every lookup in one remap bank, the floor of the rewrite rate; then rows without a bank conflict."""
+    cf = CaseFile("adversarial", 5, "26 workgroups, all indices in remap bank 0; rows free of bank conflicts")
     cf.figure = ("adversarial_wg_cycles", 8, 16)
     seg = cf.segment()
     case = cf.case("one_bank")
     for _ in range(26):
         cf.add(seg, case, adversarial(cf.rng, cf.tags, bank=0))
+    seg.reset_mode = RESET_AFTER_DONE
+    seg.reset_delay = 0
+    seg.reset_cycles = 4
+
+    # Rows free of bank conflicts: no two lookups of a row name different words of one bank, so no
+    # lookup loses and every row moves on after one cycle of arbitration (Interface of moc, Requests
+    # that meet). With the clip unit ready such a workgroup leaves one beat a cycle. Its own
+    # generator leaves the earlier cases as they were.
+    own = random.Random(cf.seed + 1000)
+    seg = cf.segment()
+    case = cf.case("spread_words_one_row_a_cycle")
+    cf.paces[case] = 1
+    for phase in range(3):
+        cf.add(seg, case, spread_words(own, cf.tags, 31, phase))
     return cf
 
 
@@ -543,8 +583,8 @@ def last_beat_workgroup(rng: random.Random, tags: TagSource, last_lanes: int) ->
 
 
 def run_last_beat_marks() -> CaseFile:
-    """Vertices marked only by the last triangle beat, records right behind."""
-    cf = CaseFile("last_beat_marks", 7, "vertices named only in the last triangle beat, single marks")
+    """Vertices marked only by the last triangle beat, records right behind; records held back."""
+    cf = CaseFile("last_beat_marks", 7, "vertices named only in the last triangle beat, single marks, held records")
     rng = cf.rng
     seg = cf.segment()
     case = cf.case("last_beat_full")
@@ -579,6 +619,21 @@ def run_last_beat_marks() -> CaseFile:
         referenced = [v for v in range(256) if not v >> (n % 4) & 1]
         rng.shuffle(referenced)
         cf.add(seg, case, named_once(cf.tags, referenced, 0, 256))
+    seg.reset_mode = RESET_AFTER_DONE
+    seg.reset_delay = 0
+    seg.reset_cycles = 4
+
+    # Records held back: the exporter sends each workgroup's records 12 beats after its tri_last, so
+    # workgroups 2, 4 and 6 wait with the record queue empty while the next workgroup's only triangle
+    # beat is marked. Their records must be kept by their own bitmap and settings, not by those of
+    # the workgroup marked last. With two record beats a workgroup the empty queue's head is a stale
+    # entry from three workgroups back, whose sequence number the marked workgroup now holds.
+    own = random.Random(cf.seed + 1000)
+    seg = cf.segment()
+    seg.pack_options = {"hold_records": 12}
+    case = cf.case("records_held_next_marked")
+    for _ in range(8):
+        cf.add(seg, case, random_workgroup(own, cf.tags, triangles=4, vertices=8, cull_fraction=0.0))
     return cf
 
 

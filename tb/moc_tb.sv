@@ -3,7 +3,8 @@
 // Self-checking top-level testbench of moc. It plays one case file from
 // tests/cases (+test=NAME), written by model/gen_cases.py from the reference
 // model, through an exporter model and a clip-unit model, and checks every
-// output beat, the handshake rules and the reset window at the ports.
+// output beat, the handshake rules and the reset window at the ports, and the
+// pace of the triangle beats where a case sets one.
 // Inputs are driven an eighth of a period after the rising edge and outputs
 // are sampled at the falling edge, so netlists without delays behave alike.
 module moc_tb;
@@ -141,6 +142,7 @@ module moc_tb;
   string     figure_name;
   int        figure_warmup;
   int        figure_count;
+  int        case_pace [int];
 
   // run state
   real         period_ns;
@@ -175,6 +177,14 @@ module moc_tb;
   int          finish_cycle [int];
   bit          draining;
   int          drain_left;
+
+  // pace of the triangle beats of a workgroup
+  int          pace_wg;
+  int          pace_case;
+  int          pace_cycle;
+  bit          pace_ready_low;
+  int          pace_judged [int];
+  int          pace_widest [int];
 
   // sampled at the falling edge, applied after the next rising edge
   bit          take_in;
@@ -280,6 +290,12 @@ module moc_tb;
         "C": begin
           code = $fscanf(fd, "%d %s", number, text);
           case_names[number] = text;
+        end
+        "Q": begin
+          code = $fscanf(fd, "%d %d", a, b);
+          case_pace[a] = b;
+          pace_judged[a] = 0;
+          pace_widest[a] = 0;
         end
         "G": begin
           code = $fscanf(fd, "%d %d %d %d", a, b, c, d);
@@ -440,6 +456,7 @@ module moc_tb;
     wg_waiting = 0;
     tri_done_cycle.delete();
     rec_done_cycle.delete();
+    pace_wg = -1;
     tri_pct = 100;
     rec_pct = 100;
     valid_pct = 100;
@@ -510,6 +527,40 @@ module moc_tb;
       if (want.vld[lane] && clip_tri_idx[24*lane +: 24] != want.idx[24*lane +: 24])
         fail($sformatf("%s: lane %0d indices expected %h, seen %h", where, lane,
                        want.idx[24*lane +: 24], clip_tri_idx[24*lane +: 24]));
+  endtask
+
+  // With the clip unit ready, a workgroup of a paced case gives its next triangle beat within the
+  // case's pace (cycles after the previous one), once its first beat has left.
+  task automatic check_tri_pace();
+    tri_beat_t want;
+    int        id;
+    int        gap;
+    want = tri_expect[seg_tri_first[seg] + tri_seen];
+    id = int'(want.case_id);
+    if (!case_pace.exists(id)) begin
+      pace_wg = -1;
+      return;
+    end
+    if (pace_wg == int'(want.wg) && pace_case == id && !pace_ready_low) begin
+      gap = cycle - pace_cycle;
+      pace_judged[id]++;
+      if (gap > pace_widest[id]) pace_widest[id] = gap;
+      if (gap > case_pace[id])
+        fail($sformatf("segment %0d case %s workgroup %0d triangle beat %0d of the segment, cycle %0d: pace: %0d cycles after the workgroup's previous beat, at most %0d expected with clip_tri_ready high",
+                       seg, case_name(id), want.wg, tri_seen, cycle, gap, case_pace[id]));
+    end
+    pace_wg = want.last ? -1 : int'(want.wg);
+    pace_case = id;
+    pace_cycle = cycle;
+    pace_ready_low = 0;
+  endtask
+
+  task automatic report_paces();
+    foreach (case_pace[id]) begin
+      $display("PACE %s: %0d triangle beat gaps judged, widest %0d cycles, at most %0d allowed",
+               case_name(id), pace_judged[id], pace_widest[id], case_pace[id]);
+      if (pace_judged[id] == 0) fail($sformatf("pace: case %s judged no triangle beat gap", case_name(id)));
+    end
   endtask
 
   task automatic check_rec_beat();
@@ -591,8 +642,10 @@ module moc_tb;
     tri_held_beat = tri_now;
     rec_held_beat = rec_now;
 
+    if (pace_wg >= 0 && !clip_tri_ready) pace_ready_low = 1;
     if (take_tri) begin
       check_tri_beat();
+      check_tri_pace();
       if (clip_tri_last) begin
         tri_done_cycle[int'(tri_expect[seg_tri_first[seg] + tri_seen].wg)] = cycle + 1;
         note_completion(int'(tri_expect[seg_tri_first[seg] + tri_seen].wg));
@@ -686,6 +739,8 @@ module moc_tb;
     if (draining) begin
       drain_left--;
       if (drain_left == 0 && !failed) begin
+        report_paces();
+        if (failed) return;
         $display("BENCH PASS");
         $finish;
       end

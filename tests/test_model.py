@@ -10,10 +10,11 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
-from exporter import check_exporter_rules, config_beat, pack  # noqa: E402
+from exporter import check_exporter_rules, config_beat, pack, tri_last_positions, vtx_last_positions  # noqa: E402
+from gen_cases import spread_words  # noqa: E402
 from moc_model import InBeat, RecBeat, TriBeat, config_word, decode_config, run_model  # noqa: E402
 from workload import (TagSource, WorkgroupSpec, adversarial, capped_cylinder,  # noqa: E402
-                      meshlet, named_once, one_bank_vertices)
+                      meshlet, named_once, one_bank_vertices, random_workgroup)
 
 Z = (0, 0, 0)
 
@@ -345,6 +346,34 @@ def test_adversarial_indices_share_one_bank() -> None:
     spec = adversarial(random.Random(1), TagSource(2), bank=0)
     assert {(v >> 2) & 7 for t, _ in spec.triangles for v in t} == {0}
     assert len(one_bank_vertices(0)) == 32
+
+
+def test_spread_words_rows_need_one_word_in_each_bank() -> None:
+    spec = spread_words(random.Random(1), TagSource(2), 31, 2)
+    assert len(spec.triangles) == 124 and not any(culled for _, culled in spec.triangles)
+    for row in range(31):
+        words: dict[int, set[int]] = {}
+        for triangle, _ in spec.triangles[4 * row:4 * row + 4]:
+            for v in triangle:
+                words.setdefault((v >> 2) & 7, set()).add(v >> 5)
+        assert len(words) == 8
+        assert all(len(w) == 1 for w in words.values())
+        assert len(set().union(*words.values())) == 8
+
+
+def test_held_records_wait_while_the_next_workgroup_is_marked() -> None:
+    rng = random.Random(5)
+    tags = TagSource(1)
+    specs = [random_workgroup(rng, tags, triangles=4, vertices=8, cull_fraction=0.0) for _ in range(8)]
+    beats = pack(specs, rng, hold_records=12)
+    check_exporter_rules(beats)
+    tri_lasts = tri_last_positions(beats)
+    vtx_lasts = vtx_last_positions(beats)
+    record_beats = [n for n, beat in enumerate(beats) if beat.vtx_vld]
+    assert len(record_beats) == 2 * len(specs)
+    # workgroups 2, 4 and 6 wait eleven beats with the next tri_last and the previous vtx_last taken
+    for wg in (2, 4, 6):
+        assert record_beats[2 * wg] - max(tri_lasts[wg + 1], vtx_lasts[wg - 1]) == 11
 
 
 def test_pack_keeps_content_and_exporter_rule() -> None:
