@@ -18,7 +18,7 @@ STAGE = $(PYTHON) flow/stage.py
 RTL = rtl/moc_pkg.sv $(filter-out rtl/moc_pkg.sv,$(wildcard rtl/moc*.sv))
 TECH = flow/setup.tcl flow/geometry.json flow/padding.tcl
 
-.PHONY: gate-enables-fault gate-assert rtl-monitors all test model cases bench macros synth floorplan place early-synth early-place check-place faults xcheck latency trace-compare enable-rates scan-flush cts grt drt finish eco views check-views views-commit check-routed routed-report signoff ir-spec clean
+.PHONY: gate-enables-fault gate-assert rtl-monitors all test model cases bench macros synth floorplan place early-synth early-place check-place faults xcheck latency trace-compare enable-rates scan-flush cts grt drt finish eco views check-views views-commit check-routed routed-report signoff ir-spec ir-split clean
 
 all: place
 
@@ -46,7 +46,7 @@ synth:
 # own stages
 floorplan: synth
 	$(STAGE) 2_floorplan --inputs $(MOC_BUILD)/1_synth.v $(TECH) flow/floorplan.tcl flow/pdn.tcl \
-	  flow/pin_order.txt flow/scan.tcl flow/ir_floorplan.tcl flow/floorplan_image.py \
+	  flow/pin_order.txt flow/scan.tcl flow/ir_floorplan.tcl flow/ir_loads.csv flow/floorplan_image.py \
 	  --outputs $(MOC_BUILD)/2_floorplan.odb -- \
 	  $(OPENROAD) -no_init -threads $(MOC_THREADS) -exit flow/floorplan.tcl
 	$(PYTHON) scripts/power_sources.py $(MOC_BUILD)/reports/floorplan
@@ -201,6 +201,15 @@ ir-spec:
 	  > $(MOC_BUILD)/reports/final/ir_workload.log 2>&1
 	grep -qx "IR FAIL: .*" $(MOC_BUILD)/reports/final/ir_workload.txt || \
 	  { echo "ir-spec: the workload macro powers did not fail the check"; exit 1; }
+
+# Where the drop is taken: sign-off's grid of the final database solved at sign-off's
+# load (its power run and voltage files under build/signoff/moc), split by layer
+# at each rail's worst node
+ir-split:
+	MOC_IR_DB=$(MOC_BUILD)/6_final.odb MOC_IR_OUT=$(MOC_BUILD)/reports/final/ir_split \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/ir_grid_netlist.tcl > $(MOC_BUILD)/reports/final/ir_grid_netlist.log
+	OPENBLAS_NUM_THREADS=1 $(PYTHON) scripts/ir_split.py --netlist $(MOC_BUILD)/reports/final/ir_split \
+	  --signoff build/signoff/moc --out $(MOC_BUILD)/reports/final/ir_split
 
 clean:
 	rm -rf $(MOC_BUILD) build/signoff build/orfs

@@ -10,19 +10,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# A macro Liberty that no instance uses gives the units. With a library of
-# the design's cells loaded, the analysis adds their Liberty power on top of
-# the powers given here (10.4% drop for 1.7% with the INVBUF library).
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 read_db $moc_build/6_final.odb
-moc_set_rc
-
-# M8 and M9 take M7's sheet resistance, as the kit gives sign-off, in place
-# of the lower figures of the extraction rules that the flow uses
+moc_set_grid_resistance
 set tech [ord::get_db_tech]
-foreach layer {M8 M9} {
-  [$tech findLayer $layer] setResistance [[$tech findLayer M7] getResistance]
-}
 set block [ord::get_db_block]
 set reports $moc_build/reports/final
 file mkdir $reports
@@ -76,7 +66,7 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  set_pdnsim_inst_power -inst [$inst getName] -power $power
+  psm::set_inst_power $inst [sta::cmd_scene] $power
 }
 if {[llength $missing]} {
   error "ir_final: [llength $missing] instances have no power in $table, e.g. [lrange $missing 0 4]"

@@ -1,7 +1,8 @@
 # Grid-only static drop at the floorplan stage (Architecture, section 9; DR-13)
 
 source [file join [file dirname [info script]] setup.tcl]
-moc_read_db $moc_build/2_floorplan.odb 0
+read_db $moc_build/2_floorplan.odb
+moc_set_grid_resistance
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -9,10 +10,11 @@ set reports $moc_build/reports/floorplan
 file mkdir $reports
 proc ir {key} {dict get $::geometry ir $key}
 
-# The standard cells are not placed yet, so their power is spread over the rows as equal
-# loads, each a decap cell standing in for the cells around it, and the macros take the
-# powers of Requirements, 6. Only one library is read, for the units: with the rest, the
-# analysis adds each cell's Liberty power on top, and the kit's macro views give watts.
+# The standard cells are not placed yet, so each stands for its share of release 1.2's
+# placed cell power: decap cells one load pitch apart along the rows take the power of
+# the cells that stood in their square of the load table. The macros take sign-off's
+# figures, the Liberty's on the workload plus the assumed ones of Requirements, 6.
+# Powers go straight to the analysis, which reads no library (moc_set_grid_resistance).
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     odb::dbInst_destroy $inst
@@ -37,62 +39,114 @@ foreach row [$block getRows] {
 }
 global_connect
 
-# Standard-cell estimate: the 15,000 flops of the first synthesis clocked every cycle at
-# 1.1 GHz, 1.3 fJ each a cycle (the SS Liberty's flop clock-pin energy, 0.8 fJ, and a share
-# of the tree and its wire), 21.5 mW; the logic's Liberty power at 10% activity, 3.5 mW.
-# Clock gating is not credited.
-set cell_power [expr {[ir cell_power_mw] * 1e-3}]
-foreach inst $loads {
-  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$cell_power / [llength $loads]}]
-}
-set macro_power 0
-dict for {master milliwatts} [ir macro_power_mw] {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master} {
-      set_pdnsim_inst_power -inst [$inst getName] -power [expr {$milliwatts * 1e-3}]
-      set macro_power [expr {$macro_power + $milliwatts}]
+set table [file join [file dirname [info script]] ir_loads.csv]
+set channel [open $table]
+set macro_watts [dict create]
+set square_watts [dict create]
+while {[gets $channel line] >= 0} {
+  if {[string match "#*" $line] || $line eq "kind,name,x_um,y_um,watts"} continue
+  lassign [split $line ,] kind name x y watts
+  switch -- $kind {
+    macro {dict set macro_watts $name $watts}
+    cells {
+      set key [list [expr {int($x * $dbu) / $load_pitch}] [expr {int($y * $dbu) / $load_pitch}]]
+      dict set square_watts $key $watts
     }
+    default {error "ir_floorplan: unparsed line in $table: $line"}
   }
 }
+close $channel
 
-# Feeds: one point a bump, on the nearest M9 pin of its rail. Each rail's bumps stand 50 um
-# apart, the two arrays offset along x; a bump over a quarter pitch from our pins feeds
-# the clip unit, not us.
+set square_loads [dict create]
+foreach inst $loads {
+  set box [$inst getBBox]
+  dict lappend square_loads [list [expr {([$box xMin] + [$box xMax]) / 2 / $load_pitch}] \
+    [expr {([$box yMin] + [$box yMax]) / 2 / $load_pitch}]] $inst
+}
+set load_watts [dict create]
+set applied {}
+set cell_power 0.0
+# A macro that moved onto placed cells pushes them aside: the power of a covered
+# square goes evenly to the loads of every square with loads up to three squares
+# from it, not to the nearest few rows at the macro's edge.
+dict for {key watts} $square_watts {
+  if {[dict exists $square_loads $key]} {
+    set insts [dict get $square_loads $key]
+  } else {
+    lassign $key column row
+    set insts {}
+    for {set reach 3} {![llength $insts]} {incr reach} {
+      dict for {other members} $square_loads {
+        if {max(abs([lindex $other 0] - $column), abs([lindex $other 1] - $row)) <= $reach} {
+          lappend insts {*}$members
+        }
+      }
+    }
+  }
+  foreach inst $insts {
+    set name [$inst getName]
+    set before [expr {[dict exists $load_watts $name] ? [dict get $load_watts $name] : 0.0}]
+    dict set load_watts $name [expr {$before + $watts / [llength $insts]}]
+  }
+  set cell_power [expr {$cell_power + $watts}]
+}
+dict for {name watts} $load_watts {
+  psm::set_inst_power [$block findInst $name] [sta::cmd_scene] $watts
+  lappend applied "$name\tload\t0\t0\t0\t$watts"
+}
+
+set macro_power 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![dict exists $macro_watts $name]} {
+      error "ir_floorplan: macro $name has no power in $table"
+    }
+    psm::set_inst_power $inst [sta::cmd_scene] [dict get $macro_watts $name]
+    lappend applied "$name\tmacro\t0\t0\t0\t[dict get $macro_watts $name]"
+    set macro_power [expr {$macro_power + [dict get $macro_watts $name]}]
+    dict unset macro_watts $name
+  }
+}
+# with MOC_IR_SPICE set, the loads, layers and macros for scripts/ir_split.py
+if {[info exists ::env(MOC_IR_SPICE)]} {
+  file mkdir $::env(MOC_IR_SPICE)
+  set out [open $::env(MOC_IR_SPICE)/instances.tsv w]
+  puts $out "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+  puts $out [join $applied \n]
+  close $out
+  set out [open $::env(MOC_IR_SPICE)/ohms.csv w]
+  puts $out "layer,ohms"
+  foreach layer [$tech getLayers] {
+    if {[regexp {^(M|V)[1-9]$} [$layer getName]]} { puts $out "[$layer getName],[$layer getResistance]" }
+  }
+  close $out
+  set out [open $::env(MOC_IR_SPICE)/macros.csv w]
+  puts $out "instance,master,x1,y1,x2,y2"
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      puts $out [join [list [$inst getName] [[$inst getMaster] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ,]
+    }
+  }
+  close $out
+}
+if {[dict size $macro_watts]} {
+  error "ir_floorplan: $table names macros that the floorplan lacks: [dict keys $macro_watts]"
+}
+
+# feeds of moc_feed_points, as sign-off's sources
 set supply [ir supply_v]
-set pitch [expr {round([ir bump_pitch_um] * $dbu)}]
-set die [$block getDieArea]
 set report [open $reports/ir.rpt w]
 puts $report "Grid-only static drop, corner [ir corner], supply $supply V"
-puts $report "Loads: [format %.1f [ir cell_power_mw]] mW of standard cells over [llength $loads] points, [format %.1f $macro_power] mW of macros"
+puts $report "Loads: [format %.1f [expr {$cell_power * 1e3}]] mW of standard cells over [llength $loads] points, [format %.1f [expr {$macro_power * 1e3}]] mW of macros"
 puts $report ""
 puts $report [format "%-5s %7s %12s %10s %8s" rail feeds "worst (mV)" "worst (%)" limit]
 set failed {}
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {
-  set pins {}
-  foreach bpin [[$block findBTerm $net] getBPins] {
-    foreach box [$bpin getBoxes] {
-      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  lassign [lmap value [dict get $geometry ir bump_origin_um $net] {expr {round($value * $dbu)}}] x0 y0
-  set feeds {}
-  for {set y $y0} {$y < [$die yMax]} {incr y $pitch} {
-    for {set x $x0} {$x < [$die xMax]} {incr x $pitch} {
-      set best {}
-      foreach pin $pins {
-        lassign $pin x1 y1 x2 y2
-        set px [expr {min(max($x, $x1), $x2)}]
-        set py [expr {min(max($y, $y1), $y2)}]
-        set distance [expr {hypot($px - $x, $py - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance [expr {($x1 + $x2) / 2}] $py]
-        }
-      }
-      if {$best ne "" && [lindex $best 0] < $pitch / 4} {
-        lappend feeds [lrange $best 1 2]
-      }
-    }
-  }
+  set feeds [moc_feed_points $net]
   set source_file $reports/ir_sources_$net.loc
   set channel [open $source_file w]
   foreach feed $feeds {
@@ -102,9 +156,39 @@ foreach net {VDD VSS} {
   }
   close $channel
 
+  # Sign-off's feeds: the M9 pins become plain straps, and one pin box a bump, as
+  # wide as the strap, takes their place.
+  set supply_net [$block findNet $net]
+  set straps [odb::dbSWire_create $supply_net ROUTED]
+  set port [$block findBTerm $net]
+  foreach bpin [$port getBPins] {
+    foreach box [$bpin getBoxes] {
+      odb::dbSBox_create $straps [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  set feed_pin [odb::dbBPin_create $port]
+  set half [expr {round([dict get $geometry power M9 width_um] * $dbu / 2)}]
+  foreach feed $feeds {
+    lassign $feed x y
+    odb::dbBox_create $feed_pin [$tech findLayer M9] [expr {$x - $half}] [expr {$y - $half}] \
+      [expr {$x + $half}] [expr {$y + $half}]
+  }
+  $feed_pin setPlacementStatus FIRM
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
-  analyze_power_grid -net $net -corner [ir corner] -vsrc $source_file \
+  analyze_power_grid -net $net \
     -voltage_file $reports/ir_$net.csv -error_file $reports/ir_errors_$net.rpt
+  if {[info exists ::env(MOC_IR_SPICE)]} {
+    file mkdir $::env(MOC_IR_SPICE)
+    catch {write_pg_spice -net $net $::env(MOC_IR_SPICE)/$net.sp}
+    set out [open $::env(MOC_IR_SPICE)/feeds_$net.csv w]
+    puts $out "x1,y1,x2,y2"
+    foreach feed $feeds {
+      lassign $feed x y
+      puts $out "[expr {$x - $half}],[expr {$y - $half}],[expr {$x + $half}],[expr {$y + $half}]"
+    }
+    close $out
+  }
   set worst 0.0
   set channel [open $reports/ir_$net.csv]
   gets $channel

@@ -86,6 +86,19 @@ foreach box [$via_78 getBoxes] {
 }
 set cut_pitch [dbu [dict get $geometry power stack_cut_pitch_um]]
 set stack_tracks_per_crossing [dict get $geometry power stack_tracks]
+# The remap banks and the staging pair draw 14 to 17 times the cells' current per area:
+# crossings over them, or within a strap pitch of them, take more stack tracks.
+set macro_stack_tracks [dict get $geometry power macro_stack_tracks]
+set macro_stack_reach [dbu [grid_value M6 pitch_um]]
+set stack_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [list [dict get $geometry macros remap master] [dict get $geometry macros staging master]]} {
+    set box [$inst getBBox]
+    lappend stack_macros [list [expr {[$box xMin] - $macro_stack_reach}] [expr {[$box yMin] - $macro_stack_reach}] \
+      [expr {[$box xMax] + $macro_stack_reach}] [expr {[$box yMax] + $macro_stack_reach}]]
+  }
+}
+set macro_stack_count 0
 set stack_sites {}
 set stack_count 0
 foreach net {VDD VSS} {
@@ -109,7 +122,18 @@ foreach net {VDD VSS} {
           if {$x - $m7_half_width < max($m9_left, $left) || $x + $m7_half_width > min($m9_right, $right)} continue
           list [expr {abs($x - $centre)}] $x
         }]
-        foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 [expr {$stack_tracks_per_crossing - 1}]] {
+        set tracks_here $stack_tracks_per_crossing
+        set centre_y [expr {($bottom + $top) / 2}]
+        foreach macro $stack_macros {
+          lassign $macro mx1 my1 mx2 my2
+          if {$centre >= $mx1 && $centre <= $mx2 && $centre_y >= $my1 && $centre_y <= $my2} {
+            set tracks_here $macro_stack_tracks
+          }
+        }
+        if {$tracks_here > $stack_tracks_per_crossing} {
+          incr macro_stack_count
+        }
+        foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 [expr {$tracks_here - 1}]] {
           set x [lindex $candidate 1]
           odb::dbSBox_create $wire $m7 [expr {$x - $m7_half_width}] $bottom [expr {$x + $m7_half_width}] $top STRIPE
           for {set cut 0} {$cut < $cuts} {incr cut} {
@@ -124,4 +148,175 @@ foreach net {VDD VSS} {
     }
   }
 }
-puts "M6-M8 stacks: $stack_count, $stack_tracks_per_crossing tracks at each crossing of an M9 pin"
+puts "M6-M8 stacks: $stack_count, $stack_tracks_per_crossing tracks at each crossing of an M9 pin, $macro_stack_tracks at the $macro_stack_count crossings over and beside the remap and staging macros"
+
+# Feed landings. Half the drop at the worst nodes of release 1.2's grid (and of the
+# floorplan's stand-in with the staging pair moved) was taken on M8 and M9 within 10 um
+# of a feed, as a rail's current converged on the one M9 strap under its bump. An M9 bar
+# at the kit's 2 um width limit now runs through each feed point across the next straps
+# of its net on both sides, and the other net's straps stop 1 um clear of it; their
+# M8-M9 cuts inside that gap go with them.
+set m9 [$tech findLayer M9]
+set landing_height [dbu [dict get $geometry power landing height_um]]
+set landing_clearance [dbu [dict get $geometry power landing clearance_um]]
+set landings 0
+set cut_straps 0
+foreach net {VDD VSS} {
+  set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+  set landing_reach [dbu [expr {[dict get $geometry power landing straps_each_side $net] * [grid_value M9 pitch_um] + [grid_value M9 width_um]}]]
+  if {[dict get $geometry power landing straps_each_side $net] == 0} continue
+  foreach feed [moc_feed_points $net] {
+    lassign $feed feed_x feed_y
+    set bottom [expr {$feed_y - $landing_height / 2}]
+    set top [expr {$feed_y + $landing_height / 2}]
+    set left {}
+    set right {}
+    foreach box [supply_boxes $net M9] {
+      lassign $box x1 y1 x2 y2
+      if {$y1 <= $bottom && $y2 >= $top && abs(($x1 + $x2) / 2 - $feed_x) <= $landing_reach} {
+        set left [expr {$left eq "" ? $x1 : min($left, $x1)}]
+        set right [expr {$right eq "" ? $x2 : max($right, $x2)}]
+      }
+    }
+    odb::dbSBox_create [lindex [[$block findNet $net] getSWires] 0] $m9 $left $bottom $right $top STRIPE
+    incr landings
+
+    # the other net's straps, as wires and as pins, stop short of the bar
+    set gap [list [expr {$left - $landing_clearance}] [expr {$bottom - $landing_clearance}] \
+      [expr {$right + $landing_clearance}] [expr {$top + $landing_clearance}]]
+    lassign $gap gap_left gap_bottom gap_right gap_top
+    foreach wire [[$block findNet $other] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box xMax] <= $gap_left || [$box xMin] >= $gap_right || [$box yMax] <= $gap_bottom || [$box yMin] >= $gap_top} continue
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL" || $via eq ""} {
+            set via [$box getBlockVia]
+          }
+          if {[[$via getBottomLayer] getName] eq "M8"} {
+            odb::dbSBox_destroy $box
+          }
+          continue
+        }
+        if {[[$box getTechLayer] getName] ne "M9"} continue
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        odb::dbSBox_destroy $box
+        if {$y1 < $gap_bottom} {odb::dbSBox_create $wire $m9 $x1 $y1 $x2 $gap_bottom STRIPE}
+        if {$y2 > $gap_top} {odb::dbSBox_create $wire $m9 $x1 $gap_top $x2 $y2 STRIPE}
+        incr cut_straps
+      }
+    }
+    foreach pin [[$block findBTerm $other] getBPins] {
+      set pieces {}
+      set touched 0
+      foreach box [$pin getBoxes] {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        if {$x2 <= $gap_left || $x1 >= $gap_right || $y2 <= $gap_bottom || $y1 >= $gap_top} {
+          lappend pieces [list $x1 $y1 $x2 $y2]
+          continue
+        }
+        set touched 1
+        if {$y1 < $gap_bottom} {lappend pieces [list $x1 $y1 $x2 $gap_bottom]}
+        if {$y2 > $gap_top} {lappend pieces [list $x1 $gap_top $x2 $y2]}
+      }
+      if {!$touched} continue
+      set port [$pin getBTerm]
+      odb::dbBPin_destroy $pin
+      foreach piece $pieces {
+        set new_pin [odb::dbBPin_create $port]
+        odb::dbBox_create $new_pin $m9 {*}$piece
+        $new_pin setPlacementStatus FIRM
+      }
+    }
+  }
+}
+puts "Feed landings: $landings M9 bars, $cut_straps straps of the other net cut"
+
+# M8 landings: an M8 bar under each feed strap across the next M8 straps of its net
+# above and below, joined to the strap by M8-M9 cut arrays along its length on the
+# crossings' cut grid; the other net's M8 straps stop 1 um clear of it.
+set m8 [$tech findLayer M8]
+set m8_half [dbu [expr {[dict get $geometry power landing m8_width_um] / 2}]]
+set m8_landings 0
+set m8_arrays 0
+foreach net {VDD VSS} {
+  if {[dict get $geometry power landing m8_straps_each_side $net] == 0} continue
+  set m8_reach [dbu [expr {[dict get $geometry power landing m8_straps_each_side $net] * [grid_value M8 pitch_um] + [grid_value M8 width_um]}]]
+  set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+  set wire [lindex [[$block findNet $net] getSWires] 0]
+  foreach feed [moc_feed_points $net] {
+    lassign $feed feed_x feed_y
+    set left [expr {$feed_x - $m8_half}]
+    set right [expr {$feed_x + $m8_half}]
+    set bottom {}
+    set top {}
+    foreach box [supply_boxes $net M8] {
+      lassign $box x1 y1 x2 y2
+      if {$x1 <= $left && $x2 >= $right && abs(($y1 + $y2) / 2 - $feed_y) <= $m8_reach} {
+        set bottom [expr {$bottom eq "" ? $y1 : min($bottom, $y1)}]
+        set top [expr {$top eq "" ? $y2 : max($top, $y2)}]
+      }
+    }
+    if {$bottom eq ""} continue
+    odb::dbSBox_create $wire $m8 $left $bottom $right $top STRIPE
+    incr m8_landings
+
+    # the other net's M8 straps, with their cuts to M7 and M9 there, stop short of it
+    set gap_left [expr {$left - $landing_clearance}]
+    set gap_right [expr {$right + $landing_clearance}]
+    set gap_bottom [expr {$bottom - $landing_clearance}]
+    set gap_top [expr {$top + $landing_clearance}]
+    foreach other_wire [[$block findNet $other] getSWires] {
+      foreach box [$other_wire getWires] {
+        if {[$box xMax] <= $gap_left || [$box xMin] >= $gap_right || [$box yMax] <= $gap_bottom || [$box yMin] >= $gap_top} continue
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL" || $via eq ""} {
+            set via [$box getBlockVia]
+          }
+          if {[[$via getBottomLayer] getName] in {M7 M8}} {
+            odb::dbSBox_destroy $box
+          }
+          continue
+        }
+        if {[[$box getTechLayer] getName] ne "M8"} continue
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        odb::dbSBox_destroy $box
+        if {$x1 < $gap_left} {odb::dbSBox_create $other_wire $m8 $x1 $y1 $gap_left $y2 STRIPE}
+        if {$x2 > $gap_right} {odb::dbSBox_create $other_wire $m8 $gap_right $y1 $x2 $y2 STRIPE}
+      }
+    }
+
+    # cut arrays on the grid of the crossings' own arrays, where none stands yet
+    set arrays {}
+    set template {}
+    foreach net_wire [[$block findNet $net] getSWires] {
+      foreach box [$net_wire getWires] {
+        if {![$box isVia] || [$box xMin] >= $right || [$box xMax] <= $left} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || $via eq "" || [[$via getBottomLayer] getName] ne "M8"} continue
+        lappend arrays [list [$box yMin] [$box yMax]]
+        set template [list $via {*}[$box getViaXY] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {$template eq ""} continue
+    lassign $template via box_x box_y x1 y1 x2 y2
+    set params [$via getViaParams]
+    set stride [expr {[$params getNumCutRows] * ([$params getYCutSize] + [$params getYCutSpacing])}]
+    set array_height [expr {$y2 - $y1}]
+    set spacing [$params getYCutSpacing]
+    for {set y [expr {$y1 - (($y1 - $bottom) / $stride) * $stride}]} {$y + $array_height <= $top} {incr y $stride} {
+      set clear 1
+      foreach array $arrays {
+        if {$y < [lindex $array 1] + $spacing && $y + $array_height > [lindex $array 0] - $spacing} {
+          set clear 0
+        }
+      }
+      if {!$clear} continue
+      odb::dbSBox_create $wire $via $box_x [expr {$box_y + $y - $y1}] STRIPE
+      lappend arrays [list $y [expr {$y + $array_height}]]
+      incr m8_arrays
+    }
+  }
+}
+puts "Feed landings on M8: $m8_landings bars, $m8_arrays cut arrays"

@@ -43,6 +43,65 @@ proc moc_set_rc {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
 
+# Static drop takes sign-off's grid model: the platform's layer figures (kOhm a um
+# of minimum width, kOhm a cut) as sheet and cut resistances, and M8 and M9 at M7's
+# sheet resistance. With a library read, the analysis takes the timing corner's
+# layer figures instead (the extraction rules' M8 and M9), so these sessions read none.
+proc moc_set_grid_resistance {} {
+  set tech [ord::get_db_tech]
+  set channel [open $::platform/setRC.tcl]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_layer_rc -(layer|via) (\S+) -resistance (\S+)} $line -> kind name kohms]} {
+      set layer [$tech findLayer $name]
+      if {$kind eq "layer"} {
+        $layer setResistance [expr {$kohms * 1e3 * [$layer getWidth] / double([$tech getDbUnitsPerMicron])}]
+      } else {
+        $layer setResistance [expr {$kohms * 1e3}]
+      }
+    }
+  }
+  close $channel
+  foreach name {M8 M9} {
+    [$tech findLayer $name] setResistance [[$tech findLayer M7] getResistance]
+  }
+}
+
+# Feed points of a rail, in database units: one a bump, on the nearest M9 pin of its
+# net. Each rail's bumps stand 50 um apart, the two arrays offset along x; a bump over
+# a quarter pitch from our pins feeds the clip unit, not us.
+proc moc_feed_points {net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach bpin [[$block findBTerm $net] getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set pitch [expr {round([dict get $::geometry ir bump_pitch_um] * $dbu)}]
+  lassign [lmap value [dict get $::geometry ir bump_origin_um $net] {expr {round($value * $dbu)}}] x0 y0
+  set die [$block getDieArea]
+  set feeds {}
+  for {set y $y0} {$y < [$die yMax]} {incr y $pitch} {
+    for {set x $x0} {$x < [$die xMax]} {incr x $pitch} {
+      set best {}
+      foreach pin $pins {
+        lassign $pin x1 y1 x2 y2
+        set px [expr {min(max($x, $x1), $x2)}]
+        set py [expr {min(max($y, $y1), $y2)}]
+        set distance [expr {hypot($px - $x, $py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance [expr {($x1 + $x2) / 2}] $py]
+        }
+      }
+      if {$best ne "" && [lindex $best 0] < $pitch / 4} {
+        lappend feeds [lrange $best 1 2]
+      }
+    }
+  }
+  return $feeds
+}
+
 # the floorplan stage starts from the synthesized netlist
 proc moc_read_netlist {netlist} {
   moc_read_liberty
