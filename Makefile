@@ -193,14 +193,16 @@ signoff: finish views routed-report scan-flush check-views pictures
 	signoff run signoff/moc.toml $(SIGNOFF_FLAGS); verdict=$$?; $(MAKE) ir-spec && exit $$verdict
 
 # Static drop with the requirements' macro powers, which sign-off adds to the
-# macros' Liberty power: cell powers from sign-off's power run. With the
-# macros at sign-off's workload powers the same check must fail.
+# macros' Liberty power: cell powers from sign-off's power run. The macros'
+# Liberty power alone is recorded too. Twice the load must fail the check.
 ir-spec:
 	$(OPENROAD) -no_init -no_splash -threads $(BE_THREADS) -exit flow/ir_final.tcl
 	-env MOC_IR_MACROS=workload $(OPENROAD) -no_init -no_splash -threads $(BE_THREADS) -exit flow/ir_final.tcl \
 	  > $(MOC_BUILD)/reports/final/ir_workload.log 2>&1
-	grep -qx "IR FAIL: .*" $(MOC_BUILD)/reports/final/ir_workload.txt || \
-	  { echo "ir-spec: the workload macro powers did not fail the check"; exit 1; }
+	-env MOC_IR_SCALE=2 $(OPENROAD) -no_init -no_splash -threads $(BE_THREADS) -exit flow/ir_final.tcl \
+	  > $(MOC_BUILD)/reports/final/ir_requirements_x2.log 2>&1
+	grep -qx "IR FAIL: .*" $(MOC_BUILD)/reports/final/ir_requirements_x2.txt || \
+	  { echo "ir-spec: twice the load did not fail the check"; exit 1; }
 
 # Where the drop is taken: sign-off's grid of the final database solved at sign-off's
 # load (its power run and voltage files under build/signoff/moc), split by layer

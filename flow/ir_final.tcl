@@ -5,8 +5,10 @@
 # its drop is that of 85 mW of macros where the requirements assume 10.8 mW.
 # This run takes every standard cell's power from sign-off's own power run
 # (power/instances.tsv) and gives each macro the requirements' figure, with
-# sign-off's feed points. MOC_IR_MACROS=workload keeps sign-off's macro
-# powers instead, which must fail: that is the check's bad input.
+# sign-off's feed points. MOC_IR_MACROS=workload keeps the macros' Liberty
+# power instead. MOC_IR_SCALE multiplies every load; twice the load must
+# fail, which is the check's bad input (release 1.3's grid holds even the
+# workload macro powers, 1.23% and 1.74% on build S1's ECO database).
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -20,6 +22,8 @@ proc ir {key} {dict get $::geometry ir $key}
 proc grid_value {args} {dict get $::geometry power {*}$args}
 set dbu [$block getDbUnitsPerMicron]
 set macro_source [expr {[info exists ::env(MOC_IR_MACROS)] ? $::env(MOC_IR_MACROS) : "requirements"}]
+set load_scale [expr {[info exists ::env(MOC_IR_SCALE)] ? double($::env(MOC_IR_SCALE)) : 1.0}]
+set stem [expr {$load_scale == 1.0 ? $macro_source : "${macro_source}_x[format %g $load_scale]"}]
 if {$macro_source ni {requirements workload}} {
   error "ir_final: MOC_IR_MACROS must be requirements or workload, not $macro_source"
 }
@@ -66,7 +70,7 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  psm::set_inst_power $inst [sta::cmd_scene] $power
+  psm::set_inst_power $inst [sta::cmd_scene] [expr {$power * $load_scale}]
 }
 if {[llength $missing]} {
   error "ir_final: [llength $missing] instances have no power in $table, e.g. [lrange $missing 0 4]"
@@ -74,9 +78,9 @@ if {[llength $missing]} {
 
 # feeds of the floorplan stage, as sign-off's sources
 set supply [ir supply_v]
-set report [open $reports/ir_$macro_source.txt w]
+set report [open $reports/ir_$stem.txt w]
 puts $report "Static drop of 6_final.odb, corner [ir corner], supply $supply V, macros at the $macro_source powers"
-puts $report [format "Loads: %.1f mW of standard cells, %.1f mW of macros" [expr {$cell_power * 1e3}] [expr {$macro_power * 1e3}]]
+puts $report [format "Loads: %.1f mW of standard cells, %.1f mW of macros, each load times %g" [expr {$cell_power * 1e3}] [expr {$macro_power * 1e3}] $load_scale]
 puts $report ""
 puts $report [format "%-5s %12s %10s %8s" rail "worst (mV)" "worst (%)" limit]
 set failed {}
@@ -110,9 +114,9 @@ foreach net {VDD VSS} {
   }
   $feed_pin setPlacementStatus FIRM
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
-  analyze_power_grid -net $net -voltage_file $reports/ir_${macro_source}_$net.csv
+  analyze_power_grid -net $net -voltage_file $reports/ir_${stem}_$net.csv
   set worst -1.0
-  set channel [open $reports/ir_${macro_source}_$net.csv]
+  set channel [open $reports/ir_${stem}_$net.csv]
   gets $channel
   while {[gets $channel line] >= 0} {
     set voltage [lindex [split $line ,] end]
@@ -121,7 +125,7 @@ foreach net {VDD VSS} {
   }
   close $channel
   if {$worst < 0} {
-    error "ir_final: no node voltage in $reports/ir_${macro_source}_$net.csv"
+    error "ir_final: no node voltage in $reports/ir_${stem}_$net.csv"
   }
   set percent [expr {100.0 * $worst / $supply}]
   set limit [expr {100.0 * [ir limit_fraction]}]
@@ -132,7 +136,7 @@ foreach net {VDD VSS} {
 }
 puts $report [expr {[llength $failed] ? "IR FAIL: $failed" : "IR PASS"}]
 close $report
-puts [exec cat $reports/ir_$macro_source.txt]
+puts [exec cat $reports/ir_$stem.txt]
 if {[llength $failed]} {
   error "static drop over [expr {100.0 * [ir limit_fraction]}]% of the supply on $failed"
 }
