@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any RTL was written, by reading the
 requirements and the plan and working concrete cases through them. A second
 review of the plan added cases R2-1 to R2-5, and a review of the release 1.2
-change added DR-15 to DR-17. Each row gives the failing case,
+change added DR-15 to DR-17, and one of the release 1.3 change DR-18 to
+DR-21. Each row gives the failing case,
 its severity, the change made, and the test or run that covers it. A run
 named in the last column is a run of the top-level testbench (tb/moc_tb.sv)
 unless it names a flow stage. The state column says what the newest run
@@ -13,7 +14,7 @@ side by 5a6ae30 with equal results (``runs/release-1.1.rst``), whose whole
 sign-off at b4503b8 (its views committed) ran every bench run on the frozen
 RTL and on both netlists. The release 1.2 rows say what has run on that
 release's RTL so far, and name the release 1.2 record for the figures of
-its build.
+its build. The release 1.3 rows name the release 1.3 record.
 
 First review
 ------------
@@ -311,3 +312,89 @@ checked the power arithmetic. No requirement was eased.
        the global route of both release builds; the worst global-route path
        into ``clip_rec_data`` has +112.8 ps at SS, its select net inside pair
        1's module
+
+Release 1.3 change
+------------------
+
+One review of the plan for release 1.3 (a grid that holds sign-off's drop
+check), held before design work on it, added DR-18 to DR-21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 32 15 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-18
+     - Feeding each rail along whole M9 pins instead of at its 15 bump
+       points takes the modelled drop from 2.51% to 0.27% on VSS, so
+       release 1.2 would pass by a weaker check.
+     - high
+     - The 15 feed points a rail stay the chip's bump plan; the grid is
+       changed, not the feed. The feed landings leave the points where
+       they were: no bar cuts a strap that carries a feed point of the
+       other rail, since the feed columns of the two rails stand 24.3 um
+       apart and the longest bar reaches 12.6 um.
+     - floorplan stage: ``scripts/power_sources.py`` writes the sign-off
+       configuration's points from the floorplan; release 1.2's file
+       is kept
+     - met (a9f9f59): the floorplans of every candidate and of build S1
+       give the 15 points a rail of release 1.2 (``ir_sources_*.loc``
+       equal to R1's, ``signoff/moc.power.toml`` unchanged); the command
+       fed the same 15 points on S1's ECO database
+   * - DR-19
+     - The staging pair (about 15 mA) stands 27 to 36 um from the
+       nearest VSS feed column, and stacks, straps and the macros' grid
+       alone leave about 2.7% on VSS.
+     - high
+     - The staging pair moves east to x = 35.856 (centre 40), midway
+       between a VDD and a VSS feed column. The remap row's VSS node
+       then set the worst drop (2.63% in the stand-in), half of it on
+       M8 and M9 within 10 um of a feed: feed landings on M8 and M9,
+       four stack tracks over and beside the remap and staging macros,
+       macro M5 straps 0.216 um.
+     - the stand-in on ten candidates at the floorplan
+       (``runs/release-1.3/candidates``), then sign-off's drop check on
+       the release layout
+     - stand-in met on c11 (1.27% / 1.74%); the command's drop check on
+       build S1's ECO database 1.33% / 1.85% (``--only power,ir``); the
+       whole sign-off of a release 1.3 layout has not run (the ECO
+       stopped on two clock-trunk nets, release 1.3 record)
+   * - DR-20
+     - The floorplan's stand-in loads the extraction resistances (M8 and
+       M9 at 0.336 and 0.356 ohm a square) and feeds along whole pins,
+       so it reads low.
+     - high
+     - The stand-in reads no library, so the kit's sheet resistances set
+       on the layers hold (with a library read the analysis takes the
+       timing corner's figures, whatever the layers say), feeds 1.6 um
+       boxes at the 15 points, and takes release 1.2's placed cell power
+       and sign-off's macro powers. The own final check had the same
+       fault and reads no library either.
+     - the stand-in on release 1.2's floorplan beside the command on its
+       routed layout (``runs/release-1.3/candidates/r1_floorplan.txt``)
+     - met (a9f9f59): every macro node within 0.006 points of the
+       command; worst nodes 2.36% / 3.13% against 2.56% / 3.18%, the
+       difference being single cells that the stand-in's loads spread;
+       the own check on release 1.2 reads 1.59% / 1.98% (recorded 1.49%
+       / 1.79% with the extraction figures)
+   * - DR-21
+     - Each stack track blocks its M7 column at every M6 strap of its net;
+       twelve a crossing would take a 35 um ring channel from about 384
+       usable M7 tracks to 254.
+     - medium
+     - Extra stack tracks only at crossings over or within 5.4 um of a
+       remap or staging macro (four there, two elsewhere); no denser M6.
+       The landings are on M8 and M9, which carry no signals.
+     - ``scripts/region_usage.py`` on the global route: tracks, supply
+       and stack blockages and guide demand per layer in the two ring
+       channels and the crossing, release 1.2 against release 1.3
+     - met (build S1's global route): ring channels unchanged (385 free
+       M7 tracks, 26 stack-blocked columns each), the crossing 94
+       stack-blocked M7 columns against 76 (remap banks 0 to 3 stand
+       within 5.4 um of its north edge), no overflow, usage 37.27%
+       against 37.07%

@@ -103,6 +103,11 @@ apart for each net, with VSS at x = 2.28 + 5.4 k and VDD at x = 4.98 + 5.4 k.
 West of x = 154.44 they run from y = 1.07 to 153.37 (VDD) and from 0.79 to
 153.59 (VSS). East of it they stop at y = 76.22, below the notch. M8 carries
 the grid's straps below M9 and is obstruction in the abstract, not pin.
+From release 1.3 each feed point (the bump plan below) has a landing: an M9
+bar 1.98 um high through the point across the next straps of its net, and
+the other net's straps stop 1 um above and below the bar, so near each feed
+point a strap of the other net is in two pieces, each a pin of its own. A
+cluster's bumps must land on the feed points below, where the bars are.
 
 .. list-table::
    :header-rows: 1
@@ -146,11 +151,11 @@ Power grid):
    * - Cells
      - 35.3 mW, from sign-off's power run
 
-With these, the routed block drops 1.49% on VDD and 1.79% on VSS
-(``make ir-spec`` on the release layout), so both rails are within the
-limit, VSS by 0.21 points. Sign-off's own drop figure (2.56% and 3.18%) counts
-the macros' Liberty power on top of these macro powers and is not the one
-the requirement is judged by. The
+With these, the routed block of release 1.3 drops 1.08% on VDD and 1.31% on VSS (own check on build S1's ECO
+database, the release build having stopped in the ECO).
+Sign-off's drop check counts the macros' Liberty power on top of these
+macro powers, 79.4 mW in all on release 1.2, and reads 1.33% and 1.85% on that database
+(2.56% and 3.18% on release 1.2). The
 cluster's own grid and bumps add their drop to ours, so the cluster must
 share the 2% between the two levels. Bumps at other places than those
 above, or a coarser pitch, raise the block's share.

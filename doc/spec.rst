@@ -33,6 +33,11 @@ release 1.1 (see Verification). The figures of the
 release 1.2 build are in the release 1.2 record. A figure here that names
 a run of release 1.1 or earlier is that run's.
 
+Release 1.3 leaves the RTL and the constraints as they are and changes the
+power grid and the staging pair's position, so that sign-off's drop check,
+at its own load, holds 2% on both rails (see Power grid; figures in the
+release 1.3 record).
+
 Data flow
 ---------
 
@@ -1074,10 +1079,13 @@ faces east and an ``R0`` macro west.
      - Where (um, lower left)
      - Derived from
    * - Staging, 2 x ``fakeregfile_128x64``, ``MY``
-     - x = 16.092, y = 118.80 and 84.24
-     - 15 um east of the core's west edge (1.08), snapped up. Stacked down
-       from the core top (153.36) by 33.6 um each, snapped down to the
-       2.16 um grid. Pins face east towards the bitmaps and rewrite.
+     - x = 35.856, y = 118.80 and 84.24
+     - 34.74 um east of the core's west edge (1.08), snapped up, so that
+       the pair's centre line (x = 40.0) lies midway between the VDD feed
+       column at x = 27.38 and the VSS column at x = 51.68 (release 1.3,
+       DR-19). Stacked down from the core top (153.36) by 33.6 um each,
+       snapped down to the 2.16 um grid. Pins face east towards the
+       bitmaps and rewrite.
    * - Remap banks, 8 x ``fakeregfile_32x46``, pairs ``MY`` then ``R0``
      - x = 61.776 to 148.392, y = 79.92
      - The row runs from ``0.2 W`` = 61.776 to 6 um short of the inner
@@ -1183,7 +1191,7 @@ widths and pitches are those of ``flow/geometry.json``
      - 2.0
      - The block's supply pins
    * - M5 over macros
-     - 0.12
+     - 0.216
      - 2.16
      - 0.45
      - Across the macros' M4 pins, 1 um halo, joined to the M6 straps
@@ -1194,24 +1202,59 @@ between two reserved tracks only a 0.032 um strap fits, too narrow for the
 drop limit (DR-13). M6 is therefore joined to M8 by V6-M7-V7 stacks: where
 an M9 strap crosses an M8 strap of its net, the two M7 tracks nearest the
 M9 strap's centre among the odd tracks (two apart, so never a reserved
-one) get a short M7 piece with V6 and V7 cuts every 0.078 um, 4,706 stacks
-in all. M8 and M9 are joined with cuts every 0.114 um. The M5 offset of 4.5 um puts
+one) get a short M7 piece with V6 and V7 cuts every 0.078 um. Crossings
+over a remap or staging macro, or within 5.4 um of one, take four such
+tracks, 278 crossings in all (5,320 stacks, floorplan log of a9f9f59): these
+macros draw 14 to 17 times the cells' current per area, and the ring
+channels, the 1,024-bit crossing and the tree's trunks keep two (DR-21).
+M8 and M9 are joined with cuts every 0.114 um. The M5 offset of 4.5 um puts
 two strap pairs in each gap between the remap banks, where the rails' far
 ends were 5 um from the nearest strap with one pair (run of 9fc415d).
 
-Static drop is judged at SS (0.63 V), so 2% is 12.6 mV on each rail. The
-macros draw the requirements' powers, 4 x 1.5 + 2 x 0.8 + 8 x 0.4 = 10.8
-mW. Supply comes from bumps 50 um apart on each rail (the VDD array from
-(25, 25) um, the VSS array from (50, 25) um), each fed at a point of the
-nearest M9 strap of its net, which gives 15 feeds a rail over the L. At the
-floorplan, before any cell is placed, the cells are taken as 25 mW spread
-evenly over the rows in 17,316 loads 5.4 um apart: 15,000 flops clocked at
-1.1 GHz with 1.3 fJ each a cycle (21.5 mW) and the logic at 10% activity
-(3.5 mW). That is 35.8 mW, 56.8 mA a rail, or 3.8 mA a feed on average.
-After routing, sign-off's power run gives the cells 34.8 mW (release
-layout; 34.1 mW on 76ee65a), which with the
-macros is 71.3 mA a rail and 4.75 mA a feed, so on average the grid between
-a feed and its farthest load may have about 12.6 mV / 4.75 mA = 2.7 ohm.
+Each feed point has a landing. An M9 bar, 1.98 um high (the kit allows M8
+and M9 shapes up to 2 um wide), runs through the feed point across the
+next M9 straps of its net, one on each side for VDD and two for VSS, and
+an M8 bar 1.8 um wide runs under the feed strap across the next M8 straps
+of its net above and below (one for VDD, two for VSS), joined to the feed
+strap by cut arrays on the crossings' own 0.114 um grid. The other net's
+M9 and M8 straps stop 1 um clear of the bars, and their cuts inside that
+gap are removed; the feed points themselves are unchanged. Without them,
+half the drop at the worst nodes was taken on M8 and M9 within 10 um of a
+feed, where a rail's current converged on the single strap under its bump
+(``runs/release-1.3.rst``). M8 and M9 carry no signals, so the landings
+cost no routing track. VSS reaches farther because the remap row's VSS
+node was the block's worst; longer bars for both rails cut the other
+rail's straps under the remap row and raised its drop instead.
+
+Static drop is judged at SS (0.63 V), so 2% is 12.6 mV on each rail, by
+sign-off's drop check at its own load: every cell's power from its power
+run on the workload, and each macro's Liberty power plus the requirements'
+assumed figure (4 x 1.5 + 2 x 0.8 + 8 x 0.4 = 10.8 mW), 79.4 mW on release
+1.2, about 126 mA a rail. Supply comes from bumps 50 um apart on each rail
+(the VDD array from (25, 25) um, the VSS array from (50, 25) um), each fed
+at a point of the nearest M9 strap of its net, which gives 15 feeds a rail
+over the L. The check feeds a 1.6 um box at each point, with every layer
+at the kit's sheet resistance (M8 and M9 at M7's 0.401 ohm a square). The
+points are written into the sign-off configuration from the floorplan
+(``signoff/moc.power.toml``) and are release 1.2's (DR-18).
+
+The floorplan stage runs the same analysis on its grid alone
+(``flow/ir_floorplan.tcl``) and stops above 2%. Its cells are decap loads
+5.4 um apart that take release 1.2's placed cell power square by square
+(``flow/ir_loads.csv``, written by ``scripts/ir_loads.py`` from release
+1.2's final database and sign-off power run), and its macros sign-off's
+figures. It reads no library: with one, the analysis takes the timing
+corner's layer figures, the extraction rules' 0.336 and 0.356 ohm a square
+on M8 and M9, and read 0.4 points low (DR-20). On release 1.2's floorplan
+it gives every macro node within 0.006 points of the command's drop on the
+routed layout. Its worst node reads lower (2.36% VDD, 3.13% VSS against
+2.56% and 3.18%), because the command's worst nodes were single cells (a
+port flop in the north-west corner, a clock tile buffer in the west strip)
+that the loads spread over their square. The own final check
+(``flow/ir_final.tcl``, ``make ir-spec``) gives the macros the requirements'
+powers alone; it too reads no library now. With release 1.3's grid it holds
+even the macros' Liberty power, so its bad input is twice every load, which
+must fail.
 
 .. list-table::
    :header-rows: 1
@@ -1220,42 +1263,52 @@ a feed and its farthest load may have about 12.6 mV / 4.75 mA = 2.7 ohm.
      - VDD
      - VSS
      - Report
-   * - Grid only at the floorplan, 25 mW of cells, requirements' macro powers
-     - 0.73%
-     - 0.99%
-     - ``reports/floorplan/ir.rpt``
-   * - Routed 76ee65a, cells from sign-off's power run, requirements' macro
-       powers (own check, ``flow/ir_final.tcl``)
-     - 2.47%
-     - 1.96%
-     - ``runs/route-76ee65a/ir_requirements.txt``
-   * - Routed release layout, the same check
-     - 1.47%
-     - 1.94%
-     - ``runs/release-1.0/ir_requirements.txt``
-   * - Routed build of a764309 (tree buffers held clear after
-       legalization), the same check
-     - 1.39%
-     - 1.97%
-     - ``runs/clearance-a764309/ir_requirements.txt``
-   * - Routed release layout, macros at the workload power of their Liberty
-     - 4.51%
-     - 5.22%
-     - ``runs/release-1.0/ir_workload.txt``
+   * - Release 1.2 (build R1 of 9c577b2), sign-off's drop check
+     - 2.56%
+     - 3.18%
+     - ``runs/release-1.2/signoff.txt``
+   * - Release 1.2's floorplan, the stand-in of a9f9f59
+     - 2.36%
+     - 3.13%
+     - ``runs/release-1.3/candidates/r1_floorplan.txt``
+   * - Release 1.2, own check at the requirements' macro powers, M8 and M9
+       at the extraction figures (as recorded for release 1.2)
+     - 1.49%
+     - 1.79%
+     - ``runs/release-1.2/ir_requirements.txt``
+   * - Release 1.2, the same check at the kit's M8 and M9 (a9f9f59)
+     - 1.59%
+     - 1.98%
+     - ``runs/release-1.3/ir_1.2_corrected.txt``
+   * - Release 1.3's floorplan, the stand-in
+     - 1.27%
+     - 1.74%
+     - ``runs/release-1.3/candidates/c11.txt``
+   * - Release 1.3 (build S1 of a9f9f59, its ECO database; the ECO stopped
+       before the final database), sign-off's drop check alone
+       (``--only power,ir``, 78.5 mW)
+     - 1.33%
+     - 1.85%
+     - ``runs/release-1.3/signoff_power_ir.txt``
+   * - The same database, own check at the requirements' macro powers
+     - 1.08%
+     - 1.31%
+     - ``runs/release-1.3/ir_requirements.txt``
+   * - The same database, own check at the macros' Liberty power alone
+     - 1.23%
+     - 1.74%
+     - ``runs/release-1.3/ir_workload.txt``
 
-On 76ee65a VDD was over 2% at one row end beside remap bank 5, where two
-clock tile buffers sat. The tree stage now keeps its trunk, tile and root
-buffers 6 um clear of rows that end at a macro, and the release layout
-meets the limit on both rails (DR-13). Its worst VSS node (1.94%) is an
-H-tree buffer that legalization moved back to 0.2 um from the staging
-macro's halo, in the strip between the die's west edge and the staging
-macros. Holding the tree's buffers clear after legalization (a764309) put
-the worst node at another tile buffer in the same strip, at 1.97%
-(``runs/clearance-a764309.rst``): the strip as a whole is fed weakly on VSS,
-and the hold was taken out of the flow again. Sign-off's
-own drop check adds the requirements' macro powers to the Liberty's and
-gives 5.1% and 5.9%. Its pending row explains why it cannot judge the
-requirements' case.
+On release 1.2 the command's drop was taken mostly on M8 and M9: 1.86 of
+2.56 points at the worst VDD node and 2.41 of 3.18 at the worst VSS node,
+more than half of it within 10 um of a feed (``scripts/ir_split.py``,
+whose solution of the grid equals the command's voltages to 0.001 points).
+At the remap row's VSS node, once the staging pair had moved, it was 1.63
+of 2.63 points in the stand-in. The staging pair, 15.6 mA in 8.4 x 67 um, stood 27 to 36 um from the
+nearest VSS feed column in release 1.2 and set the VSS worst node; moved
+to x = 40 it is 12 um from a feed column of each rail. The landings, the
+extra stacks and the wider macro M5 straps then took the remap row's VSS
+node from 2.63% to 1.74% in the stand-in (``runs/release-1.3.rst``).
 
 Manufacturability rules
 -----------------------
@@ -1323,7 +1376,21 @@ and clip-unit models keeping the interface rules and asserting them, and
 compares every output beat. The runs are listed in the README with their
 results, and the review cases they cover are in *Design review*.
 
-The bench is locked for release 1.2, and the reference model is unchanged.
+The bench was locked for release 1.2. For release 1.3 it gains a pace
+check: a case line ``Q case cycles`` makes the bench fail when, with
+``clip_tri_ready`` high, a workgroup's next triangle beat comes more than
+that many cycles after its previous one. The run ``adversarial`` adds
+workgroups whose rows need one word in every bank, so no lookup ever loses
+(*Interface of moc*, Requests that meet) and the rows leave one beat a
+cycle, paced at one; ``last_beat_marks`` adds workgroups whose records the
+exporter holds back 12 beats, so the next workgroup is marked while the
+record queue is empty. The reference model is unchanged, and the other
+nine case files are generated byte for byte as before. ``make
+rtl-monitors`` binds a monitor into every macro clock gate that fails the
+run when the gated clock rises after a low phase with the enable and the
+test enable low, and shows it firing on copies with a gate held open; it
+also shows rewrite's kept-flag assertion firing on a copy with bit 17 of a
+remap write inverted.
 ``make trace-compare`` (``tests/trace/run_traces.py``) builds the bench
 twice with assertions on, once on the RTL of release 1.1 (5a6ae30) and once
 on the working tree, runs all 11 bench runs on both and compares a trace of

@@ -18,3 +18,6 @@ release-1.1,5a6ae30,signoff (whole run of b4503b8 on build B3; B3 and B4 equal i
 dev-339ed69,339ed69,5_grt (development builds: D3 and D4 of 339ed69's RTL, D1 and D2 of earlier uncommitted forms of it; D3's global route stopped),-11.9 (tree; D3),-39.6 (tree; D3),+5.3 (FF; tree; D3),not run,not run,,0.515,runs/release-1.2.rst
 builds-aaac93a,aaac93a,6_eco (two builds side by side from empty folders; equal up to the ECO; the ECO stopped on a slew miss of 321.1 ps left),-16.4 (ECO),-181.0 (ECO),+8.5 (FF; ECO),0,0 router violations,,,runs/release-1.2.rst
 release-1.2,9c577b2,signoff (whole run of 2bf2eb7 on build R1; R1 and R2 from empty folders equal in all 42 stage outputs; ECO and later stages at 9c577b2),+5.7,0,+8.2 (FF),0,0 (signoff drc passes),11316,0.548,runs/release-1.2.rst
+candidates-a9f9f59,a9f9f59,2_floorplan (ten floorplan candidates c1 to c11 with the drop stand-in; c11 is a9f9f59),not run,not run,not run,not run,not run,,,runs/release-1.3.rst
+dev-packer-pull,a120966 (place.tcl change not committed; the stages it ran are those of 9c577b2),5_grt (two development runs from release 1.2's floorplan; the packer pull; taken out),-124.3 (grt; run 2),-4998.8 (grt; run 2),+6.0 (FF; grt; run 2),0,not run,,,runs/release-1.3.rst
+build-S1-a9f9f59,a9f9f59,6_eco (build S1 from an empty folder; the ECO stopped on 2 clock-trunk nets off M6/M7; sign-off --only power and ir on its ECO database: 78.5 mW; drop 1.33% VDD and 1.85% VSS),+10.4 (ECO; flow timing),0,+9.0 (FF; ECO; flow timing),0,0 router violations,,,runs/release-1.3.rst

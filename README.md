@@ -9,64 +9,59 @@ ASAP7 at 1.1 GHz, about 48,000 cells and 14 SRAM macros, on an L-shaped
 outline whose north-east quarter is the clip unit's. The chip carries it
 twelve times, once per geometry cluster.
 
-Status: not signed off, SIGNOFF OPEN on one item that the sign-off
-command itself cannot judge as the requirements state it. Release 1.2 is
-the layout of the flow at 9c577b2: every macro clock pin behind its own
-clock gate, the ring's read select per bank pair (record
-`runs/release-1.2.rst`). It was built twice side by side from empty build
-folders (builds R1 and R2), started at aaac93a, whose ECO stopped on a slew
-miss; the ECO and the later stages then ran at 9c577b2 in the same folders,
-make keeping the earlier stages. The two builds agree in all 42 stage
-outputs compared, the GDS included (`runs/release-1.2/compare.txt`).
-2bf2eb7 committed its views, and the
-whole sign-off run at 2bf2eb7 on build R1 gives SIGNOFF OPEN: 29 checks pass
-and only the static drop, under its pending row 'tool:', is open. Power on
-the workload is 79.4 mW at SS (release 1.1: 119.3 mW; goal at most 95).
-Setup and hold are met at every corner and mode (SS setup +5.7 ps, below
-release 1.1's +7.6 ps; FF hold +8.2 ps); slew, capacitance, DRC, LVS, the
-clock limits, the three manufacturability rules and the scan flush pass.
-Our own drop check with the requirements' macro powers reads 1.49% VDD and
-1.79% VSS against 2%; sign-off's own figure, which adds those powers to the
-macros' Liberty power, is 2.56% and 3.18%.
+Status: not signed off. The release 1.3 build did not reach its final
+database: its ECO stopped on two clock-trunk nets with a short M3 piece
+that the cut repair did not clear, so neither the views nor the whole
+sign-off of release 1.3 exist. On its ECO database sign-off's drop check
+alone passes (1.33% VDD, 1.85% VSS; release 1.2: 2.56% and 3.18%), and its
+pending row is removed. Release 1.3 is the layout of the flow at a9f9f59
+(record `runs/release-1.3.rst`): the grid of release 1.2 with a landing at
+each feed point on M8 and M9, four stack tracks at the crossings over and
+beside the remap and staging macros, wider macro M5 straps, and the staging
+pair moved east to x = 35.9 um, between a VDD and a VSS feed column. The RTL
+and the constraints are release 1.2's. It was built once from an empty
+build folder (build S1) up to the ECO stage. The committed views and the
+last whole sign-off (SIGNOFF OPEN, the drop alone open) are release 1.2's.
 
-Release 1.1 (flow 5a6ae30, views b4503b8, record `runs/release-1.1.rst`)
-stays on record; its figures are in the record and in the comparison below.
+Release 1.2 (flow 9c577b2, views 2bf2eb7, record `runs/release-1.2.rst`)
+and release 1.1 stay on record.
 
-![Cells by unit, macros and the L outline](runs/release-1.2/units.png)
+![Cells by unit, macros and the L outline](runs/release-1.3/units.png)
 
 ## Targets and results
 
-Figures come from release 1.2 (record `runs/release-1.2.rst`): build R1 of
-9c577b2; the sign-off figures from the whole sign-off run of 2bf2eb7 on that
-build (the views are no input of any stage, so make kept every stage).
-Build R2, beside it, gave the same stage outputs.
+Figures come from release 1.3 (record `runs/release-1.3.rst`): build S1 of
+a9f9f59, whose ECO stopped; its timing figures are the flow's own, the drop
+and power figures sign-off's `--only power,ir` run on S1's ECO database. A
+figure that needs the final database or the whole sign-off was not measured
+on release 1.3 and is given for release 1.2 only.
 
-| Target | Limit | Release 1.2 | Release 1.1 | State |
+| Target | Limit | Release 1.3 | Release 1.2 | State |
 |---|---|---|---|---|
-| Sustained workgroup time (bench `workload`) | at most 40 cycles | 36.41 cycles | 36.41 | met |
-| Port behaviour against release 1.1 | cycle-identical | every port of all 11 bench runs identical (`make trace-compare`, CI trial of aaac93a) | - | met |
-| Uncontended triangle, staging read to exit | at most 6 cycles | RTL assertion in every bench run on the RTL; `make latency` judged 7,645 of 21,601 triangles, worst 6 cycles (CI trial of aaac93a). Not checked on the netlists | the same | met (RTL) |
-| Bench runs on the RTL and on both netlists | all pass | 11 runs pass (bench 14 of 14 items), gatesim 22 of 22 | the same | met |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.41%, 98.54%; 27 of 30 and 16 of 20 | 99.40%, 98.48%; 28 of 30, 18 of 20 | met |
-| Power on the workload at SS | at most 95 mW (own goal) | 79.4 mW | 119.3 mW | met |
-| Cells | about 48,000 (ceiling 96,000) | 58,516 synthesized (TL = 4), 66,398 routed without fill | 58,247, 65,957 | 22% over the estimate at synthesis, reported as it is |
+| Sustained workgroup time (bench `workload`) | at most 40 cycles | 36.41 cycles (RTL unchanged) | 36.41 | met |
+| Port behaviour against release 1.1 | cycle-identical | every port of all 11 bench runs identical (`make trace-compare`, CI trial of a9f9f59) | the same | met |
+| Uncontended triangle, staging read to exit | at most 6 cycles | RTL assertion in every bench run; `make latency` (CI trial of a9f9f59), worst 6 cycles. Not checked on the netlists | the same | met (RTL) |
+| Bench runs on the RTL and on both netlists | all pass | 11 runs pass on the RTL (CI trial of a9f9f59); netlists not simulated for 1.3 | 11, gatesim 22 of 22 | met (RTL) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.41%, 98.54% as in release 1.2 (RTL unchanged); mutants from the bench change's run, the check passing in the CI trial of a9f9f59; 28 of 30 and 17 of 20 | 99.41%, 98.54%; 27 of 30, 16 of 20 | met |
+| Power on the workload at SS | at most 95 mW (own goal) | 78.5 mW (ECO database) | 79.4 mW | met |
+| Cells | about 48,000 (ceiling 96,000) | 58,516 synthesized (TL = 4, RTL unchanged); routed count not taken | 58,516, 66,398 | over the estimate at synthesis, reported as it is |
 | Outline | at most 47,704 um2 | 47,703.4 um2 | the same | met |
-| SLVT share | at most 25% of cells | 21.5% (routed) | 22.4% | met |
-| L utilization | 50% at the floorplan | 50.5% at the floorplan (check-place in the CI trial of dd8d74a), 54.8% routed (fill not counted) | 50.0%, 54.6% | met |
-| Setup, func and capture, SS | 0 or better; release 1.1's +7.6 ps kept (issue) | +5.7 ps | +7.6 ps | met; 1.1's margin not kept |
-| Hold, every mode, FF | 0 or better; 6 ps kept for the cluster's flat timing | +8.2 ps (from the ECO's swaps and 8 hold buffers) | +9.0 ps | met |
-| Clock insertion over all sinks (extracted) | at most 350 ps | 311.2 ps SS, 206.1 ps FF | 301.8, 195.7 | met, 9.4 ps more than 1.1 |
-| Clock skew over all sinks (extracted) | at most 80 ps | 69.7 ps SS, 52.6 ps FF | 61.6, 42.9 | met, 8.1 ps more than 1.1 |
-| Clock-pin slew at TT | at most 60 ps | 48.3 ps | 40.2 | met |
-| Port-register skew at SS | at most 45.5 ps | 38.2 ps | 33.9 | met |
-| Slew, capacitance | 320 ps, Liberty limits | 315.5 ps worst (SS), 16.8 fF worst (FF) | 283.7 ps, 18.7 fF | met |
-| Static drop per rail, requirements' macro powers (own check) | at most 2% | 1.49% VDD, 1.79% VSS | 1.44%, 1.93% | met |
-| Static drop per rail, as sign-off judges it | at most 2% | 2.56% VDD, 3.18% VSS | 5.1%, 5.9% | open (tool) |
-| Routing, DRC, LVS | clean | 0 router violations; DRC passes; LVS passes | the same | met |
-| Manufacturability rules on the routed database | pass | clock trunk (319 nets), padding and reserved M7 tracks pass | 297 trunk nets | met |
-| Scan flush through all 16 chains of the final netlist | pass | pass, 15,050 flops, 3,812 shifts | 15,046 | met |
-| Two builds of one commit, from empty folders | the same stage outputs | 42 of 42 stage outputs equal, the GDS included (`runs/release-1.2/compare.txt`) | first five stages copied | met |
-| Sign-off of the routed block | SIGNOFF PASS | SIGNOFF OPEN (ir, 'tool:' row) | the same | open |
+| SLVT share | at most 25% of cells | not measured | 21.5% | not measured |
+| L utilization | 50% at the floorplan | 50.5% at the floorplan, 51.5% placed (check-place in the CI trial of a9f9f59); routed not measured | 50.5%, 54.8% | met |
+| Setup, func and capture, SS | 0 or better; release 1.2's +5.7 ps kept, 1.1's +7.6 tried for | +10.4 ps (ECO stage, flow timing; sign-off not run) | +5.7 ps | not judged by sign-off |
+| Hold, every mode, FF | 0 or better; 6 ps kept for the cluster's flat timing | +9.0 ps (ECO stage, flow timing) | +8.2 ps | not judged by sign-off |
+| Clock insertion over all sinks (extracted) | at most 350 ps; no worse than 311.2 ps (issue) | not measured | 311.2, 206.1 | not measured |
+| Clock skew over all sinks (extracted) | at most 80 ps; no worse than 69.7 ps (issue) | 52.7 ps at SS after the tree (placement parasitics; R1 57.9); extracted not measured | 69.7, 52.6 | not measured |
+| Clock-pin slew at TT | at most 60 ps | not measured | 48.3 ps | not measured |
+| Port-register skew at SS | at most 45.5 ps | not measured | 38.2 ps | not measured |
+| Slew, capacitance | 320 ps, Liberty limits | no slew or capacitance miss at the ECO (flow); no pin within 5% of 320 ps on the ECO database (`scripts/slew_near_limit.tcl`) | 315.5 ps, 16.8 fF | not judged by sign-off |
+| Static drop per rail, as sign-off judges it | at most 2% | 1.33% VDD, 1.85% VSS (`--only power,ir` on the ECO database) | 2.56% VDD, 3.18% VSS | met on the ECO database |
+| Static drop per rail, requirements' macro powers (own check) | at most 2% | 1.08% VDD, 1.31% VSS (ECO database) | 1.59%, 1.98% (1.49%, 1.79% as recorded then, M8/M9 at the extraction figures) | met |
+| Routing, DRC, LVS | clean | 0 router violations after the ECO's final route; DRC and LVS not run | clean | not judged by sign-off |
+| Manufacturability rules on the routed database | pass | clock trunk FAILS (2 nets with an M3 piece off M6/M7); padding and reserved M7 tracks pass | pass | open |
+| Scan flush through all 16 chains of the final netlist | pass | not run (no final netlist) | pass | not run |
+| Two builds of one commit, from empty folders | the same stage outputs | one build (S1) from an empty folder; no twin was built this time | 42 of 42 equal | open |
+| Sign-off of the routed block | SIGNOFF PASS | not run on release 1.3 (SIGNOFF PARTIAL of `--only power,ir`: both pass) | SIGNOFF OPEN | open |
 
 ## RTL change after freeze
 
@@ -81,34 +76,31 @@ with its own copy of the select register and its pair's muxes. The
 reference model and the bench are unchanged; every port of every bench run
 is cycle-identical to release 1.1's RTL (`make trace-compare`). Coverage on
 the changed RTL is 99.41% of lines and 98.54% of branches. The outline is
-unchanged.
+unchanged. Release 1.3 changes no RTL; the bench gains a pace check and two
+cases, each killing a mutant that had survived since release 1.0, and
+`make rtl-monitors` a monitor in every macro clock gate
+(`runs/release-1.3.rst`, Mutants).
 
 ## Sign-off
 
-`signoff run signoff/moc.toml --record` of 2bf2eb7 ran the whole sign-off
-on build R1 of release 1.2, followed by `make ir-spec`, and wrote
-`runs/signoff.csv` (summary in `runs/release-1.2/signoff.txt`). It gives
-SIGNOFF OPEN: 29 checks pass; ir, whose row in `signoff/pending` starts
-with 'tool:', is open; frozen, antenna, levels and record have nothing to
-judge.
+The whole sign-off of release 1.3 has not run: build S1 of a9f9f59 stopped
+in its ECO stage, which refuses a database that breaks the clock-trunk rule
+(two trunk nets kept a 1.0 and a 1.6 um M3 piece beside the VSS feed column
+at x = 51.68 um). `signoff run signoff/moc.toml --only power,ir` on that ECO
+database (a development build folder whose final database is a link to it)
+gives SIGNOFF PARTIAL with both checks passing: power 78.5 mW on the workload
+at SS, static drop 1.33% VDD and 1.85% VSS against 2%, with sign-off's own
+load (the macros' Liberty power plus the requirements' figures) and feeds
+(`runs/release-1.3/signoff_power_ir.txt`). The command then notes that
+nothing fails under the drop's pending row, so the row is removed and
+`signoff/pending` is empty. Our own check at the requirements' macro powers
+reads 1.08% and 1.31% on the same database (`make ir-spec`, whose bad input
+is now twice every load).
 
-| Class | Result |
-|---|---|
-| Setup | func and capture at SS: +5.7 ps, from the record queue's read pointer (`u_xbus/store_read[2]`) into the packer's beat register (`u_pack/beat_kept[2]`) (`runs/release-1.2/worst_setup_ss.txt`); FF passes with 174.1 ps; shift passes |
-| Hold | every mode at FF: +8.2 ps, an export-port input into its port register (`exp_vtx_data[411]` to `u_rx/record_data[411]`, `runs/release-1.2/worst_hold_ff.txt`); SS passes with 28.6 ps |
-| Clocks | pass: clock-pin slew 48.3 ps at TT, port-register skew 38.2 ps at SS (limit 45.5) over 1,826 port registers |
-| Electrical | pass: slew 315.5 ps worst (SS, an OR input of the ring's record register), capacitance 16.8 fF worst (FF) |
-| Routing, DRC, LVS | pass: 0 router violations; DRC passes on the windows that signoff samples; metal and vias traced to the cells' pins (ASAP7 has no LVS deck) |
-| IR | 2.56% VDD, 3.18% VSS against 2%. The command has no setting that makes a macro's power a given figure: `power.macro_mw` is added to each instance of the macro on top of its Liberty power, so its row starts with 'tool:'. `make ir-spec` stands in: 1.49% VDD and 1.79% VSS with the requirements' powers, and with sign-off's workload macro powers it fails, as it must (2.14% and 2.61%) |
-| Power | 79.4 mW on the workload at SS: macros 44.1 mW (release 1.1: 84.5), clock 11.6, sequential 10.0, combinational 13.7; leakage 3.9 |
-| Goals | pass: workgroup time 36.41 cycles, outline 47,703.4 um2, power 79.4 mW |
-| Faults | pass: the clock-trunk, padding and reserved-track faults are each caught |
-| Rebuilt | pass: the committed LEF and Liberty models equal the ones just built |
-
-`signoff run --release` was not run on release 1.2: the release bars allow
-no open row, and the ir row stays open. The block is therefore not
-released as signed off: release 1.2 is the best routed database, handed off
-with the drop item open.
+The last whole sign-off is release 1.2's (`signoff run signoff/moc.toml
+--record` of 2bf2eb7 on its build R1, `runs/release-1.2/signoff.txt`):
+SIGNOFF OPEN, 29 checks passing and the drop open. `signoff run --release`
+has not been run on any layout.
 
 ## Hand-off views
 
@@ -134,7 +126,7 @@ cluster's integrator needs.
 | `tests/` | model unit tests, generated bench cases, unit benches, fault cases, scan flush, latency probe, port traces and enable rates, clock-enable assertions, trunk procedures, probes |
 | `constraints/` | SDC for the modes `func`, `capture`, `shift`, and for the flow |
 | `flow/` | ORFS synthesis settings and the own Tcl stages |
-| `scripts/` | own checks and reports (manufacturability rules, L utilization, SLVT share, clock tree and its levels, hold buffers, floorplan targets, scan flush, views, pictures) |
+| `scripts/` | own checks and reports (manufacturability rules, L utilization, SLVT share, clock tree and its levels, hold buffers, floorplan targets, scan flush, views, pictures, the drop's split by layer and its map, tracks in the ring channels and the crossing) |
 | `signoff/` | sign-off configuration, limits and pending items |
 | `views/` | committed LEF abstract and Liberty models (generated by `make views`) |
 | `doc/` | specification, interface, integration notes, design review |
@@ -149,12 +141,14 @@ platform, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with pytest.
 
 ## Use
 
-    make test        # the continuous-integration test: model, bench, latency coverage, clock-enable assertions, port traces, coverage, mutants, synthesis, placement, early sign-off
+    make test        # the continuous-integration test: model, bench, latency coverage, clock-enable assertions, gate monitors, port traces, coverage, mutants, synthesis, placement, early sign-off
     make place       # synthesis, floorplan and placement into build/moc
     make finish      # on to the clock tree, routing, ECO, fill and GDS
     make views       # hand-off views into build/moc/views; make check-views checks them
     make signoff     # every stage, the views, the own checks, the whole sign-off, then make ir-spec
     make ir-spec     # static drop with the requirements' macro powers (after a sign-off run)
+    make ir-split    # where sign-off's drop is taken, by layer, at each rail's worst node (after a sign-off run)
+    make rtl-monitors    # the clock-gate monitors and the kept-flag assertion, each seen firing on a broken copy
     make trace-compare   # every port of every bench run against release 1.1's RTL (5a6ae30), with the compare's self-test
     make gate-assert     # each macro wrapper's clock-enable assertion fires on a copy with the enable held low
     make enable-rates    # each macro clock gate's enable rate on the workload
@@ -168,80 +162,57 @@ its inputs changes. `make signoff SIGNOFF_FLAGS=--record` renews
 ## Closed and open
 
 Closed: specification, interface and integration notes, review table; RTL
-of every unit at full size with the 14 macros and their own models, changed
-after freeze for release 1.2 (macro clock gates, the ring's read select per
-bank pair); reference model and a bench of 11 runs, with the latency
-assertion's coverage; a port-trace comparison of every bench run against
-release 1.1's RTL; the wrappers' clock-enable assertions, each seen firing;
-coverage and mutants; four-state reset check; constraints for the three
-modes; synthesis; floorplan on the frozen outline; placement with 16 scan
-chains, the ring's write registers beside the packer's rotation and each
-pair's read select in its pair's column; an own clock tree (H-trunk, gate
-clones at the free leaves' depth, the macro clock gates as leaf drivers,
-port registers on leaves near the mean arrival, scan chains in leaf order)
-within the insertion, skew and clock slew limits; global and detailed
-routing with the clock trunk on M6 and M7 only; an ECO on the routed
-database with flavour swaps, hold buffers and the repair of router vias
-next to a pin's own V1 cut and of trunk wires the detailed route moved;
-fill, DEF, GDS, netlists and hand-off views with their own checks; the scan
-flush on the final netlist; the manufacturability rules and their faults;
-setup, hold, slew, DRC and LVS in sign-off; power at 79.4 mW against the
-95 mW goal; the static drop at the requirements' powers (own check); two
-builds of the release commit from empty folders (42 of 42 stage outputs equal, the GDS included (`runs/release-1.2/compare.txt`));
-release 1.2 (flow 9c577b2, views 2bf2eb7).
+of every unit at full size with the 14 macros and their own models (release
+1.2's RTL); reference model and a bench of 11 runs with a pace check, the
+latency assertion's coverage, a port-trace comparison against release 1.1's
+RTL, the wrappers' clock-enable assertions and a monitor in every macro
+clock gate, each seen firing; coverage and mutants (28 of 30, 17 of 20);
+four-state reset check; constraints for the three modes; synthesis;
+floorplan on the frozen outline with the staging pair between a VDD and a
+VSS feed column; a grid with feed landings on M8 and M9, extra stacks over
+the remap and staging macros and wider macro M5 straps; the floorplan's drop
+stand-in on sign-off's model, within 0.006 points of the command at every
+macro node of release 1.2; the drop located by layer (`make ir-split`) and
+mapped (`scripts/ir_drop_map.py`); the grid's cost counted in routing
+tracks in the ring channels and the crossing (`scripts/region_usage.py`);
+placement, the own clock tree, global and detailed routing of release 1.3
+with no overflow and no router violation; sign-off's drop check at its own
+load passing on release 1.3's ECO database; release 1.2 (flow 9c577b2,
+views 2bf2eb7) as the last routed and signed-off-in-part layout.
 
-Open: sign-off's drop check, which cannot take the requirements' macro
-powers in place of the Liberty's (pending row 'tool:', own check standing
-in; 2.56% and 3.18% as sign-off judges it, 1.49% and 1.79% by the own
-check). Setup at SS is +5.7 ps, under release 1.1's +7.6 ps, which the
-release was to keep: the global route read -20.9 ps (release 1.1: +9.2) on
-the packer's paths into its own clock gates' enables and into the ring's
-write registers, and two ECO attempts reached -16.4 ps (aaac93a) and
-+5.7 ps (9c577b2); a third, setup swaps after the ECO's route, was tried
-as a probe only and gave a reading that is not explained
-(`runs/release-1.2/probe_post_route_swaps.txt`). Hold at FF (+8.2 ps)
-comes from the ECO's swaps and 8 hold buffers, not from the tree, the
-chain order or the port leaves. Insertion (311.2 ps) and skew (69.7 ps)
-over all sinks are 9.4 and 8.1 ps above release 1.1's; the latest sinks are
-gated record-queue flops, not macro pins, and the cause is not traced. Hold
-buffers on macro inputs rose from 347 to 454 with the macro pins at the
-flops' depth (DR-15). The export port's inputs take 1,159 of the 2,078 hold
-buffers (`runs/release-1.2/hold_buffers.txt`), since their budget allows no
-input delay at the fast corner. The cell count is 22% over the estimate and
-is reported as it is. The architecture placed the packer's rotation above
-the ring banks (design review DR-11); the release places the ring's write
-registers beside the rotation instead, which runs judged
-(`runs/closure-89da59d.rst`) but no second review of the plan did.
+Open: release 1.3 is not built to the end. Its ECO stopped on two
+clock-trunk nets with an M3 piece off M6/M7 beside the VSS feed column's M8
+landing; the cause is not traced, so the views, the final database and the
+whole sign-off (`signoff run --release`) of release 1.3 are still to come,
+and the figures that need them (insertion and skew over all sinks, hold
+buffers, SLVT share, routed cells and utilization, DRC, LVS, the scan flush,
+sign-off's timing) are not measured on it. Setup at its cause, the packer's
+placement, is not mended: moving the packer's control over the first ring
+bank made global route worse (-151.3 and -124.3 ps, against -20.9 ps), and
+it was taken out; S1's flow timing after the ECO reads +10.4 ps at SS, which
+sign-off has not confirmed. The slew of release 1.2 (315.5 ps) is not
+repaired at its cause either: two maximum-wire-length settings were tried in
+development runs and neither is in the flow; S1's placement has no pin
+within 5% of the limit. Only one release build was made, so no twin from
+an empty folder compares the stage outputs. The cell count is 22% over the
+estimate and is reported as it is.
 
-Known weaknesses: seven mutants survive in the whole run with identical
-port traces in every bench run, within the bars (27 of 30 and 16 of 20):
-three keep a macro clock gate open and one widens the remap read enable,
-which change power only (the enable-rate probe would see the first three,
-but it is not one of sign-off's benches), and three are release 1.1's
-(bit 17 of a remap bank's write data inverted at the macro; rewrite's
-bank-split compare stuck at 1; the packer's `head_valid` stuck at 1); the
-four-state reset check cannot see a lost reset on a counter that is read
-only through an `int'()` cast; the flow constraints drop the core-clock
-setup check from `scan_en`, which no sign-off mode has (reason in
-`constraints/flow.sdc`); the GDS is streamed from the DEF by KLayout and
-then given every routed segment of the database again, since KLayout's DEF
-reader drops segments that end with a zero extension; the scan flush
-checks each chain's length and shifting, not the order of flops within a
-chain; the latency bound is asserted on the RTL only; the flow avoids the
-placement's nondeterminism by leaving `optimize_mirroring` out and turning
-address randomization off, its cause read from the tool's public source and
-not reproduced outside the placement session; the ECO's cut-repair trunk
-round holds every other net as special wires, against which the router
-does not check every rule, so the ECO's last route of the whole database
-is what finds such markers; trunk round 4 does not keep one net from
-joining two of its own pins through its own widened windows (a 1.1 um M3
-jumper between two gate clones' pins 1.08 um apart stayed after it in the
-release builds, and the ECO's cut repair rerouted it); two ECO route
-sessions side by side can exceed the machine's memory (R2's was killed
-once, `runs/release-1.2.rst`); the header of `moc_rewrite` promises five
-cycles at TL = 4, but `make latency` saw six in three runs (within the
-required six); a Liberty model has one clock-to-output table per arc, the
-late one, so its early clock-to-output is up to 20.7 ps (SS) and 11.7 ps
-(FF) later than flat timing and hold at the cluster on paths from the
-block's outputs reads optimistic by that much (`doc/integration.rst`); DRC
-is judged on the windows that signoff samples.
+Known weaknesses: five mutants survive sign-off's mutation check (5, 92
+and 100 keep a macro clock gate open, 108 widens the remap read enable, 8
+inverts bit 17 of a remap write); `make rtl-monitors` sees four of them,
+but it is not one of sign-off's benches, and no check sees 108. The
+floorplan's stand-in spreads each square's cell power over its loads, so a
+single hot cell reads up to 0.2 points lower than in the command. The
+feed landings cut the other net's straps near each feed, so the M9 pins
+near the feed points are in two pieces (`doc/integration.rst`). The
+weaknesses recorded for release 1.2 stand (`runs/release-1.2.rst`): the
+four-state reset check cannot see a lost reset on a counter read only
+through an `int'()` cast; the flow constraints drop the core-clock setup
+check from `scan_en`; the GDS is streamed from the DEF by KLayout and given
+every routed segment again; the scan flush checks each chain's length and
+shifting, not the order of its flops; the latency bound is asserted on the
+RTL only; the placement's nondeterminism is avoided, not explained; two ECO
+route sessions side by side can exceed the machine's memory; a Liberty
+model has one clock-to-output table per arc, so hold at the cluster from
+the block's outputs reads optimistic by up to 20.7 ps; DRC is judged on the
+windows that signoff samples.
