@@ -312,7 +312,9 @@ beside the VSS feed column at x = 51.68, 1 to 3 um above the end of its
 M8 landing (y up to 36.6 um), where the VDD M8 strap is cut; whether the
 landing made the router leave M6/M7 there was not traced. The pictures of
 the ECO database are ``release-1.3/units.png``, ``routing.png`` and
-``clock.png``.
+``clock.png``. The worst paths as the stages wrote them are
+``release-1.3/worst_grt_setup.txt``, ``worst_eco_setup.txt`` (+10.4 ps, SS) and
+``worst_eco_hold.txt`` (+9.0 ps, FF).
 
 
 Setup at its cause, and the slew
