@@ -85,34 +85,11 @@ puts $report ""
 puts $report [format "%-5s %12s %10s %8s" rail "worst (mV)" "worst (%)" limit]
 set failed {}
 foreach net {VDD VSS} {
-  # The analysis feeds a net at its pins: the M9 pins become plain straps,
-  # and one pin box a bump, as wide as the strap, takes their place.
-  set supply_net [$block findNet $net]
-  set straps [odb::dbSWire_create $supply_net ROUTED]
-  set port [$block findBTerm $net]
-  foreach pin [$port getBPins] {
-    foreach box [$pin getBoxes] {
-      odb::dbSBox_create $straps [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
-    }
-    odb::dbBPin_destroy $pin
-  }
-  set feed_pin [odb::dbBPin_create $port]
-  set m9 [[ord::get_db_tech] findLayer M9]
-  set half [expr {round([grid_value M9 width_um] * $dbu / 2)}]
-  set channel [open $moc_build/reports/floorplan/ir_sources_$net.loc]
-  set feeds 0
-  while {[gets $channel line] >= 0} {
-    lassign [split $line ,] x y
-    set x [expr {round($x * $dbu)}]
-    set y [expr {round($y * $dbu)}]
-    odb::dbBox_create $feed_pin $m9 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
-    incr feeds
-  }
-  close $channel
-  if {$feeds == 0} {
+  set feeds [moc_read_feed_points $net]
+  if {![llength $feeds]} {
     error "ir_final: no feed point for $net"
   }
-  $feed_pin setPlacementStatus FIRM
+  moc_feed_pins $net $feeds
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
   analyze_power_grid -net $net -voltage_file $reports/ir_${stem}_$net.csv
   set worst -1.0

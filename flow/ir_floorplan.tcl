@@ -156,25 +156,7 @@ foreach net {VDD VSS} {
   }
   close $channel
 
-  # Sign-off's feeds: the M9 pins become plain straps, and one pin box a bump, as
-  # wide as the strap, takes their place.
-  set supply_net [$block findNet $net]
-  set straps [odb::dbSWire_create $supply_net ROUTED]
-  set port [$block findBTerm $net]
-  foreach bpin [$port getBPins] {
-    foreach box [$bpin getBoxes] {
-      odb::dbSBox_create $straps [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
-    }
-    odb::dbBPin_destroy $bpin
-  }
-  set feed_pin [odb::dbBPin_create $port]
-  set half [expr {round([dict get $geometry power M9 width_um] * $dbu / 2)}]
-  foreach feed $feeds {
-    lassign $feed x y
-    odb::dbBox_create $feed_pin [$tech findLayer M9] [expr {$x - $half}] [expr {$y - $half}] \
-      [expr {$x + $half}] [expr {$y + $half}]
-  }
-  $feed_pin setPlacementStatus FIRM
+  set feed_boxes [moc_feed_pins $net $feeds]
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
   analyze_power_grid -net $net \
     -voltage_file $reports/ir_$net.csv -error_file $reports/ir_errors_$net.rpt
@@ -183,9 +165,8 @@ foreach net {VDD VSS} {
     catch {write_pg_spice -net $net $::env(MOC_IR_SPICE)/$net.sp}
     set out [open $::env(MOC_IR_SPICE)/feeds_$net.csv w]
     puts $out "x1,y1,x2,y2"
-    foreach feed $feeds {
-      lassign $feed x y
-      puts $out "[expr {$x - $half}],[expr {$y - $half}],[expr {$x + $half}],[expr {$y + $half}]"
+    foreach box $feed_boxes {
+      puts $out [join $box ,]
     }
     close $out
   }

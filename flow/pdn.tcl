@@ -63,6 +63,15 @@ proc supply_boxes {net layer} {
   return $boxes
 }
 
+# the lower metal of a via shape, a tech via or a generated via array
+proc via_bottom_layer {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL" || $via eq ""} {
+    set via [$box getBlockVia]
+  }
+  [$via getBottomLayer] getName
+}
+
 set m7 [$tech findLayer M7]
 set m7_half_width [expr {[$m7 getWidth] / 2}]
 set period [geometry reserved_m7 period_tracks]
@@ -189,11 +198,7 @@ foreach net {VDD VSS} {
       foreach box [$wire getWires] {
         if {[$box xMax] <= $gap_left || [$box xMin] >= $gap_right || [$box yMax] <= $gap_bottom || [$box yMin] >= $gap_top} continue
         if {[$box isVia]} {
-          set via [$box getTechVia]
-          if {$via eq "NULL" || $via eq ""} {
-            set via [$box getBlockVia]
-          }
-          if {[[$via getBottomLayer] getName] eq "M8"} {
+          if {[via_bottom_layer $box] eq "M8"} {
             odb::dbSBox_destroy $box
           }
           continue
@@ -270,11 +275,7 @@ foreach net {VDD VSS} {
       foreach box [$other_wire getWires] {
         if {[$box xMax] <= $gap_left || [$box xMin] >= $gap_right || [$box yMax] <= $gap_bottom || [$box yMin] >= $gap_top} continue
         if {[$box isVia]} {
-          set via [$box getTechVia]
-          if {$via eq "NULL" || $via eq ""} {
-            set via [$box getBlockVia]
-          }
-          if {[[$via getBottomLayer] getName] in {M7 M8}} {
+          if {[via_bottom_layer $box] in {M7 M8}} {
             odb::dbSBox_destroy $box
           }
           continue

@@ -102,6 +102,46 @@ proc moc_feed_points {net} {
   return $feeds
 }
 
+# Sign-off's feeds for the drop analysis, which feeds a net at its pins: the net's
+# pins become plain straps, and one pin box a feed point, as wide as the M9 strap,
+# takes their place. Returns the boxes.
+proc moc_feed_pins {net feeds} {
+  set block [ord::get_db_block]
+  set half [expr {round([dict get $::geometry power M9 width_um] * [$block getDbUnitsPerMicron] / 2)}]
+  set m9 [[ord::get_db_tech] findLayer M9]
+  set straps [odb::dbSWire_create [$block findNet $net] ROUTED]
+  set port [$block findBTerm $net]
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      odb::dbSBox_create $straps [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+    }
+    odb::dbBPin_destroy $pin
+  }
+  set feed_pin [odb::dbBPin_create $port]
+  set boxes {}
+  foreach feed $feeds {
+    lassign $feed x y
+    set box [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    odb::dbBox_create $feed_pin $m9 {*}$box
+    lappend boxes $box
+  }
+  $feed_pin setPlacementStatus FIRM
+  return $boxes
+}
+
+# feed points of the floorplan stage's report, in database units
+proc moc_read_feed_points {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set channel [open $::moc_build/reports/floorplan/ir_sources_$net.loc]
+  set feeds {}
+  while {[gets $channel line] >= 0} {
+    lassign [split $line ,] x y
+    lappend feeds [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  }
+  close $channel
+  return $feeds
+}
+
 # the floorplan stage starts from the synthesized netlist
 proc moc_read_netlist {netlist} {
   moc_read_liberty

@@ -38,33 +38,13 @@ foreach inst [$block getInsts] {
 close $channel
 
 # feeds of the floorplan stage
-set half [expr {round([dict get $geometry power M9 width_um] * $dbu / 2)}]
-set m9 [$tech findLayer M9]
 foreach net {VDD VSS} {
-  set supply_net [$block findNet $net]
-  set straps [odb::dbSWire_create $supply_net ROUTED]
-  set port [$block findBTerm $net]
-  foreach pin [$port getBPins] {
-    foreach box [$pin getBoxes] {
-      odb::dbSBox_create $straps [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
-    }
-    odb::dbBPin_destroy $pin
-  }
-  set feed_pin [odb::dbBPin_create $port]
   set feeds [open $out/feeds_$net.csv w]
   puts $feeds "x1,y1,x2,y2"
-  set channel [open [file join [file dirname $::env(MOC_IR_DB)] reports floorplan ir_sources_$net.loc]]
-  while {[gets $channel line] >= 0} {
-    lassign [split $line ,] x y
-    set x [expr {round($x * $dbu)}]
-    set y [expr {round($y * $dbu)}]
-    set box [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
-    odb::dbBox_create $feed_pin $m9 {*}$box
+  foreach box [moc_feed_pins $net [moc_read_feed_points $net]] {
     puts $feeds [join $box ,]
   }
-  close $channel
   close $feeds
-  $feed_pin setPlacementStatus FIRM
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? [dict get $geometry ir supply_v] : 0.0}]
   # The writer stops with map::at in its sink section, after the resistor list,
   # which is all that ir_split.py reads; it checks that the list is complete.
