@@ -19,7 +19,6 @@ set block [ord::get_db_block]
 set reports $moc_build/reports/final
 file mkdir $reports
 proc ir {key} {dict get $::geometry ir $key}
-proc grid_value {args} {dict get $::geometry power {*}$args}
 set dbu [$block getDbUnitsPerMicron]
 set macro_source [expr {[info exists ::env(MOC_IR_MACROS)] ? $::env(MOC_IR_MACROS) : "requirements"}]
 set load_scale [expr {[info exists ::env(MOC_IR_SCALE)] ? double($::env(MOC_IR_SCALE)) : 1.0}]
