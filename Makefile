@@ -18,7 +18,7 @@ STAGE = $(PYTHON) flow/stage.py
 RTL = rtl/moc_pkg.sv $(filter-out rtl/moc_pkg.sv,$(wildcard rtl/moc*.sv))
 TECH = flow/setup.tcl flow/geometry.json flow/padding.tcl
 
-.PHONY: gate-enables-fault gate-assert rtl-monitors all test model cases bench macros synth floorplan place early-synth early-place check-place faults xcheck latency trace-compare enable-rates scan-flush cts grt drt finish eco views check-views views-commit check-routed routed-report signoff ir-spec ir-split clean
+.PHONY: trunk-windows gate-enables-fault gate-assert rtl-monitors all test model cases bench macros synth floorplan place early-synth early-place check-place faults xcheck latency trace-compare enable-rates scan-flush cts grt drt finish eco views check-views views-commit check-routed routed-report signoff ir-spec ir-split clean
 
 all: place
 
@@ -89,6 +89,16 @@ eco: drt
 	  --outputs $(MOC_BUILD)/6_eco.odb -- \
 	  env MOC_THREADS=$(BE_THREADS) $(OPENROAD) -no_init -threads $(BE_THREADS) -exit flow/eco.tcl
 
+# Trunk pins whose open windows chain, before and after the cut of round 4 and
+# the cut repair, and trunk pins near the feed landings; the uncut windows
+# taken for the cut ones must fail the check
+trunk-windows: drt
+	set -o pipefail; $(OPENROAD) -no_init -no_splash -exit scripts/trunk_windows.tcl 2>&1 | grep -v '^\[\|^trunk windows: [0-9]' \
+	  > $(MOC_BUILD)/reports/drt/trunk_windows.txt; grep -qx "TRUNK WINDOWS PASS" $(MOC_BUILD)/reports/drt/trunk_windows.txt
+	MOC_TRUNK_WINDOWS_UNCUT=1 $(OPENROAD) -no_init -no_splash -exit scripts/trunk_windows.tcl 2>&1 \
+	  > $(MOC_BUILD)/reports/drt/trunk_windows_bad_input.log; grep -qx "TRUNK WINDOWS FAIL" $(MOC_BUILD)/reports/drt/trunk_windows_bad_input.log || \
+	  { echo "trunk-windows: the uncut windows did not fail the check"; exit 1; }
+
 finish: eco
 	$(STAGE) 6_final --inputs $(MOC_BUILD)/6_eco.odb constraints $(TECH) flow/backend.tcl flow/finish.tcl scripts/wire_segments.py \
 	  --outputs $(MOC_BUILD)/6_final.odb $(MOC_BUILD)/6_final.gds -- \
@@ -127,6 +137,13 @@ routed-report: finish
 	$(PYTHON) scripts/clock_report.py --threads $(BE_THREADS) $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/clock.txt
 	$(ODBPY) scripts/hold_buffers.py $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/hold_buffers.txt
 	$(OPENROAD) -no_init -no_splash -threads $(BE_THREADS) -exit scripts/clock_levels.tcl > $(MOC_BUILD)/reports/final/clock_levels.log
+	MOC_SLEW_DB=$(MOC_BUILD)/6_final.odb MOC_SLEW_EXTRACT=$(MOC_BUILD)/reports/final/slew.spef $(OPENROAD) -no_init -no_splash \
+	  -threads $(BE_THREADS) -exit scripts/slew_near_limit.tcl | grep -A1000 "^slew near limit:" > $(MOC_BUILD)/reports/final/slew_near_limit.txt
+	MOC_SLEW_DB=$(MOC_BUILD)/6_final.odb MOC_SLEW_SPEF=$(MOC_BUILD)/reports/final/slew.spef MOC_SLEW_FRACTION=0.5 $(OPENROAD) \
+	  -no_init -no_splash -threads $(BE_THREADS) -exit scripts/slew_near_limit.tcl | grep "^slew near limit:" \
+	  > $(MOC_BUILD)/reports/final/slew_near_limit_bad_input.log
+	grep -Eq "^slew near limit: [1-9][0-9]* cell pins and [1-9][0-9]* macro pins" $(MOC_BUILD)/reports/final/slew_near_limit_bad_input.log || \
+	  { echo "routed-report: the slew count at half the limit found no cell pin or no macro pin"; exit 1; }
 	cat $(MOC_BUILD)/reports/final/*.txt
 
 # layout pictures of the final database: units, routing by layer, clock trunk

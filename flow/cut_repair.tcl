@@ -46,41 +46,20 @@ if {[info exists ::env(MOC_CUT_REPAIR)]} {
   set others {}
   set blockages {}
   if {[llength $trunk]} {
-    # the router reads no wire of a special net, so each one's shapes are
-    # copied into special wires
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || $net in $trunk} continue
       lappend others $net
-      $net setSpecial
-      foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-      }
-      if {[$net getWire] eq "NULL"} continue
-      set swire [odb::dbSWire_create $net ROUTED]
-      $paths begin [$net getWire]
-      while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-          set shape [$path_shape cget -shape]
-          if {[$shape isVia]} {
-            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-            set via_box [$via getBBox]
-            odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$via_box xMin]}] [expr {[$shape yMin] - [$via_box yMin]}] NONE
-          } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-          }
-        }
-      }
     }
+    set other_guides [moc_hold_nets $block $others]
     # M2 to M5 blocked outside 0.3 um of the pins. At 0.8 um (07e8e21,
     # bfba19d) the round joined a trunk buffer's output and a tile buffer's
     # input 1.2 um above it by a 1.46 um M3 wire through both windows
     # (clock_trunk_3_6_output, release 1.1 builds), off M6/M7 beyond the 1 um
     # the rule allows; pins beside a supply strap get their wider window in
     # the detailed route stage's fourth trunk round.
-    set blockages [moc_block_lower_layers $block [moc_pin_windows $block $trunk 0.3]]
+    # The windows are cut apart where two would touch, as in the stage's
+    # fourth trunk round (moc_trunk_windows).
+    set blockages [moc_block_lower_layers $block [moc_trunk_windows $block [list [list $trunk 0.3 1]]]]
   }
   # the trunk round keeps the access points of the round before, as the
   # trunk rounds of the stage do
@@ -91,17 +70,7 @@ if {[info exists ::env(MOC_CUT_REPAIR)]} {
   }
   # the other nets' wires, which the router drops from special nets, from the database read
   if {[llength $others]} {
-    set db_in [odb::dbDatabase_create]
-    odb::read_db $db_in $::env(MOC_CUT_REPAIR)
-    set block_in [[$db_in getChip] getBlock]
-    foreach net $others {
-      foreach swire [$net getSWires] {
-        odb::dbSWire_destroy $swire
-      }
-      $net clearSpecial
-      cut_copy_wire $net [[$block_in findNet [$net getName]] getWire]
-    }
-    odb::dbDatabase_destroy $db_in
+    moc_release_nets $block $others $::env(MOC_CUT_REPAIR) $other_guides
   }
   write_db $::env(MOC_CUT_REPAIR_OUT)
   exit

@@ -23,6 +23,12 @@ set_thread_count 8
 # whose widened windows come within trunk_group_gap um of each other could
 # run through each other's windows, so round 4 routes its nets in groups, in
 # order of name, no two such nets in one group, one pass for each group.
+# Round 4 opens the windows of the nets it routes alone, cut apart where
+# two would touch (moc_trunk_windows), and holds every other trunk net as
+# fixed shapes: in build S1 of a9f9f59 a chain of windows over five clock
+# gates in six rows let rounds 1 to 4 join two gates of one net by 1.6 um of
+# M3, and clock_root_output left M6 for 0.55 um of M4 under a tree buffer's
+# stack, through that buffer's open window.
 set trunk_reach 0.3
 set trunk_reach_last 0.8
 set trunk_group_gap 2.0
@@ -155,8 +161,11 @@ if {[info exists ::env(MOC_TRUNK_PASS)]} {
       }
     }
     if {$round == 4} {
-      set others_open [lmap net $open {expr {$net in $route ? [continue] : $net}}]
-      set windows [concat [moc_pin_windows $block $others_open $::trunk_reach] [moc_pin_windows $block $route $::trunk_reach_last]]
+      # the other trunk nets held as fixed shapes, their pins closed; the
+      # routed nets' own windows alone open, cut apart where they would touch
+      set held [lmap net $trunk {expr {$net in $route ? [continue] : $net}}]
+      set held_guides [moc_hold_nets $block $held]
+      set windows [moc_trunk_windows $block [list [list $route $::trunk_reach_last 1]]]
     } else {
       set windows [moc_pin_windows $block $open $::trunk_reach]
     }
@@ -165,6 +174,9 @@ if {[info exists ::env(MOC_TRUNK_PASS)]} {
     detailed_route -no_pin_access -output_drc $reports/trunk_drc_$pass.rpt -droute_end_iter 64 -verbose 1
     foreach blockage $blockages {
       odb::dbObstruction_destroy $blockage
+    }
+    if {$round == 4} {
+      moc_release_nets $block $held $::env(MOC_TRUNK_IN) $held_guides
     }
   }
   puts "drt: [llength [moc_off_layer_nets $block $trunk]] trunk nets off M6/M7 after round $pass"

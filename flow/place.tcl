@@ -140,6 +140,111 @@ foreach blockage $density_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# Tie cells beside their loads. Synthesis gives each module one tie cell a
+# value, so one TIELOx1 drove 80 macro pins up to 72 um away (u_psum/_4561_
+# on build S1's placement), and in release 1.2 its net reached 322 ps of
+# slew at remap banks 6 and 7, over the 320 ps limit. Each tie net's loads
+# are split into groups: the pins of one macro, or cell pins within
+# tie_group_um of a group's first pin. The first group keeps the tie cell;
+# each other group gets a new one of the same master. Each tie cell is placed
+# level with its group's pins, just outside the macro's halo on the pins' side for a macro,
+# at the pins' centre otherwise; legalization then finds it a site there.
+set tie_group_um 5.0
+proc tie_reach {} {
+  set longest 0
+  set name ""
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} continue
+    incr cells
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set pin [$load getBBox]
+        set distance [expr {abs([$pin xMin] + [$pin xMax] - [$box xMin] - [$box xMax]) / 2
+          + abs([$pin yMin] + [$pin yMax] - [$box yMin] - [$box yMax]) / 2}]
+        if {$distance > $longest} {
+          set longest $distance
+          set name [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  list $cells [um $longest] $name
+}
+lassign [tie_reach] tie_cells tie_longest tie_net
+set tie_before "$tie_cells tie cells, longest tie net $tie_net, [format %.1f $tie_longest] um from its tie cell to a load"
+set tie_reach [dbu $tie_group_um]
+set tie_new 0
+foreach inst [$block getInsts] {
+  if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} continue
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  # groups as {macro_or_empty x y loads}
+  set groups {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set load_inst [$load getInst]
+    set pin [$load getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set macro [expr {[[$load_inst getMaster] isBlock] ? $load_inst : ""}]
+    set found -1
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      lassign [lindex $groups $g] gmacro gx gy
+      if {$macro ne "" ? $gmacro eq $macro : ($gmacro eq "" && abs($gx - $x) <= $tie_reach && abs($gy - $y) <= $tie_reach)} {
+        set found $g
+        break
+      }
+    }
+    if {$found < 0} {
+      lappend groups [list $macro $x $y [list $load]]
+    } else {
+      lset groups $found 3 [concat [lindex $groups $found 3] [list $load]]
+    }
+  }
+  set master [$inst getMaster]
+  set port [$output getMTerm]
+  set first 1
+  foreach group $groups {
+    lassign $group macro gx gy loads
+    # level with the group's pins
+    set ys [lmap load $loads {set box [$load getBBox]; expr {([$box yMin] + [$box yMax]) / 2}}]
+    set xs [lmap load $loads {set box [$load getBBox]; expr {([$box xMin] + [$box xMax]) / 2}}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    if {$macro ne ""} {
+      set box [$macro getBBox]
+      set gap [expr {$halo + [dbu 0.5]}]
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - $gap - [$master getWidth]}]
+      } else {
+        set x [expr {[$box xMax] + $gap}]
+      }
+    }
+    if {$first} {
+      set tie $inst
+      set first 0
+    } else {
+      set tie [odb::dbInst_create $block $master tie_split_$tie_new]
+      set tie_net [odb::dbNet_create $block tie_split_net_$tie_new]
+      [$tie findITerm [$port getName]] connect $tie_net
+      foreach load $loads {
+        $load disconnect
+        $load connect $tie_net
+      }
+      incr tie_new
+    }
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+  }
+}
+puts "place: ties before the split: $tie_before"
+puts "place: $tie_new tie cells added, one a macro and a group of cell pins within $tie_group_um um"
+
 # Ring write registers beside the packer's rotation. Global placement sees
 # the register's two nets as one straight line from the rotation to the bank
 # pins and leaves it anywhere on it, mostly at the bank, so the 1,024-bit
@@ -237,6 +342,12 @@ detailed_placement
 # figure before it equal). It flips cells on ties in an order taken from a
 # table keyed by net addresses, and gave 0.5% of wirelength.
 check_placement -verbose -report_file_name $reports/check_placement.json
+lassign [tie_reach] tie_cells tie_longest tie_net
+set stream [open $reports/ties.txt w]
+puts $stream "before the split: $tie_before"
+puts $stream "placed: $tie_cells tie cells ($tie_new added), longest tie net $tie_net, [format %.1f $tie_longest] um from its tie cell to a load"
+close $stream
+
 
 # signal layers (Requirements, 6)
 set_routing_layers -signal M2-M7
