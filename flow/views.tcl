@@ -117,6 +117,39 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
   }
 }
+# Every M9 shape of a supply net is a pin of it in the abstract. The
+# supply ports' pins are the M9 straps; the feed landings' M9 bars (release
+# 1.3) are wires of the net alone, and write_abstract_lef writes a supply
+# net's wires neither as pin nor as obstruction, so without this the bars
+# were missing from the abstract (make check-views on both release 1.3
+# builds of d6d1d73: 15 M9 shapes a rail without a pin). This session
+# writes no database.
+set m9 [$tech findLayer M9]
+foreach name {VDD VSS} {
+  set port [$block findBTerm $name]
+  set pinned {}
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box getTechLayer] eq $m9} {
+        lappend pinned [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set added 0
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+      set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$shape in $pinned} continue
+      set pin [odb::dbBPin_create $port]
+      odb::dbBox_create $pin $m9 {*}$shape
+      $pin setPlacementStatus FIRM
+      lappend pinned $shape
+      incr added
+    }
+  }
+  puts "views: $added M9 shapes of $name added to its pin"
+}
 write_abstract_lef $views/moc_written.lef
 exec python3 scripts/abstract_lef.py --reserved $views/reserved_m7.txt \
   --technology $platform/lef/asap7_tech_1x_201209.lef $views/moc_written.lef $views/moc.lef >@stdout 2>@stderr

@@ -27,6 +27,8 @@ FILES = [
     "reports/eco/cut_repair.txt", "reports/eco/cut_check.txt",
     "reports/final/clock.txt", "reports/final/hold_buffers.txt", "reports/final/l_util.txt",
     "reports/final/slvt_share.txt", "reports/final/rules.txt",
+    "reports/place/ties.txt", "reports/drt/trunk_rule.txt", "reports/drt/trunk_windows.txt",
+    "reports/final/slew_near_limit.txt",
 ]
 GDS = ["6_final.gds"]
 
