@@ -5,7 +5,8 @@ The plan was reviewed before any RTL was written, by reading the
 requirements and the plan and working concrete cases through them. A second
 review of the plan added cases R2-1 to R2-5, and a review of the release 1.2
 change added DR-15 to DR-17, and one of the release 1.3 change DR-18 to
-DR-21. Each row gives the failing case,
+DR-21; two faults found in release 1.3's first build and in release 1.2's
+slew added DR-22 and DR-23. Each row gives the failing case,
 its severity, the change made, and the test or run that covers it. A run
 named in the last column is a run of the top-level testbench (tb/moc_tb.sv)
 unless it names a flow stage. The state column says what the newest run
@@ -362,8 +363,8 @@ check), held before design work on it, added DR-18 to DR-21.
        the release layout
      - stand-in met on c11 (1.27% / 1.74%); the command's drop check on
        build S1's ECO database 1.33% / 1.85% (``--only power,ir``); the
-       whole sign-off of a release 1.3 layout has not run (the ECO
-       stopped on two clock-trunk nets, release 1.3 record)
+       whole sign-off of release 1.3 (build A of 6f395fa): 1.28% /
+       1.81%, SIGNOFF PASS
    * - DR-20
      - The floorplan's stand-in loads the extraction resistances (M8 and
        M9 at 0.336 and 0.356 ohm a square) and feeds along whole pins,
@@ -398,3 +399,59 @@ check), held before design work on it, added DR-18 to DR-21.
        stack-blocked M7 columns against 76 (remap banks 0 to 3 stand
        within 5.4 um of its north edge), no overflow, usage 37.27%
        against 37.07%
+
+Release 1.3 completion
+----------------------
+
+Two faults found in release 1.3's first build (build S1 of a9f9f59) and in
+release 1.2's slew added DR-22 and DR-23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 32 15 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-22
+     - The trunk rounds open M2 to M5 within 0.3 um (0.8 um in round 4) of
+       every trunk pin. Where clock gates cloned for one cluster stack in
+       adjacent rows, the windows chain, and the router joins two pins of
+       one net through the chain below M6 (two nets in build S1, 1.0 and
+       1.6 um of M3; the cut repair, opening both nets' windows at once,
+       chained them again), or a net dips from M6 into another pin's
+       window (``clock_root_output``).
+     - high
+     - Round 4 and the cut repair's trunk round hold every other trunk net
+       as fixed shapes and open only their own nets' windows, each cut
+       apart from any window it would touch midway between the pins
+       (d6d1d73).
+     - ``make trunk-windows`` (chained pairs of one net's pins over the
+       block, with the cut windows none, its bad input failing); the
+       clock-trunk rule on the detailed-route database of development
+       build d3 and of both release builds
+     - met (6f395fa, builds A and B): 0 trunk nets off M6/M7 after round 4
+       (4 after round 3, as in S1); the rule passes on the detailed-route,
+       ECO and final databases; ``make trunk-windows`` passes (1,003
+       chained pairs at 0.3 um with the windows uncut, none cut) and
+       fails on its bad input
+   * - DR-23
+     - Synthesis gives each module one tie cell a value and no stage
+       spreads them: one TIELOx1 drove 80 macro pins up to 75 um away,
+       322.2 ps of slew at remap banks 6 and 7 in release 1.2, and the
+       timer sets no limit at macro inputs, so the repair never saw it.
+     - medium
+     - The placement stage splits each tie net after global placement,
+       one tie cell a macro and a group of cell pins within 5 um, placed
+       level with its pins (d6d1d73).
+     - ``reports/place/ties.txt`` (longest tie net before and after);
+       ``scripts/slew_near_limit.tcl`` in ``make routed-report``, cell
+       and macro pins counted apart, its bad input (half the limit)
+       counting both
+     - met (6f395fa, builds A and B): 20 tie cells, longest tie net 7.3
+       um (72.2 um before the split); no cell or macro pin at or above
+       304 ps of slew at SS on the final database; the count at half the
+       limit finds pins of both kinds

@@ -8,9 +8,10 @@ one reset, the export port on its west edge, the clip port on the inner
 north-facing edge and sixteen scan chains. ``make views`` writes everything
 the cluster needs into ``build/moc/views``.
 
-The figures below come from the release layout (run record *Release 1.2:
-macro clock gating*, build R1)
-and from ``make views`` and ``make check-views`` on its final database.
+The figures below come from the release layout (run record *Release 1.3:
+a grid that holds sign-off's drop*, build A of 6f395fa)
+and from ``make views`` and ``make check-views`` on its final database,
+unless a figure names release 1.2.
 
 Outline
 -------
@@ -104,10 +105,15 @@ West of x = 154.44 they run from y = 1.07 to 153.37 (VDD) and from 0.79 to
 153.59 (VSS). East of it they stop at y = 76.22, below the notch. M8 carries
 the grid's straps below M9 and is obstruction in the abstract, not pin.
 From release 1.3 each feed point (the bump plan below) has a landing: an M9
-bar 1.98 um high through the point across the next straps of its net, and
-the other net's straps stop 1 um above and below the bar, so near each feed
-point a strap of the other net is in two pieces, each a pin of its own. A
-cluster's bumps must land on the feed points below, where the bars are.
+bar 1.98 um high through the point across the next straps of its net (one
+a side for VDD, two for VSS), and the other net's straps stop 1 um above and
+below the bar, so near each feed point a strap of the other net is in two
+pieces, each a pin of its own. The bars are pins of their net too (15 a
+rail, from 6f395fa): the abstract's VDD pin has 115 M9 shapes and its VSS
+pin 96 (``make check-views``: every M9 shape of each supply net is a pin
+shape). Under each feed strap an M8 bar 1.8 um wide joins the next M8
+straps of its net; M8 stays obstruction in the abstract. A cluster's bumps
+must land on the feed points below, where the bars are.
 
 .. list-table::
    :header-rows: 1
@@ -122,10 +128,12 @@ cluster's bumps must land on the feed points below, where the bars are.
      - 57
      - 2.28 to 3.88
 
-On the workload at SS the block draws 79.4 mW (sign-off's power check on
-the release layout): 44.1 mW in the macros (their Liberty power plus the
-requirements' 10.8 mW), 11.6 mW in the clock network, 10.0 mW sequential
-and 13.7 mW combinational, 3.9 mW of it leakage. Every macro clock pin is
+On the workload at SS the block draws 78.5 mW (sign-off's power check on
+release 1.3; 79.4 mW on release 1.2, of which 44.1 mW in the macros, their
+Liberty power plus the requirements' 10.8 mW, 11.6 mW in the clock network,
+10.0 mW sequential and 13.7 mW combinational, 3.9 mW of it leakage). At
+0.63 V that is about 125 mA a rail, fed at 15 points, so about 8 mA a feed
+point on average. Every macro clock pin is
 gated by its port's use; with ``scan_en`` high every gate is open. The
 Liberty timing models carry no power groups, so a cluster power analysis
 takes the block's figure from here or runs on ``moc.v`` with the SPEF.
@@ -151,11 +159,12 @@ Power grid):
    * - Cells
      - 35.3 mW, from sign-off's power run
 
-With these, the routed block of release 1.3 drops 1.08% on VDD and 1.31% on VSS (own check on build S1's ECO
-database, the release build having stopped in the ECO).
-Sign-off's drop check counts the macros' Liberty power on top of these
-macro powers, 79.4 mW in all on release 1.2, and reads 1.33% and 1.85% on that database
-(2.56% and 3.18% on release 1.2). The
+Each drop check takes its own macro powers. Sign-off's drop check counts
+the macros' Liberty power plus the requirements' figures above (78.5 mW in
+all) and reads 1.28% on VDD and 1.81% on VSS on release 1.3 (2.56% and
+3.18% on release 1.2). The own check (``make ir-spec``) takes the
+requirements' macro powers and sign-off's cell powers and reads 1.07% and
+1.26%; with the macros' Liberty power alone it reads 1.19% and 1.70%. The
 cluster's own grid and bumps add their drop to ours, so the cluster must
 share the 2% between the two levels. Bumps at other places than those
 above, or a coarser pitch, raise the block's share.
@@ -179,19 +188,20 @@ high.
      - Skew (ps)
      - Model, min to max tree path (ps)
    * - SS
-     - 241.5
-     - 311.2
-     - 69.7
-     - 181.9 to 254.9
+     - 244.8
+     - 304.4
+     - 59.7
+     - 184.8 to 249.3
    * - FF
-     - 153.6
-     - 206.1
-     - 52.6
-     - 127.1 to 181.6
+     - 156.9
+     - 201.7
+     - 44.8
+     - 129.0 to 177.4
 
 The first three columns are the late rise arrival at every sink with the
 block's constraints (a ``BUFx4`` driving ``clk``) and 5% OCV
-(``runs/release-1.2/clock.txt``). The last is what the timing models give
+(``runs/release-1.3/a/clock.txt``; release 1.2: 311.2 ps latest and 69.7 ps
+skew at SS). The last is what the timing models give
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` for a rising edge,
 with an ideal edge at ``clk`` and no derate. A tree builder that balances the
 cluster's registers against ``moc`` reads these. The first three columns are
@@ -245,8 +255,8 @@ The cluster times ``moc`` flat, and the asap7 notes of signoff's closing
 help read hold inside a block 4 to 6 ps worse there than in the block
 alone. The ECO therefore holds every endpoint to 9 ps of hold at FF on
 the block's extracted parasitics (6 ps for that, 3 ps for the reroute of
-the nets that hold buffers split), and sign-off of release 1.2 reads
-+8.2 ps at FF in every mode.
+the nets that hold buffers split), and sign-off of release 1.3 reads
++8.8 ps at FF in every mode (release 1.2: +8.2 ps).
 
 Port budgets
 ------------
@@ -335,7 +345,7 @@ an SDC without a driving cell, which the model would count into every arc.
 two interfaces, at a rising and a falling edge, flat (``moc.v`` with the
 corner's SPEF) and through the corner's model, both with ``moc_model.sdc``,
 and compares them. It allows 2 ps, four times the largest difference seen on
-sound views (0.5 ps on the views of 76ee65a, 0.3 ps on release 1.1's, 0.5 ps on release 1.2's). A driving cell counted into the arcs would add about 25 ps.
+sound views (0.5 ps on the views of 76ee65a, 0.3 ps on release 1.1's, 0.5 ps on release 1.2's, 0.4 ps on release 1.3's). A driving cell counted into the arcs would add about 25 ps.
 
 .. list-table::
    :header-rows: 1
@@ -346,17 +356,17 @@ sound views (0.5 ps on the views of 76ee65a, 0.3 ps on release 1.1's, 0.5 ps on 
      - Early clock-to-output, model later by up to (ps)
    * - SS
      - 0.0
-     - 0.5
-     - 20.7
+     - 0.4
+     - 23.4
    * - FF
      - 0.0
-     - 0.5
-     - 11.7
+     - 0.4
+     - 12.9
 
-A model has one delay table for each output arc, the late one, so its early
-clock-to-output is later than the block's own. Hold checks at the cluster on
-paths that start at ``moc``'s outputs are therefore optimistic by up to
-11.7 ps at FF. Keep that margin there, or time those paths flat with
+(``runs/release-1.3/a/model.txt``.) A model has one delay table for each
+output arc, the late one, so its early clock-to-output is later than the
+block's own. Hold checks at the cluster on paths that start at ``moc``'s
+outputs are therefore optimistic by up to 12.9 ps at FF. Keep that margin there, or time those paths flat with
 ``moc.v``, the SPEF and ``moc_func.sdc``.
 
 Rebuilding the views

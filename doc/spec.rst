@@ -36,7 +36,9 @@ a run of release 1.1 or earlier is that run's.
 Release 1.3 leaves the RTL and the constraints as they are and changes the
 power grid and the staging pair's position, so that sign-off's drop check,
 at its own load, holds 2% on both rails (see Power grid; figures in the
-release 1.3 record).
+release 1.3 record). It also routes the trunk's last round through pin
+windows that cannot chain, splits the tie cells beside their loads (see
+Clock tree) and writes the feed landings into the abstract's supply pins.
 
 Data flow
 ---------
@@ -857,6 +859,24 @@ macro clock pins alone routed like the leaf nets. From release 1.2 those
 tile nets feed macro clock gates and so belong to the trunk, while each
 gate's output net, which drives only its macro pin, routes like a leaf net.
 
+The detailed route stage routes the trunk first and alone, with M2 to M5
+blocked outside a window of 0.3 um round each trunk pin; its fourth round
+reroutes the nets still off M6 and M7 with their own windows at 0.8 um.
+Windows of pins a row or two apart overlap, and where the clock gates
+cloned for one cluster stack in adjacent rows they chain into one open
+area, through which the router joined two pins of one net below M6
+(two nets in build S1 of release 1.3, DR-22). From release 1.3 (d6d1d73)
+the fourth round and the ECO's cut repair hold every other trunk net as
+fixed shapes and open only the windows of the nets they route, each cut
+apart from any window it would touch by a band midway between the two
+pins, so that every wire between two such pins runs on M6 or M7.
+
+Tie cells: synthesis gives each module one tie cell a value. The placement
+stage splits every tie net after global placement, one tie cell a macro and
+a group of cell pins within 5 um, placed level with its pins, just outside
+a macro's halo on the pins' side; the longest tie net went from 72.2 um to
+7.3 um (DR-23; ``reports/place/ties.txt`` of the release 1.3 builds).
+
 A macro clock gate leaves synthesis as ``ICGx1_ASAP7_75t_R``. The tree
 stage swaps it to the leaf gate cell, ``ICGx8DC_ASAP7_75t_SL``, and places
 it just outside the macro's halo (halo plus 0.5 um), level with the clock
@@ -1284,20 +1304,24 @@ must fail.
      - 1.27%
      - 1.74%
      - ``runs/release-1.3/candidates/c11.txt``
-   * - Release 1.3 (build S1 of a9f9f59, its ECO database; the ECO stopped
-       before the final database), sign-off's drop check alone
-       (``--only power,ir``, 78.5 mW)
+   * - Release 1.3 (build A of 6f395fa, its final database), sign-off's
+       drop check (78.5 mW)
+     - 1.28%
+     - 1.81%
+     - ``runs/release-1.3/a/signoff.txt``
+   * - The same database, own check at the requirements' macro powers
+     - 1.07%
+     - 1.26%
+     - ``runs/release-1.3/a/ir_requirements.txt``
+   * - The same database, own check at the macros' Liberty power alone
+     - 1.19%
+     - 1.70%
+     - ``runs/release-1.3/a/ir_workload.txt``
+   * - Build S1 of a9f9f59, its ECO database, sign-off's drop check alone
+       (``--only power,ir``)
      - 1.33%
      - 1.85%
      - ``runs/release-1.3/signoff_power_ir.txt``
-   * - The same database, own check at the requirements' macro powers
-     - 1.08%
-     - 1.31%
-     - ``runs/release-1.3/ir_requirements.txt``
-   * - The same database, own check at the macros' Liberty power alone
-     - 1.23%
-     - 1.74%
-     - ``runs/release-1.3/ir_workload.txt``
 
 On release 1.2 the command's drop was taken mostly on M8 and M9: 1.86 of
 2.56 points at the worst VDD node and 2.41 of 3.18 at the worst VSS node,

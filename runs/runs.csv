@@ -21,3 +21,6 @@ release-1.2,9c577b2,signoff (whole run of 2bf2eb7 on build R1; R1 and R2 from em
 candidates-a9f9f59,a9f9f59,2_floorplan (ten floorplan candidates c1 to c11 with the drop stand-in; c11 is a9f9f59),not run,not run,not run,not run,not run,,,runs/release-1.3.rst
 dev-packer-pull,a120966 (place.tcl change not committed; the stages it ran are those of 9c577b2),5_grt (two development runs from release 1.2's floorplan; the packer pull; taken out),-124.3 (grt; run 2),-4998.8 (grt; run 2),+6.0 (FF; grt; run 2),0,not run,,,runs/release-1.3.rst
 build-S1-a9f9f59,a9f9f59,6_eco (build S1 from an empty folder; the ECO stopped on 2 clock-trunk nets off M6/M7; sign-off --only power and ir on its ECO database: 78.5 mW; drop 1.33% VDD and 1.85% VSS),+10.4 (ECO; flow timing),0,+9.0 (FF; ECO; flow timing),0,0 router violations,,,runs/release-1.3.rst
+dev-trunk-d1-d3,d6d1d73 (working tree; d3's flow is d6d1d73's),6_drt (development builds from build S1's databases: d1 all windows cut (stopped in round 1); d2 round 4 with other windows open (rule FAIL 1 net); d3 as released: trunk rule PASS on 6_trunk.odb and 6_drt.odb),-20.5 (d3 drt),-376.3 (d3 drt),-2.9 (FF; d3 drt),0,0 router violations (d3),,,runs/release-1.3.rst
+build-A-6f395fa,d6d1d73 to check-views; views again at 6f395fa,views (from an empty folder; whole sign-off --record SIGNOFF PASS: 78.5 mW; drop 1.28% VDD and 1.81% VSS; --release SIGNOFF PASS),+16.4 (sign-off SS),0,+8.8 (FF; sign-off; every mode),0,pass (sign-off DRC and LVS),11247.0,0.546,runs/release-1.3.rst
+build-B-6f395fa,d6d1d73 to check-views; views again at 6f395fa,views (from an empty folder beside A; 46 of 46 stage outputs equal to A's; sign-off not run),+16.4 (equal to A),0,+8.8 (equal to A),0,not run (equal to A's GDS),11247.0,0.546,runs/release-1.3.rst

@@ -1,15 +1,15 @@
 name,figure,value
 moc,bench_adversarial_wg_cycles,163.56
 moc,bench_wg_cycles,36.41
-moc,cell_area_um2,11315.8
+moc,cell_area_um2,11247
 moc,core_area_um2,46707.3
 moc,die_area_um2,47703.4
 moc,excepted_endpoints,0
 moc,exceptions,2
-moc,hold_slack_ns,0.008161
+moc,hold_slack_ns,0.008762
 moc,period_ns,0.909
-moc,power_mw,79.3866
-moc,setup_slack_ns,0.005727
+moc,power_mw,78.4991
+moc,setup_slack_ns,0.016409
 moc,synth_cells,58516
-moc,timed_endpoints,115553
-moc,wire_length_um,854064
+moc,timed_endpoints,115213
+moc,wire_length_um,857379

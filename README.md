@@ -9,59 +9,59 @@ ASAP7 at 1.1 GHz, about 48,000 cells and 14 SRAM macros, on an L-shaped
 outline whose north-east quarter is the clip unit's. The chip carries it
 twelve times, once per geometry cluster.
 
-Status: not signed off. The release 1.3 build did not reach its final
-database: its ECO stopped on two clock-trunk nets with a short M3 piece
-that the cut repair did not clear, so neither the views nor the whole
-sign-off of release 1.3 exist. On its ECO database sign-off's drop check
-alone passes (1.33% VDD, 1.85% VSS; release 1.2: 2.56% and 3.18%), and its
-pending row is removed. Release 1.3 is the layout of the flow at a9f9f59
-(record `runs/release-1.3.rst`): the grid of release 1.2 with a landing at
-each feed point on M8 and M9, four stack tracks at the crossings over and
-beside the remap and staging macros, wider macro M5 straps, and the staging
-pair moved east to x = 35.9 um, between a VDD and a VSS feed column. The RTL
-and the constraints are release 1.2's. It was built once from an empty
-build folder (build S1) up to the ECO stage. The committed views and the
-last whole sign-off (SIGNOFF OPEN, the drop alone open) are release 1.2's.
+Status: signed off. `signoff run signoff/moc.toml --release` on release 1.3
+(build A of 6f395fa) ends SIGNOFF PASS (`runs/release-1.3/a/signoff_release.txt`). Release 1.3 is the layout of the flow at 6f395fa
+(record `runs/release-1.3.rst`): release 1.2's RTL and constraints on a grid
+with a landing at each feed point on M8 and M9, four stack tracks at the
+crossings over and beside the remap and staging macros, wider macro M5
+straps and the staging pair moved east to x = 35.9 um (a9f9f59); a fourth
+trunk round and a cut repair that route their nets with every other trunk
+net held and their own pin windows cut apart, and tie cells split beside
+their loads at placement (d6d1d73); the feed landings written into the
+abstract's supply pins (6f395fa). Builds A and B from empty folders are
+equal stage by stage (46 of 46 outputs). `signoff run signoff/moc.toml
+--record` on build A ends SIGNOFF PASS (30 checks passing; frozen, antenna,
+levels and record not applicable), and the committed views and
+`runs/signoff.csv` are build A's.
 
-Release 1.2 (flow 9c577b2, views 2bf2eb7, record `runs/release-1.2.rst`)
-and release 1.1 stay on record.
+Release 1.2 (flow 9c577b2, views 2bf2eb7, record `runs/release-1.2.rst`,
+SIGNOFF OPEN on the drop) and release 1.1 stay on record.
 
-![Cells by unit, macros and the L outline](runs/release-1.3/units.png)
+![Cells by unit, macros and the L outline](runs/release-1.3/a/units.png)
 
 ## Targets and results
 
-Figures come from release 1.3 (record `runs/release-1.3.rst`): build S1 of
-a9f9f59, whose ECO stopped; its timing figures are the flow's own, the drop
-and power figures sign-off's `--only power,ir` run on S1's ECO database. A
-figure that needs the final database or the whole sign-off was not measured
-on release 1.3 and is given for release 1.2 only.
+Figures come from release 1.3, build A of 6f395fa (record
+`runs/release-1.3.rst`), from its whole sign-off unless the row names an
+own script; the CI trial named is that of d6d1d73, whose functional files
+are those of 6f395fa.
 
 | Target | Limit | Release 1.3 | Release 1.2 | State |
 |---|---|---|---|---|
-| Sustained workgroup time (bench `workload`) | at most 40 cycles | 36.41 cycles (RTL unchanged) | 36.41 | met |
-| Port behaviour against release 1.1 | cycle-identical | every port of all 11 bench runs identical (`make trace-compare`, CI trial of a9f9f59) | the same | met |
-| Uncontended triangle, staging read to exit | at most 6 cycles | RTL assertion in every bench run; `make latency` (CI trial of a9f9f59), worst 6 cycles. Not checked on the netlists | the same | met (RTL) |
-| Bench runs on the RTL and on both netlists | all pass | 11 runs pass on the RTL (CI trial of a9f9f59); netlists not simulated for 1.3 | 11, gatesim 22 of 22 | met (RTL) |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.41%, 98.54% as in release 1.2 (RTL unchanged); mutants from the bench change's run, the check passing in the CI trial of a9f9f59; 28 of 30 and 17 of 20 | 99.41%, 98.54%; 27 of 30, 16 of 20 | met |
-| Power on the workload at SS | at most 95 mW (own goal) | 78.5 mW (ECO database) | 79.4 mW | met |
-| Cells | about 48,000 (ceiling 96,000) | 58,516 synthesized (TL = 4, RTL unchanged); routed count not taken | 58,516, 66,398 | over the estimate at synthesis, reported as it is |
+| Sustained workgroup time (bench `workload`) | at most 40 cycles | 36.41 cycles | 36.41 | met |
+| Port behaviour against release 1.1 | cycle-identical | every port of all 11 bench runs identical (`make trace-compare`, CI trial of d6d1d73) | the same | met |
+| Uncontended triangle, staging read to exit | at most 6 cycles | RTL assertion in every bench run; `make latency` (CI trial of d6d1d73), worst 6 cycles. Not checked on the netlists | the same | met (RTL) |
+| Bench runs on the RTL and on both netlists | all pass | 11 on the RTL; gate-level simulation 22 of 22 | 11, 22 of 22 | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.41%, 98.54%; mutants 28 of 30, 17 of 20 (sign-off's checks pass) | 99.41%, 98.54%; 27 of 30, 16 of 20 | met |
+| Power on the workload at SS | at most 95 mW (own goal) | 78.5 mW | 79.4 mW | met |
+| Cells | about 48,000 (ceiling 96,000) | 58,516 synthesized (TL = 4), 66,190 routed (fill aside) | 58,516, 66,398 | over the estimate, reported as it is |
 | Outline | at most 47,704 um2 | 47,703.4 um2 | the same | met |
-| SLVT share | at most 25% of cells | not measured | 21.5% | not measured |
-| L utilization | 50% at the floorplan | 50.5% at the floorplan, 51.5% placed (check-place in the CI trial of a9f9f59); routed not measured | 50.5%, 54.8% | met |
-| Setup, func and capture, SS | 0 or better; release 1.2's +5.7 ps kept, 1.1's +7.6 tried for | +10.4 ps (ECO stage, flow timing; sign-off not run) | +5.7 ps | not judged by sign-off |
-| Hold, every mode, FF | 0 or better; 6 ps kept for the cluster's flat timing | +9.0 ps (ECO stage, flow timing) | +8.2 ps | not judged by sign-off |
-| Clock insertion over all sinks (extracted) | at most 350 ps; no worse than 311.2 ps (issue) | not measured | 311.2, 206.1 | not measured |
-| Clock skew over all sinks (extracted) | at most 80 ps; no worse than 69.7 ps (issue) | 52.7 ps at SS after the tree (placement parasitics; R1 57.9); extracted not measured | 69.7, 52.6 | not measured |
-| Clock-pin slew at TT | at most 60 ps | not measured | 48.3 ps | not measured |
-| Port-register skew at SS | at most 45.5 ps | not measured | 38.2 ps | not measured |
-| Slew, capacitance | 320 ps, Liberty limits | no slew or capacitance miss at the ECO (flow); no pin within 5% of 320 ps on the ECO database (`scripts/slew_near_limit.tcl`) | 315.5 ps, 16.8 fF | not judged by sign-off |
-| Static drop per rail, as sign-off judges it | at most 2% | 1.33% VDD, 1.85% VSS (`--only power,ir` on the ECO database) | 2.56% VDD, 3.18% VSS | met on the ECO database |
-| Static drop per rail, requirements' macro powers (own check) | at most 2% | 1.08% VDD, 1.31% VSS (ECO database) | 1.59%, 1.98% (1.49%, 1.79% as recorded then, M8/M9 at the extraction figures) | met |
-| Routing, DRC, LVS | clean | 0 router violations after the ECO's final route; DRC and LVS not run | clean | not judged by sign-off |
-| Manufacturability rules on the routed database | pass | clock trunk FAILS (2 nets with an M3 piece off M6/M7); padding and reserved M7 tracks pass | pass | open |
-| Scan flush through all 16 chains of the final netlist | pass | not run (no final netlist) | pass | not run |
-| Two builds of one commit, from empty folders | the same stage outputs | one build (S1) from an empty folder; no twin was built this time | 42 of 42 equal | open |
-| Sign-off of the routed block | SIGNOFF PASS | not run on release 1.3 (SIGNOFF PARTIAL of `--only power,ir`: both pass) | SIGNOFF OPEN | open |
+| SLVT share | at most 25% of cells | 21.2% (`scripts/slvt_share.py`) | 21.5% | met |
+| L utilization | 50% at the floorplan | 50.5% at the floorplan, 51.5% placed, 54.6% routed (`scripts/l_util.py`) | 50.5%, 54.8% | met |
+| Setup, func and capture, SS | 0 or better; release 1.2's +5.7 ps kept | +16.4 ps | +5.7 ps | met |
+| Hold, every mode, FF | 0 or better; 6 ps kept for the cluster's flat timing | +8.8 ps | +8.2 ps | met |
+| Clock insertion over all sinks (extracted) | at most 350 ps; no worse than 311.2 ps | 304.4 ps SS, 201.7 ps FF (`scripts/clock_report.py`) | 311.2, 206.1 | met |
+| Clock skew over all sinks (extracted) | at most 80 ps; no worse than 69.7 ps | 59.7 ps SS, 44.8 ps FF | 69.7, 52.6 | met |
+| Clock-pin slew at TT | at most 60 ps | 52.9 ps | 48.3 ps | met |
+| Port-register skew at SS | at most 45.5 ps | 32.4 ps | 38.2 ps | met |
+| Slew, capacitance | 320 ps, Liberty limits | sign-off's electrical check passes; no cell or macro pin within 5% of 320 ps (`scripts/slew_near_limit.tcl`) | 315.5 ps; 1 cell and 20 macro pins within 5% | met |
+| Static drop per rail, as sign-off judges it | at most 2% | 1.28% VDD, 1.81% VSS | 2.56% VDD, 3.18% VSS | met |
+| Static drop per rail, requirements' macro powers (own check) | at most 2% | 1.07% VDD, 1.26% VSS (`make ir-spec`) | 1.59%, 1.98% | met |
+| Routing, DRC, LVS | clean | 0 router violations, no overflow; DRC (sampled windows) and LVS pass | clean | met |
+| Manufacturability rules on the routed database | pass | clock trunk, padding and reserved M7 tracks pass (`scripts/check_rules.py --handoff`) | pass | met |
+| Scan flush through all 16 chains of the final netlist | pass | pass, 15,050 flops (`make scan-flush`) | pass | met |
+| Two builds of one commit, from empty folders | the same stage outputs | builds A and B, 46 of 46 outputs equal (`scripts/compare_builds.py`) | 42 of 42 | met |
+| Sign-off of the routed block | SIGNOFF PASS | SIGNOFF PASS (`--record`, build A); `--release`: SIGNOFF PASS, 31 checks passing | SIGNOFF OPEN | met |
 
 ## RTL change after freeze
 
@@ -83,24 +83,23 @@ cases, each killing a mutant that had survived since release 1.0, and
 
 ## Sign-off
 
-The whole sign-off of release 1.3 has not run: build S1 of a9f9f59 stopped
-in its ECO stage, which refuses a database that breaks the clock-trunk rule
-(two trunk nets kept a 1.0 and a 1.6 um M3 piece beside the VSS feed column
-at x = 51.68 um). `signoff run signoff/moc.toml --only power,ir` on that ECO
-database (a development build folder whose final database is a link to it)
-gives SIGNOFF PARTIAL with both checks passing: power 78.5 mW on the workload
-at SS, static drop 1.33% VDD and 1.85% VSS against 2%, with sign-off's own
-load (the macros' Liberty power plus the requirements' figures) and feeds
-(`runs/release-1.3/signoff_power_ir.txt`). The command then notes that
-nothing fails under the drop's pending row, so the row is removed and
-`signoff/pending` is empty. Our own check at the requirements' macro powers
-reads 1.08% and 1.31% on the same database (`make ir-spec`, whose bad input
-is now twice every load).
+`signoff run signoff/moc.toml --record` in build A's clone at 6f395fa
+(`runs/release-1.3/a/signoff.txt`) ends SIGNOFF PASS: setup +16.4 ps at SS,
+hold +8.8 ps at FF in every mode, power 78.5 mW on the workload at SS,
+static drop 1.28% VDD and 1.81% VSS with sign-off's own load and the 15 bump
+points a rail, gate-level simulation 22 of 22, DRC and LVS passing.
+`signoff/pending` is empty. `signoff run signoff/moc.toml --release`, run
+once after it on the same build, ends SIGNOFF PASS: 31 checks passing (the
+record check now comparing the 16 figures with `runs/signoff.csv`), frozen,
+antenna and levels not applicable (`runs/release-1.3/a/signoff_release.txt`).
 
-The last whole sign-off is release 1.2's (`signoff run signoff/moc.toml
---record` of 2bf2eb7 on its build R1, `runs/release-1.2/signoff.txt`):
-SIGNOFF OPEN, 29 checks passing and the drop open. `signoff run --release`
-has not been run on any layout.
+Our own checks on the same build pass: the manufacturability rules on the
+routed database, L utilization 54.6%, insertion and skew over all sinks
+(304.4 and 59.7 ps at SS), SLVT 21.2%, the scan flush of all 16 chains, and
+the drop at the requirements' macro powers (1.07% and 1.26%, `make
+ir-spec`, whose bad input, twice every load, fails). Port-register skew and
+clock-pin slew are sign-off's clock check (32.4 ps at SS, 52.9 ps at TT).
+Build B's whole sign-off was not run; its stage outputs equal A's.
 
 ## Hand-off views
 
@@ -126,7 +125,7 @@ cluster's integrator needs.
 | `tests/` | model unit tests, generated bench cases, unit benches, fault cases, scan flush, latency probe, port traces and enable rates, clock-enable assertions, trunk procedures, probes |
 | `constraints/` | SDC for the modes `func`, `capture`, `shift`, and for the flow |
 | `flow/` | ORFS synthesis settings and the own Tcl stages |
-| `scripts/` | own checks and reports (manufacturability rules, L utilization, SLVT share, clock tree and its levels, hold buffers, floorplan targets, scan flush, views, pictures, the drop's split by layer and its map, tracks in the ring channels and the crossing) |
+| `scripts/` | own checks and reports (manufacturability rules, L utilization, SLVT share, clock tree and its levels, hold buffers, floorplan targets, scan flush, views, pictures, the drop's split by layer and its map, tracks in the ring channels and the crossing, chained trunk windows and a close-up of a layout spot, pins near the slew limit) |
 | `signoff/` | sign-off configuration, limits and pending items |
 | `views/` | committed LEF abstract and Liberty models (generated by `make views`) |
 | `doc/` | specification, interface, integration notes, design review |
@@ -153,6 +152,7 @@ platform, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with pytest.
     make gate-assert     # each macro wrapper's clock-enable assertion fires on a copy with the enable held low
     make enable-rates    # each macro clock gate's enable rate on the workload
     make gate-enables-fault  # the tree stage's gate-enable check fails once an enable is joined to a grant
+    make trunk-windows   # trunk pins whose open windows chain, before and after the cut, and pins near the feed landings; its bad input must fail
     scripts/run_record.sh NAME   # a finished build's report excerpts and pictures into runs/NAME
 
 The test command is `make test`. Each stage reruns only when the content of
@@ -171,31 +171,25 @@ four-state reset check; constraints for the three modes; synthesis;
 floorplan on the frozen outline with the staging pair between a VDD and a
 VSS feed column; a grid with feed landings on M8 and M9, extra stacks over
 the remap and staging macros and wider macro M5 straps; the floorplan's drop
-stand-in on sign-off's model, within 0.006 points of the command at every
-macro node of release 1.2; the drop located by layer (`make ir-split`) and
-mapped (`scripts/ir_drop_map.py`); the grid's cost counted in routing
-tracks in the ring channels and the crossing (`scripts/region_usage.py`);
-placement, the own clock tree, global and detailed routing of release 1.3
-with no overflow and no router violation; sign-off's drop check at its own
-load passing on release 1.3's ECO database; release 1.2 (flow 9c577b2,
-views 2bf2eb7) as the last routed and signed-off-in-part layout.
+stand-in on sign-off's model; the drop located by layer (`make ir-split`)
+and mapped (`scripts/ir_drop_map.py`); the grid's cost in routing tracks
+(`scripts/region_usage.py`); tie cells beside their loads; the clock trunk
+on M6 and M7 with the fourth trunk round and the cut repair routing their
+nets through pin windows cut apart (`make trunk-windows` counts what the cut
+prevents); placement, clock tree, routing, ECO, fill, GDS and views of
+release 1.3, two builds equal stage by stage; its whole sign-off (SIGNOFF
+PASS on build A) and every own check on it.
 
-Open: release 1.3 is not built to the end. Its ECO stopped on two
-clock-trunk nets with an M3 piece off M6/M7 beside the VSS feed column's M8
-landing; the cause is not traced, so the views, the final database and the
-whole sign-off (`signoff run --release`) of release 1.3 are still to come,
-and the figures that need them (insertion and skew over all sinks, hold
-buffers, SLVT share, routed cells and utilization, DRC, LVS, the scan flush,
-sign-off's timing) are not measured on it. Setup at its cause, the packer's
-placement, is not mended: moving the packer's control over the first ring
-bank made global route worse (-151.3 and -124.3 ps, against -20.9 ps), and
-it was taken out; S1's flow timing after the ECO reads +10.4 ps at SS, which
-sign-off has not confirmed. The slew of release 1.2 (315.5 ps) is not
-repaired at its cause either: two maximum-wire-length settings were tried in
-development runs and neither is in the flow; S1's placement has no pin
-within 5% of the limit. Only one release build was made, so no twin from
-an empty folder compares the stage outputs. The cell count is 22% over the
-estimate and is reported as it is.
+Open: nothing that sign-off or the own checks judge. Build B's whole sign-off was not run. Setup at its
+cause, the packer's placement, is not mended: the packer pull made global
+route worse and is not in the flow; release 1.3's +16.4 ps comes from its
+placement, and the detailed route reads -23.1 ps before the ECO. The cell
+pin that reached 315.5 ps in release 1.2 came from a repair buffer far from
+its load, which is not mended in the repair stage (release 1.3 has no pin
+within 5% of the limit). The trunk's first three rounds still leave nets
+off M6/M7 (four in each build) for the fourth round to clear. The cell count
+is 22% over the estimate at synthesis (38% routed, with the tree, the repair
+and the hold buffers) and is reported as it is.
 
 Known weaknesses: five mutants survive sign-off's mutation check (5, 92
 and 100 keep a macro clock gate open, 108 widens the remap read enable, 8
@@ -204,7 +198,11 @@ but it is not one of sign-off's benches, and no check sees 108. The
 floorplan's stand-in spreads each square's cell power over its loads, so a
 single hot cell reads up to 0.2 points lower than in the command. The
 feed landings cut the other net's straps near each feed, so the M9 pins
-near the feed points are in two pieces (`doc/integration.rst`). The
+near the feed points are in two pieces, and the landing bars are pins too
+(`doc/integration.rst`). `tests/trunk_procs/run.sh`, which compared the
+trunk procedures moved in release 1.2 with their old copies, no longer
+holds for round 4 and the cut repair, whose windows changed on purpose in
+d6d1d73; it was not run for release 1.3. The
 weaknesses recorded for release 1.2 stand (`runs/release-1.2.rst`): the
 four-state reset check cannot see a lost reset on a counter read only
 through an `int'()` cast; the flow constraints drop the core-clock setup
@@ -214,5 +212,6 @@ shifting, not the order of its flops; the latency bound is asserted on the
 RTL only; the placement's nondeterminism is avoided, not explained; two ECO
 route sessions side by side can exceed the machine's memory; a Liberty
 model has one clock-to-output table per arc, so hold at the cluster from
-the block's outputs reads optimistic by up to 20.7 ps; DRC is judged on the
+the block's outputs reads optimistic by up to 23.4 ps at SS and 12.9 ps at FF
+(release 1.3); DRC is judged on the
 windows that signoff samples.
