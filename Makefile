@@ -129,7 +129,8 @@ check-routed: finish
 	$(ODBPY) scripts/check_rules.py --handoff $(MOC_BUILD)/6_final.odb
 
 # own measures of the final database: L utilization, SLVT share, rules, clock tree
-routed-report: finish
+# (the slew count reads the views' SS SPEF, the extraction of the final database)
+routed-report: finish views
 	mkdir -p $(MOC_BUILD)/reports/final
 	$(ODBPY) scripts/l_util.py $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/l_util.txt
 	$(ODBPY) scripts/slvt_share.py $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/slvt_share.txt
@@ -137,9 +138,9 @@ routed-report: finish
 	$(PYTHON) scripts/clock_report.py --threads $(BE_THREADS) $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/clock.txt
 	$(ODBPY) scripts/hold_buffers.py $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/hold_buffers.txt
 	$(OPENROAD) -no_init -no_splash -threads $(BE_THREADS) -exit scripts/clock_levels.tcl > $(MOC_BUILD)/reports/final/clock_levels.log
-	MOC_SLEW_DB=$(MOC_BUILD)/6_final.odb MOC_SLEW_EXTRACT=$(MOC_BUILD)/reports/final/slew.spef $(OPENROAD) -no_init -no_splash \
+	MOC_SLEW_DB=$(MOC_BUILD)/6_final.odb MOC_SLEW_SPEF=$(MOC_BUILD)/views/moc_ss.spef $(OPENROAD) -no_init -no_splash \
 	  -threads $(BE_THREADS) -exit scripts/slew_near_limit.tcl | grep -A1000 "^slew near limit:" > $(MOC_BUILD)/reports/final/slew_near_limit.txt
-	MOC_SLEW_DB=$(MOC_BUILD)/6_final.odb MOC_SLEW_SPEF=$(MOC_BUILD)/reports/final/slew.spef MOC_SLEW_FRACTION=0.5 $(OPENROAD) \
+	MOC_SLEW_DB=$(MOC_BUILD)/6_final.odb MOC_SLEW_SPEF=$(MOC_BUILD)/views/moc_ss.spef MOC_SLEW_FRACTION=0.5 $(OPENROAD) \
 	  -no_init -no_splash -threads $(BE_THREADS) -exit scripts/slew_near_limit.tcl | grep "^slew near limit:" \
 	  > $(MOC_BUILD)/reports/final/slew_near_limit_bad_input.log
 	grep -Eq "^slew near limit: [1-9][0-9]* cell pins and [1-9][0-9]* macro pins" $(MOC_BUILD)/reports/final/slew_near_limit_bad_input.log || \

@@ -59,8 +59,8 @@ What changed since release 1.2
      - one tie cell drove 80 macro pins up to 75 um away, 322.2 ps at
        remap banks 6 and 7 in release 1.2
    * - ``make trunk-windows``; ``scripts/slew_near_limit.tcl`` in ``make
-       routed-report`` with its bad input; ``scripts/trunk_closeup.py``
-       (d6d1d73)
+       routed-report`` with its bad input (reading the views' SPEF since
+       a later commit); ``scripts/trunk_closeup.py`` (d6d1d73)
      - the trunk's cause counted over the block; the slew near the limit
        on every final database
    * - The abstract's supply pins hold every M9 shape of their net, the
@@ -493,13 +493,15 @@ not kept. The stage writes the longest tie net before and after
      - ``u_tstage/u_stage_high/_0_``, 7.3 um (16 pins along one macro's
        edge)
 
-``scripts/slew_near_limit.tcl`` now extracts a routed database itself
-(``MOC_SLEW_EXTRACT``) and ``make routed-report`` runs it on the final
+``make routed-report`` runs ``scripts/slew_near_limit.tcl`` on the final
 database, counting cell pins and macro pins apart, and again at half the
-limit, its bad input, which must count pins of both kinds. On release 1.2's
-final database the extraction in the script gives the recorded figures:
-1 cell pin and 20 macro pins at or above 304 ps, and 9,465 cell pins and
-77 macro pins at half the limit.
+limit, its bad input, which must count pins of both kinds. In d6d1d73 the
+script extracted the database in its own session; on release 1.2's final
+database that gave the recorded figures (1 cell pin and 20 macro pins at or
+above 304 ps; 9,465 cell pins and 77 macro pins at half the limit), and
+builds A and B ran it so. Since that extraction repeats the views stage's
+own, the target now reads the views' SS SPEF (a later commit); on build A's
+final database both counts are the same as with the script's extraction.
 
 Setup at its cause, and the slew
 --------------------------------

@@ -1,21 +1,13 @@
 # Pins whose slew at SS is within 5% of the 320 ps Liberty limit (MOC_SLEW_FRACTION
 # moves the 0.95), with their drivers and distances. MOC_SLEW_DB names the database,
-# MOC_SLEW_SPEF its extraction, or MOC_SLEW_EXTRACT the SPEF to write from an
-# extraction of a routed database; without either the database's global routes
-# give the parasitics. Cell and macro pins are counted apart. Its bad input,
+# MOC_SLEW_SPEF its extraction (make routed-report gives the views' SS SPEF);
+# without a SPEF the database's global routes give the parasitics. Cell and macro pins are counted apart. Its bad input,
 # MOC_SLEW_FRACTION=0.5, must count pins of both kinds (make routed-report).
 source flow/setup.tcl
 moc_read_db $::env(MOC_SLEW_DB)
 set ::clock_tree_built 1
 source constraints/flow.sdc
 set_propagated_clock [all_clocks]
-if {[info exists ::env(MOC_SLEW_EXTRACT)]} {
-  # a routed database extracted here, the SPEF written to MOC_SLEW_EXTRACT
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $::env(MOC_SLEW_EXTRACT)
-  set ::env(MOC_SLEW_SPEF) $::env(MOC_SLEW_EXTRACT)
-}
 if {[info exists ::env(MOC_SLEW_SPEF)]} {
   set source "extraction $::env(MOC_SLEW_SPEF)"
   foreach corner [sta::scenes] {
