@@ -6,7 +6,8 @@ requirements and the plan and working concrete cases through them. A second
 review of the plan added cases R2-1 to R2-5, and a review of the release 1.2
 change added DR-15 to DR-17, and one of the release 1.3 change DR-18 to
 DR-21; two faults found in release 1.3's first build and in release 1.2's
-slew added DR-22 and DR-23. Each row gives the failing case,
+slew added DR-22 and DR-23, and a review of the release 1.4 change DR-24
+to DR-27. Each row gives the failing case,
 its severity, the change made, and the test or run that covers it. A run
 named in the last column is a run of the top-level testbench (tb/moc_tb.sv)
 unless it names a flow stage. The state column says what the newest run
@@ -15,7 +16,10 @@ side by 5a6ae30 with equal results (``runs/release-1.1.rst``), whose whole
 sign-off at b4503b8 (its views committed) ran every bench run on the frozen
 RTL and on both netlists. The release 1.2 rows say what has run on that
 release's RTL so far, and name the release 1.2 record for the figures of
-its build. The release 1.3 rows name the release 1.3 record.
+its build. The release 1.3 rows name the release 1.3 record. The release
+1.4 rows name the runs on a copy of 3a02680 with ``eco/release-1.4.patch``
+applied (the patched copy); the runs on the ECO's database are open until
+that database is built.
 
 First review
 ------------
@@ -455,3 +459,94 @@ release 1.2's slew added DR-22 and DR-23.
        um (72.2 um before the split); no cell or macro pin at or above
        304 ps of slew at SS on the final database; the count at half the
        limit finds pins of both kinds
+
+Release 1.4 change
+------------------
+
+One review of the plan for release 1.4 (degenerate-triangle culling as a
+functional ECO on release 1.3), held before design work on it, added DR-24
+to DR-27. It also checked, and found sound, that no port gets a new path,
+the 256-triangle limit, workgroups without triangles, two packets before a
+first beat, reset in mid-traffic, scan capture and shift, the units
+downstream of the receiver, that nothing else reads bits 25 and 31, the
+timing of the compares and the chain length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 32 15 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-24
+     - The final database has every free site filled (the finish stage
+       stops on a gap) and the reserved M7 and notch blockages removed, so
+       the first new cell cannot be legalized with the start cells locked,
+       removing fill fails the frozen placement check, and an ECO wire can
+       land on a reserved track.
+     - high
+     - The ECO starts from the base's ECO-stage database (routed,
+       repaired, blockages in place, no fill) and runs its own finish;
+       that database is the frozen start.
+     - the frozen check of the ECO configuration and the rule script on
+       the ECO's final database
+     - open
+   * - DR-25
+     - Synthesis gates only enable groups of 16 flops or more, so the two
+       new one-bit registers are free-running in the reference netlist,
+       while most of ``moc_rx``'s leaves are clock-gate clones enabled by
+       ``accept``. With a packet taken at edge *E* and ``exp_valid`` low in
+       the next cycle, a flop on such a leaf gets no edge at *E+1* and
+       culling stays off. The RTL bench and the scan flush cannot see it.
+     - high
+     - The new flops go on a free-running leaf of ``moc_rx`` that is not a
+       port-register leaf and stays within the tree builder's sink and
+       load limits, such as the leaf of ``cfg_rpv``.
+     - equivalence against the patched netlist and the ECO database's
+       gate-level bench with the cull case (``cull``, case
+       ``cull_packet_then_idle_cycle``: ``exp_valid`` low in the cycle
+       after a packet and after a first triangle beat)
+     - open. On the RTL, ``cull`` passes on the
+       patched copy and fails in that case alone on copies whose
+       ``cfg_degen`` or ``wg_degen`` loads only at edges with ``accept``
+       high, as on a gated leaf
+   * - DR-26
+     - "Like ``R``" gives a wrong mask. ``R`` is taken once at the first
+       beat, but the survivor mask is decided on every beat: a mask from
+       the per-workgroup copy misses a packet just before the first beat
+       (lane (5, 5, 7) survives and marks 5 and 7), and a mask from the
+       pending register changes a workgroup in flight after a packet
+       among its triangles.
+     - medium
+     - Enable ``tri_first ? cfg_degen : wg_degen`` on every beat, two
+       flops.
+     - ``cull``, cases ``cull_packet_before_first_beat``,
+       ``cull_packet_between_triangle_beats``,
+       ``cull_packets_back_to_back``, ``cull_packet_in_overlap``; model
+       tests of the field
+     - passes on the patched copy; fails on copies with the enable from
+       ``wg_degen`` alone (``cull_on_every_pattern``, its first
+       workgroup with culling on) and from ``cfg_degen`` alone
+       (``cull_packet_between_triangle_beats``)
+   * - DR-27
+     - The packets' noise covers bits 25 and 31: 19 packets in release
+       1.3's case files set both ahead of 109 valid, unculled degenerate
+       triangles, so the patched RTL culls them and five runs fail on
+       those cases, and a trace comparison on them would fail. One model
+       test sends every ignored bit set ahead of a degenerate triangle
+       and passes either way.
+     - medium
+     - In the patch the noise is drawn as before and masked, the cases
+       are regenerated, the model test sends every bit but the set bits
+       and each ignored bit alone, and the trace comparison runs both
+       RTLs on the patched copy's cases and bench.
+     - ``make trace-compare`` on the patched copy (the eleven runs of
+       release 1.1); the regenerated cases against release 1.3's;
+       ``make model``
+     - passes on the patched copy: eleven runs cycle-identical to
+       5a6ae30 at every port (``TRACE PASS``); 41 packets in five case
+       files differ, in bit 25 or 31 alone; 77 model tests pass, and the
+       rewritten one fails with the old word

@@ -219,6 +219,15 @@ they stay low at least until the third edge after it is sampled high again.
 The exporter must send nothing while ``rst_n`` is low. ``rst_n`` has a budget
 of 455 ps outside the block, like the export port.
 
+Configuration packets
+---------------------
+
+From release 1.4 bit 31 of a configuration packet sets degenerate-triangle
+culling from bit 25 (*Interface of moc*, Configuration packets). Release
+1.3 ignored both bits. The exporter must drive bit 31 low in every packet
+that is not meant to set the field, because a stray high bit there can turn
+culling on and drop every triangle that names a vertex twice.
+
 Scan
 ----
 

@@ -168,9 +168,11 @@ A beat that breaks the second rule has its record lanes dropped and its
 
 Triangle ``t`` of a workgroup names three vertices by 8-bit index. A
 triangle survives when its lane is valid and ``exp_tri_cull`` is low for that
-lane. A vertex is kept when a surviving triangle of its workgroup names it.
-The kept vertices, in increasing order of old index, get the new indices 0,
-1, 2 and so on.
+lane, and, while degenerate-triangle culling is on for its workgroup, its
+three indices are all different (see Configuration packets). A vertex is
+kept when a surviving triangle of its workgroup names it. The kept
+vertices, in increasing order of old index, get the new indices 0, 1, 2 and
+so on.
 
 The records of a workgroup are counted from 0 in stream order (beat, then
 lane). With ``R`` records per vertex, record ``j`` belongs to vertex
@@ -180,10 +182,10 @@ every other record is dropped.
 Size limits
 ~~~~~~~~~~~
 
-A workgroup has at most 256 triangles (valid lanes, culled ones included)
-and at most 256 vertices, that is ``256 * R`` records. The block does not
-hang on a larger workgroup and never lets one harm a later workgroup:
-triangles after the 256th valid lane are dropped (they neither survive nor
+A workgroup has at most 256 triangles (valid lanes, culled and degenerate
+ones included) and at most 256 vertices, that is ``256 * R`` records. The
+block does not hang on a larger workgroup and never lets one harm a later
+workgroup: triangles after the 256th valid lane are dropped (they neither survive nor
 mark a vertex), and records after the ``256 * R``-th are dropped. The last
 flags are still honoured.
 
@@ -209,6 +211,9 @@ flags. The packet is taken like any other beat.
    * - ``[24:16]``
      - Watermark, in free ring slots (0 to 511 as sent)
      - 16
+   * - ``[25]``
+     - Degenerate-triangle culling on
+     - 0 (off)
    * - ``[28]``
      - Set ``R``
      -
@@ -218,8 +223,14 @@ flags. The packet is taken like any other beat.
    * - ``[30]``
      - Set the watermark
      -
+   * - ``[31]``
+     - Set degenerate-triangle culling
+     -
 
-Only the fields whose set bit is high change. Other bits are ignored.
+Only the fields whose set bit is high change. Bits ``[7:2]`` and ``[27:26]``
+are ignored. Bits 25 and 31 were ignored too before release 1.4, so the
+exporter must drive bit 31 low in every packet that is not meant to set the
+culling field.
 
 ``R``
    A new ``R`` applies from the first workgroup whose first triangle beat
@@ -236,6 +247,18 @@ Ring base
    the base slot; later records follow it. When the workgroup keeps no
    record, the restart passes on to the next workgroup that writes one. If
    that workgroup brings a restart of its own, the later base applies.
+
+Degenerate-triangle culling
+   The value applies from the first workgroup whose first triangle beat
+   comes after the packet, and stays with that workgroup until its last
+   triangle beat. A packet never changes a workgroup whose first triangle
+   beat came before it. When two packets set the field before that beat,
+   the later one applies. With culling on, a valid lane whose three indices
+   are not all different, such as (5, 5, 7), (7, 5, 5), (5, 7, 5) or
+   (5, 5, 5), is treated exactly as a lane with ``exp_tri_cull`` high: it
+   does not survive, marks no vertex and leaves no triangle, and it still
+   counts towards the 256-triangle limit. With culling off the block behaves
+   as release 1.3 in every cycle.
 
 Watermark
    The watermark applies from the cycle after the packet is taken. The

@@ -40,6 +40,12 @@ release 1.3 record). It also routes the trunk's last round through pin
 windows that cannot chain, splits the tie cells beside their loads (see
 Clock tree) and writes the feed landings into the abstract's supply pins.
 
+Release 1.4 adds one configuration field, degenerate-triangle culling, as
+a functional ECO on release 1.3's routed database (Architecture, 15). The
+RTL and scripts here stay those of release 1.3, so that ``make`` rebuilds
+the signed-off base, and the RTL and test change is a patch that applies to
+a copy (see Degenerate-triangle cull).
+
 Data flow
 ---------
 
@@ -1389,6 +1395,81 @@ hold to a target of 9 ps (6 ps for the cluster's flat timing, 3 ps for the
 reroute of split nets), with flavour swaps first and hold buffers for what
 they leave.
 
+Degenerate-triangle cull
+------------------------
+
+From release 1.4 a configuration packet can turn on the culling of
+degenerate triangles, those whose three indices are not all different
+(*Interface of moc*, Configuration packets). The change lives in
+``eco/release-1.4.patch``, which holds every file of it outside the
+documents (RTL, model, case generator and cases, model tests, bench,
+``design.json``) and applies with ``patch -p1`` to a copy of this
+repository.
+
+The whole change is in ``moc_rx``, at the lane survivor mask that goes into
+the triangle queue. In release 1.3 that mask is the in-limit mask without
+the culled lanes, ``tri_keep & ~port_tri_cull``. Release 1.4 also takes out
+the degenerate lanes while culling is on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Signal
+     - Function
+   * - ``tri_degen``
+     - One bit a lane: twelve 8-bit equality compares on the port
+       register's ``port_tri_idx``, three a lane (index 0 with 1, 1 with 2,
+       0 with 2), ORed
+   * - ``cfg_degen``
+     - Flop, the pending value: loaded from bit 25 by a packet with bit 31
+       set; reset to 0
+   * - ``wg_degen``
+     - Flop, the value of the workgroup in flight: loaded from
+       ``cfg_degen`` on a workgroup's first triangle beat; reset to 0
+   * - ``degen_on``
+     - ``tri_first ? cfg_degen : wg_degen``, on every triangle beat
+   * - ``tri_survivors``
+     - ``tri_keep & ~port_tri_cull & ~(tri_degen & {4{degen_on}})``
+
+The triangle count still adds every valid lane (``tri_lanes``), so a
+degenerate lane counts towards the 256-triangle limit as a culled one does.
+Staging, the bitmaps, rewrite and the packer see only the survivor mask and
+do not change. The packet bits come from the existing ``port_vtx_data``
+flops, so no port gets a new path, and the compares sit between the port
+register and the queue. The plan (Architecture, 15) estimates about 100 to
+200 cells and about five gate levels added to the in-limit mask in the
+909 ps cycle; neither figure has been measured yet.
+
+The enable does not follow ``R``. ``R`` is taken once, at a workgroup's
+first triangle beat, into ``seq_rpv`` and travels with the queue entry,
+but the survivor mask is decided in ``moc_rx`` on every beat (DR-26). An
+enable from ``wg_degen`` alone misses a packet in the beat just before a
+first triangle beat, because ``wg_degen`` loads at the end of that beat, so
+the lane (5, 5, 7) would survive and mark vertices 5 and 7. An enable from
+``cfg_degen`` alone would change a workgroup in flight when a packet comes
+between its triangle beats. So the first beat takes the pending value and
+every later beat the workgroup's copy. With culling off ``degen_on`` is low
+and the mask is release 1.3's, so every port behaves as in release 1.3 in
+every cycle.
+
+The ECO starts from the base's ECO-stage database (``6_eco.odb``: routed,
+repaired, the reserved-track and notch blockages still in place, no fill),
+because the final database has no free site left (DR-24). The patched copy
+is synthesized by the same script and settings, and its netlist is the
+reference for equivalence. The ECO stage brings in the fan-in cones of the
+changed registers from that netlist, removes the gates that fall dead and
+places the new cells in free sites beside ``moc_rx``'s cells with every
+start cell locked. The two new flops go on a free-running leaf of
+``moc_rx`` that is not a port-register leaf (DR-25). Most of ``moc_rx``'s
+leaves are clock-gate clones enabled by ``accept``, and a flop there gets
+no edge when ``exp_valid`` is low in the cycle after a packet, so culling
+would stay off. The flops join ``moc_rx``'s scan chain where they stand,
+the changed nets are routed incrementally with the trunk nets held, timing
+is repaired as in the release ECO, and the ECO's own finish adds fill, GDS
+and views. Its sign-off configuration includes the same limits and a
+``[frozen]`` table whose start is the ECO-stage database.
+
 Verification
 ------------
 
@@ -1424,3 +1505,99 @@ by one cycle. On the release 1.2 RTL every run passes on both trees and
 every trace is cycle-identical (``TRACE PASS``), the adversarial run with
 every lookup in one remap bank included, with the wrapper assertions in
 force.
+
+Release 1.4's patch brings its tests with it. Until release 1.4 the
+packets' noise covered bits 25 and 31, and 19 packets in release 1.3's case
+files set both, ahead of 109 valid, unculled degenerate triangles (counted
+by the patched model on those files). The patched RTL culls them, so five
+of the eleven runs fail on those cases (``stalls``, ``rpv_config``,
+``limits``, ``short_records``, ``full_ring``) while the reference model of
+release 1.3 expects them kept (DR-27). In the patch the noise word is drawn
+as before and then masked, so the random stream does not move, and the
+regenerated case files differ from release 1.3's only in bit 25 or 31 of
+41 packets in those five files. The model test that sent every ignored bit
+set now sends every bit but the four set bits ahead of a degenerate
+triangle, and each bit that is still ignored alone, with culling off and
+on. The bench gains one case line, ``W beat cycles``, which holds
+``exp_valid`` low for that many cycles after the beat is taken, and one
+run, ``cull``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Shows
+   * - ``cull_off_from_reset``
+     - Degenerate triangles survive without a packet
+   * - ``cull_on_every_pattern``
+     - Each pattern (first and second, second and third, first and third
+       index equal, all three) in each lane, with and without
+       ``exp_tri_cull``
+   * - ``cull_set_bit_low``
+     - Bit 25 without bit 31, and packets that set other fields, change
+       nothing
+   * - ``cull_packet_before_first_beat``
+     - A packet in the beat just before a first triangle beat applies to
+       that workgroup (DR-26)
+   * - ``cull_packet_between_triangle_beats``
+     - A packet between triangle beats leaves the workgroup in flight as
+       it was (DR-26)
+   * - ``cull_packets_back_to_back``
+     - Of two packets before a first beat the later applies, also when it
+       sets another field only
+   * - ``cull_packet_in_overlap``
+     - A packet among beats with records of *n* and triangles of *n+1*
+       applies from *n+2*
+   * - ``cull_empty_and_all_degenerate``
+     - A workgroup without triangles takes the value; one whose triangles
+       are all degenerate keeps nothing
+   * - ``cull_packet_then_idle_cycle``
+     - ``exp_valid`` low in the cycle after a packet and after a first
+       triangle beat (DR-25)
+   * - ``cull_reset_mid_triangles``, ``cull_off_first_cycle_after_reset``
+     - Reset inside a workgroup's triangles with culling on, then
+       degenerate triangles offered in the first cycle after reset survive
+   * - ``cull_limit_256``
+     - Degenerate lanes up to the 256th valid lane and triangles past it,
+       culling on and off
+   * - ``cull_off_after_reset_behind_packet``,
+       ``cull_packet_first_cycle_after_reset``
+     - Reset right after a packet turned culling on; a packet as the first
+       beat after reset, directly before a first triangle beat
+   * - ``cull_sparse_random_packets``
+     - Sparse lanes, stalls on every port and packets at random places
+
+``make trace-compare`` runs the eleven runs of release 1.1's
+``design.json`` only, since ``cull`` tests a function that release 1.1
+lacks (release 1.1's RTL fails it at the first workgroup with culling on).
+
+On the patched copy of 3a02680 the results were these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Result
+   * - ``signoff run --only lock,design,bench``
+     - all twelve runs pass; ``cull`` ends its last segment at cycle
+       2,090, ``workload`` gives 36.41 cycles a workgroup
+   * - ``make trace-compare``
+     - the eleven runs cycle-identical to 5a6ae30 at every port
+       (``TRACE PASS``)
+   * - ``signoff run --only coverage,mutants``
+     - lines 99.4%, branches 98.6%; mutants 28 of 30 and 17 of 20, with
+       ``--seed 2`` 26 of 30 and 18 of 20; no mutant drawn in the new
+       lines
+   * - ``make model``
+     - 77 tests pass
+   * - ``make latency``, ``xcheck``, ``rtl-monitors``, ``gate-assert``
+     - pass; the eleven runs' figures as on release 1.3, ``cull`` added
+   * - Copies of ``moc_rx``, made by hand, with a wrong cull (enable from
+       ``wg_degen`` or ``cfg_degen`` alone, either flop loading only with
+       ``accept``, no set bit, no reset of ``cfg_degen``, a compare
+       missing, culling always on, degenerate lanes not counted to the
+       limit)
+     - each fails ``cull``; culling always on also fails seven of the
+       other runs
