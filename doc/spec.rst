@@ -1496,9 +1496,30 @@ run when the gated clock rises after a low phase with the enable and the
 test enable low, and shows it firing on copies with a gate held open; it
 also shows rewrite's kept-flag assertion firing on a copy with bit 17 of a
 remap write inverted.
+
+After release 1.3 the bench gains a record-order check: a case line ``O
+case beat`` makes the bench fail when the case's first record beat leaves
+before input beat ``beat`` of its segment has been taken. The run
+``full_ring`` gets two segments after its own, each with one workgroup
+sent into an empty ring that names every fourth of its 256 vertices, so
+each record beat keeps exactly one record and a bank write register is
+full in every cycle of the burst. By the ring bank rule (*Interface of
+moc*, Requests that meet) no read goes ahead of those writes until 16
+written records wait, so the first record beat can leave only after the
+beat that carries the 16th kept record has been taken (input beat 21 of
+the first added segment, 34 of the second). The second holds the records
+back 12 beats and starts from ring base 248, so the pointers wrap. On the
+RTL the first record beats leave with 31 and 43 input beats taken (the
+``RECORDS AFTER`` lines of ``full_ring``). The added segments have their
+own random generator, so the rest of ``full_ring`` and the other ten case
+files are generated as before. The first segment of ``full_ring`` now
+ends with a reset 2 cycles after its output instead of ending the run.
+The bench keeps its eleven runs, and release 1.4's ``cull`` is the
+twelfth, the most that sign-off allows.
+
 ``make trace-compare`` (``tests/trace/run_traces.py``) builds the bench
 twice with assertions on, once on the RTL of release 1.1 (5a6ae30) and once
-on the working tree, runs all 11 bench runs on both and compares a trace of
+on the working tree, runs every bench run on both and compares a trace of
 every port of ``moc`` at every rising edge of ``clk``. Before its verdict it
 shows the compare failing on a copy of a trace with ``exp_ready`` delayed
 by one cycle. On the release 1.2 RTL every run passes on both trees and

@@ -21,6 +21,9 @@ $fscanf, one record a line; counts are decimal and data fields hex:
                                     clip_rec_ready and exp_valid duty in
                                     percent; clip_rec_ready low for 'hold'
                                     cycles first
+    O case beat                     the case's first record beat leaves only
+                                    after input beat 'beat' of its segment
+                                    is taken
     K beat case                     the case whose first input beat this is
     B cfg idx vld cull last tag0 tag1 tag2 tag3 vld last
                                     an export beat (exp_tri_*, then one tag
@@ -73,7 +76,8 @@ class Segment:
     """Workgroups sent between two resets, with their packing and extras.
 
     Anchors name a beat of the packed stream as (workgroup, kind, offset),
-    with kind one of first_tri, tri_last, first_rec, vtx_last.
+    with kind one of first_tri, tri_last, first_rec, vtx_last. A segment
+    with its own rng is packed from it instead of the case file's.
     """
 
     specs: list[WorkgroupSpec] = field(default_factory=list)
@@ -87,6 +91,8 @@ class Segment:
     reset_cycles: int = 0
     tail: list[InBeat] = field(default_factory=list)
     pack_options: dict[str, object] = field(default_factory=dict)
+    record_after: list[tuple[int, int]] = field(default_factory=list)
+    rng: random.Random | None = None
 
 
 class CaseFile:
@@ -134,7 +140,7 @@ class CaseFile:
             lines.append(f"Q {number} {cycles}")
         totals = {"beats": 0, "tri": 0, "rec": 0, "wg": 0}
         for seg in self.segments:
-            seg_lines, counts = render_segment(seg, self.rng)
+            seg_lines, counts = render_segment(seg, seg.rng or self.rng)
             lines += seg_lines
             for key in totals:
                 totals[key] += counts[key]
@@ -218,6 +224,13 @@ def render_segment(seg: Segment, rng: random.Random) -> tuple[list[str], dict[st
         assert at > previous, "stall settings out of order"
         previous = at
         lines.append(f"P {at} {stall.tri} {stall.rec} {stall.valid} {stall.hold}")
+
+    # a record order names the one input beat that carries the record
+    for case, tag in seg.record_after:
+        carriers = [n for n, beat in enumerate(beats) if not beat.cfg and
+                    any(beat.vtx_vld >> lane & 1 and beat.vtx_tag[lane] == tag for lane in range(4))]
+        assert len(carriers) == 1, f"record {tag:08x} is carried by {len(carriers)} beats"
+        lines.append(f"O {case} {carriers[0]}")
 
     # cases begin at their first workgroup, packets before it included
     marked: set[int] = set()
@@ -739,7 +752,7 @@ def run_reset_mid_triangles() -> CaseFile:
 
 
 def run_full_ring() -> CaseFile:
-    """Fill the ring while clip_rec_ready is low, then drain it."""
+    """Fill the ring while clip_rec_ready is low, then drain it; then reads that wait for 16 writes."""
     cf = CaseFile("full_ring", 11, "256 records held back at R = 1 and R = 4")
     rng = cf.rng
     seg = cf.segment()
@@ -761,6 +774,35 @@ def run_full_ring() -> CaseFile:
     cf.add(seg, case, meshlet(rng, cf.tags))
     cf.add(seg, case, covering_workgroup(rng, cf.tags, vertices=256, triangles=200))
     seg.stalls.append(Stall((n, "first_rec", 0), 100, 40, 100, hold=150))
+    seg.reset_mode = RESET_AFTER_DONE
+    seg.reset_delay = 2
+    seg.reset_cycles = 4
+
+    # Every fourth vertex is named, so each record beat keeps one record and a bank write register is
+    # full in every cycle of the burst. While fewer than 16 written records wait, a read waits for the
+    # writes (Interface of moc, Requests that meet), so the first record beat can leave only after the
+    # beat that carries the 16th kept record has been taken. These segments come last and have their
+    # own generator, so the earlier cases stay as they were.
+    own = random.Random(cf.seed + 1000)
+    seg = cf.segment()
+    seg.rng = own
+    case = cf.case("reads_wait_records_behind_triangles")
+    spec = named_once(cf.tags, list(range(0, 256, 4)), 0, 256)
+    cf.add(seg, case, spec)
+    seg.record_after.append((case, spec.records[60]))
+    seg.reset_mode = RESET_AFTER_DONE
+    seg.reset_delay = 2
+    seg.reset_cycles = 4
+
+    # the same with the records held back until the marks are done, from a base that wraps
+    seg = cf.segment()
+    seg.rng = own
+    seg.pack_options = {"hold_records": 12}
+    case = cf.case("reads_wait_records_held_base_wraps")
+    seg.configs.append((before_wg(0), config_beat(own, base=0xF8)))
+    spec = named_once(cf.tags, list(range(2, 256, 4)), 0, 256)
+    cf.add(seg, case, spec)
+    seg.record_after.append((case, spec.records[62]))
     return cf
 
 

@@ -4,7 +4,8 @@
 // tests/cases (+test=NAME), written by model/gen_cases.py from the reference
 // model, through an exporter model and a clip-unit model, and checks every
 // output beat, the handshake rules and the reset window at the ports, and the
-// pace of the triangle beats where a case sets one.
+// pace of the triangle beats and the order of the first record beat where a
+// case sets them.
 // Inputs are driven an eighth of a period after the rising edge and outputs
 // are sampled at the falling edge, so netlists without delays behave alike.
 module moc_tb;
@@ -143,6 +144,7 @@ module moc_tb;
   int        figure_warmup;
   int        figure_count;
   int        case_pace [int];
+  int        case_rec_after [int];
 
   // run state
   real         period_ns;
@@ -185,6 +187,9 @@ module moc_tb;
   bit          pace_ready_low;
   int          pace_judged [int];
   int          pace_widest [int];
+
+  // input beats of the segment taken when a case's first record beat leaves
+  int          rec_after_taken [int];
 
   // sampled at the falling edge, applied after the next rising edge
   bit          take_in;
@@ -296,6 +301,10 @@ module moc_tb;
           case_pace[a] = b;
           pace_judged[a] = 0;
           pace_widest[a] = 0;
+        end
+        "O": begin
+          code = $fscanf(fd, "%d %d", a, b);
+          case_rec_after[a] = b;
         end
         "G": begin
           code = $fscanf(fd, "%d %d %d %d", a, b, c, d);
@@ -561,6 +570,26 @@ module moc_tb;
                case_name(id), pace_judged[id], pace_widest[id], case_pace[id]);
       if (pace_judged[id] == 0) fail($sformatf("pace: case %s judged no triangle beat gap", case_name(id)));
     end
+    foreach (case_rec_after[id]) begin
+      if (!rec_after_taken.exists(id)) begin
+        fail($sformatf("record order: case %s gave no record beat", case_name(id)));
+        return;
+      end
+      $display("RECORDS AFTER %s: first record beat left with %0d input beats of its segment taken, beat %0d required",
+               case_name(id), rec_after_taken[id], case_rec_after[id]);
+    end
+  endtask
+
+  // A case with a record order may give its first record beat only once the named input beat of its
+  // segment has been taken.
+  task automatic check_rec_after();
+    int id;
+    id = int'(rec_expect[seg_rec_first[seg] + rec_seen].case_id);
+    if (!case_rec_after.exists(id) || rec_after_taken.exists(id)) return;
+    rec_after_taken[id] = beat_next;
+    if (beat_next <= case_rec_after[id])
+      fail($sformatf("segment %0d case %s, cycle %0d: record order: its first record beat leaves with %0d input beats of the segment taken, expected only after input beat %0d",
+                     seg, case_name(id), cycle, beat_next, case_rec_after[id]));
   endtask
 
   task automatic check_rec_beat();
@@ -653,6 +682,7 @@ module moc_tb;
     end
     if (take_rec) begin
       check_rec_beat();
+      check_rec_after();
       if (clip_rec_last) begin
         rec_done_cycle[int'(rec_expect[seg_rec_first[seg] + rec_seen].wg)] = cycle + 1;
         note_completion(int'(rec_expect[seg_rec_first[seg] + rec_seen].wg));
