@@ -1516,6 +1516,13 @@ files are generated as before. The first segment of ``full_ring`` now
 ends with a reset 2 cycles after its output instead of ending the run.
 The bench keeps its eleven runs, and release 1.4's ``cull`` is the
 twelfth, the most that sign-off allows.
+``make rtl-monitors`` also fails a run when a gated clock rises while
+``clk`` is low, and binds a packer monitor that fails it when a write
+group loads more or fewer bank write registers than it keeps records. It
+shows each firing on a copy with the fault (``clk`` inverted at the AND of
+the remap write clock gates, bit 1 of bank 3's rank held at 0 in the
+packer's bank-valid compare), and rewrite's kept-flag assertion on a copy
+with bit 17 of remap bank 7's write data held at 0.
 
 ``make trace-compare`` (``tests/trace/run_traces.py``) builds the bench
 twice with assertions on, once on the RTL of release 1.1 (5a6ae30) and once

@@ -1,4 +1,4 @@
-// Macro clock gate monitor: gclk rises only after a low phase of clk that ended with en or test_en high
+// Macro clock gate monitor: gclk rises only with clk, after a low phase of clk that ended with en or test_en high
 module moc_gate_monitor (
   input logic clk,
   input logic en,
@@ -28,6 +28,7 @@ module moc_gate_monitor (
       judged++;
       if (!open_low) $error("moc_gate_monitor: gclk rose after a low phase with en and test_en low (%m)");
     end
+    if (!clk) $error("moc_gate_monitor: gclk rose while clk is low (%m)");
   end
 
   // judged edges, for the script

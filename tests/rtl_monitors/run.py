@@ -1,21 +1,28 @@
 #!/usr/bin/env python3
 """Checks inside the RTL that the port bench cannot see, on the RTL and on broken copies.
 
-The macro clock gates change power only, and the kept flag of a remap entry is
-read by nothing but moc_rewrite's assertion, so no port shows a fault in them.
-This script builds the bench of design.json with moc_gate_monitor bound into
-every moc_clock_gate (an $error when gclk rises after a low phase of clk that
-ended with en and test_en low) and runs every bench run on the RTL: each must
-end in BENCH PASS and every gate must have had rising gclk edges judged. It then
-builds copies of the RTL, each with one fault, and runs the workload on each:
+The macro clock gates change power only, the kept flag of a remap entry is
+read by nothing but moc_rewrite's assertion, and an extra bank write of the
+packer lands in a free slot, so no port shows a fault in them. This script
+builds the bench of design.json with moc_gate_monitor bound into every
+moc_clock_gate (an $error when gclk rises after a low phase of clk that ended
+with en and test_en low, or while clk is low) and moc_pack_monitor into
+moc_pack (an $error when a write group loads more or fewer bank write
+registers than it keeps records), and runs every bench run on the RTL: each
+must end in BENCH PASS, every gate must have had rising gclk edges judged and
+the packer write groups. It then builds copies of the RTL, each with one
+fault, and runs the workload on each:
 
 * the latched enable of the staging write clock gates held high at the AND;
 * the latched enable of the remap read clock gates held high;
 * the latch input of the staging read clock gates held high;
-* bit 17 of remap bank 1's write data inverted (the kept flag of entry 1).
+* bit 17 of remap bank 1's write data inverted (the kept flag of entry 1);
+* clk inverted at the AND of the remap write clock gates;
+* bit 17 of remap bank 7's write data held at 0;
+* bit 1 of bank 3's rank held at 0 in the packer's bank-valid compare.
 
 A copy passes only when the workload stops on the expected message, from the
-expected gate for the first three, before BENCH PASS.
+expected instance, before BENCH PASS.
 """
 
 import argparse
@@ -29,19 +36,25 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
-MONITOR = [HERE / "moc_gate_monitor.sv", HERE / "moc_gate_monitor_bind.sv"]
+MONITOR = [HERE / "moc_gate_monitor.sv", HERE / "moc_gate_monitor_bind.sv",
+           HERE / "moc_pack_monitor.sv", HERE / "moc_pack_monitor_bind.sv"]
 BUILD_TIMEOUT_S = 600
 RUN_TIMEOUT_S = 120
 GATE_COUNT = 24
 MONITOR_RE = re.compile(r"^GATE_MONITOR (?P<scope>\S+) judged=(?P<judged>\d+)$")
+PACK_RE = re.compile(r"^PACK_MONITOR (?P<scope>\S+) judged=(?P<judged>\d+)$")
 GATE_MESSAGE = "moc_gate_monitor: gclk rose after a low phase with en and test_en low"
+GATE_LOW_MESSAGE = "moc_gate_monitor: gclk rose while clk is low"
+PACK_MESSAGE = "moc_pack_monitor: a write group loads"
 KEPT_MESSAGE = "moc_rewrite: a looked-up vertex is not marked kept in the remap"
 
-# the gate copy takes a fault by parameter: 1 holds the latched enable high, 2 the latch input
+# the gate copy takes a fault by parameter: 1 holds the latched enable high, 2 the latch input, 3 inverts clk
+# at the AND
 GATE_FAULT = [
     ("rtl/moc_clock_gate.sv", "module moc_clock_gate (", "module moc_clock_gate #(parameter int FAULT = 0) ("),
     ("rtl/moc_clock_gate.sv", "en_latched = en || test_en;", "en_latched = (FAULT == 2) || en || test_en;"),
-    ("rtl/moc_clock_gate.sv", "assign gclk = clk && en_latched;", "assign gclk = clk && ((FAULT == 1) || en_latched);"),
+    ("rtl/moc_clock_gate.sv", "assign gclk = clk && en_latched;",
+     "assign gclk = ((FAULT == 3) ? !clk : clk) && ((FAULT == 1) || en_latched);"),
 ]
 
 # (name, edits, message, pattern of the instance that must print it first)
@@ -58,6 +71,16 @@ BREAKS = [
     ("remap bank 1 write data bit 17 inverted",
      [("rtl/moc.sv", ".wdata   (remap_wdata[b])", ".wdata   (remap_wdata[b] ^ ((b == 1) ? (46'(1) << 17) : 46'(0)))")],
      KEPT_MESSAGE, r"\.u_rewrite\b"),
+    ("remap write clock, clk inverted at the AND",
+     GATE_FAULT + [("rtl/moc_sram_remap.sv", "moc_clock_gate u_wclk_gate", "moc_clock_gate #(.FAULT(3)) u_wclk_gate")],
+     GATE_LOW_MESSAGE, r"\.g_remap_bank\[\d\]\.u_bank\.u_wclk_gate\.u_gate_monitor"),
+    ("remap bank 7 write data bit 17 held at 0",
+     [("rtl/moc.sv", ".wdata   (remap_wdata[b])", ".wdata   (remap_wdata[b] & ~((b == 7) ? (46'(1) << 17) : 46'(0)))")],
+     KEPT_MESSAGE, r"\.u_rewrite\b"),
+    ("packer bank 3 rank bit 1 held at 0 in the bank-valid compare",
+     [("rtl/moc_pack.sv", "group_bank_valid[b] = (3'(bank_rank[b]) < kept_count);",
+       "group_bank_valid[b] = (3'(bank_rank[b] & ((b == 3) ? 2'b01 : 2'b11)) < kept_count);")],
+     PACK_MESSAGE, r"\.u_pack\.u_pack_monitor"),
 ]
 
 
@@ -114,6 +137,7 @@ def check_rtl(design: dict, work: Path, threads: int) -> None:
     work.mkdir(parents=True)
     exe = build(design, ROOT, work, threads)
     judged: dict[str, int] = {}
+    groups = 0
     for plusarg in design["bench"]["plusargs"]:
         name = plusarg.removeprefix("+test=")
         lines = run(exe, work, plusarg)
@@ -127,6 +151,9 @@ def check_rtl(design: dict, work: Path, threads: int) -> None:
             match = MONITOR_RE.match(line)
             if match:
                 run_judged[match["scope"]] = int(match["judged"])
+            match = PACK_RE.match(line)
+            if match:
+                groups += int(match["judged"])
         if len(run_judged) != GATE_COUNT:
             fail(f"RTL {name}: {len(run_judged)} gate monitors reported, {GATE_COUNT} expected")
         for scope, count in run_judged.items():
@@ -136,6 +163,9 @@ def check_rtl(design: dict, work: Path, threads: int) -> None:
     idle = [scope for scope, count in judged.items() if count == 0]
     if idle:
         fail(f"no gclk edge judged at {idle[0]} in any run")
+    if groups == 0:
+        fail("the packer monitor judged no write group in any run")
+    print(f"RTL: {groups} packer write groups judged")
 
 
 def check_break(design: dict, index: int, work: Path, threads: int) -> None:
