@@ -101,6 +101,30 @@ ir-spec`, whose bad input, twice every load, fails). Port-register skew and
 clock-pin slew are sign-off's clock check (32.4 ps at SS, 52.9 ps at TT).
 Build B's whole sign-off was not run; its stage outputs equal A's.
 
+## Mutants
+
+Sign-off's mutation check passes on the default draw and on the second
+draw (`--seed 2`), both on release 1.3's RTL. After the release the bench
+gains a record-order check, and the run `full_ring` two segments whose
+first record beat may leave only after the 16th kept record has been taken
+(record `runs/mutants-seed-2.rst`, the figures from `signoff run
+signoff/moc.toml --only lock,design,bench,coverage,mutants` and `--only
+mutants --seed 2`). The bench keeps its 11 runs. Each draw numbers its
+own mutants, so 92 of the one is not 92 of the other.
+
+| Draw | Caught | Survivor | Why no port shows it | What kills or sees it |
+|---|---|---|---|---|
+| default | 28 of 30, 17 of 20 | 5, 92, 100: a macro clock gate held open | power only | `make rtl-monitors`, gate monitor |
+| | | 108: `q_valid` stuck at 1 in the remap read enable | the enable only widens while the request registers are empty | nothing |
+| | | 8: bit 17 of remap bank 1's write data inverted | the kept flag is read only by rewrite's assertion | `make rtl-monitors`, kept-flag assertion |
+| `--seed 2` | 26 of 30, 20 of 20 (18 of 20 before the record-order check) | 92, 98: the ring's read-after-16-writes rule inverted, or off | (timing only: when record beats leave) | killed by `full_ring`'s record-order check |
+| | | 9: `clk` inverted at a remap write clock gate | the same data is written half a cycle early | `make rtl-monitors`, gate monitor (`gclk` rising with `clk` low) |
+| | | 10: bit 17 of remap bank 7's write data stuck at 0 | as 8 of the default draw | `make rtl-monitors`, kept-flag assertion |
+| | | 22: bit 1 of the ring's token count stuck at 0 | redundant: `token_full` reads bit 2 alone | nothing can |
+| | | 23: bit 1 of bank 3's rank stuck at 0 in the packer's bank-valid compare | an extra write of zeros to a free slot, written again before it is read | `make rtl-monitors`, packer monitor |
+
+The gate-level simulation of `full_ring` with its added segments has not been run.
+
 ## Hand-off views
 
 `make views` writes into `build/moc/views`: GDS, the final netlist, SPEF at
@@ -147,7 +171,7 @@ platform, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with pytest.
     make signoff     # every stage, the views, the own checks, the whole sign-off, then make ir-spec
     make ir-spec     # static drop with the requirements' macro powers (after a sign-off run)
     make ir-split    # where sign-off's drop is taken, by layer, at each rail's worst node (after a sign-off run)
-    make rtl-monitors    # the clock-gate monitors and the kept-flag assertion, each seen firing on a broken copy
+    make rtl-monitors    # the clock-gate and packer monitors and the kept-flag assertion, each seen firing on a broken copy
     make trace-compare   # every port of every bench run against release 1.1's RTL (5a6ae30), with the compare's self-test
     make gate-assert     # each macro wrapper's clock-enable assertion fires on a copy with the enable held low
     make enable-rates    # each macro clock gate's enable rate on the workload
@@ -163,9 +187,9 @@ its inputs changes. `make signoff SIGNOFF_FLAGS=--record` renews
 
 Closed: specification, interface and integration notes, review table; RTL
 of every unit at full size with the 14 macros and their own models (release
-1.2's RTL); reference model and a bench of 11 runs with a pace check, the
-latency assertion's coverage, a port-trace comparison against release 1.1's
-RTL, the wrappers' clock-enable assertions and a monitor in every macro
+1.2's RTL); reference model and a bench of 11 runs with a pace check and
+a record-order check, the latency assertion's coverage, a port-trace
+comparison against release 1.1's RTL, the wrappers' clock-enable assertions and a monitor in every macro
 clock gate, each seen firing; coverage and mutants (28 of 30, 17 of 20);
 four-state reset check; constraints for the three modes; synthesis;
 floorplan on the frozen outline with the staging pair between a VDD and a
@@ -191,10 +215,10 @@ off M6/M7 (four in each build) for the fourth round to clear. The cell count
 is 22% over the estimate at synthesis (38% routed, with the tree, the repair
 and the hold buffers) and is reported as it is.
 
-Known weaknesses: five mutants survive sign-off's mutation check (5, 92
-and 100 keep a macro clock gate open, 108 widens the remap read enable, 8
-inverts bit 17 of a remap write); `make rtl-monitors` sees four of them,
-but it is not one of sign-off's benches, and no check sees 108. The
+Known weaknesses: five mutants of the default draw and four of the
+second survive sign-off's mutation check (see Mutants); `make rtl-monitors`
+sees all but 108 of the default draw and 22 of the second, but it is not
+one of sign-off's benches. The
 floorplan's stand-in spreads each square's cell power over its loads, so a
 single hot cell reads up to 0.2 points lower than in the command. The
 feed landings cut the other net's straps near each feed, so the M9 pins
