@@ -17,9 +17,10 @@ sign-off at b4503b8 (its views committed) ran every bench run on the frozen
 RTL and on both netlists. The release 1.2 rows say what has run on that
 release's RTL so far, and name the release 1.2 record for the figures of
 its build. The release 1.3 rows name the release 1.3 record. The release
-1.4 rows name the runs on a copy of 3a02680 with ``eco/release-1.4.patch``
-applied (the patched copy); the runs on the ECO's database are open until
-that database is built.
+1.4 rows name the runs on a copy of the sources with
+``eco/release-1.4.patch`` applied (the patched copy, on 3a02680 and again
+after the record-order check); the runs on the ECO's database are open
+until that database is built.
 
 First review
 ------------

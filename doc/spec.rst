@@ -1600,7 +1600,9 @@ run, ``cull``:
 ``design.json`` only, since ``cull`` tests a function that release 1.1
 lacks (release 1.1's RTL fails it at the first workgroup with culling on).
 
-On the patched copy of 3a02680 the results were these:
+The patch applies to release 1.3's sources with the record-order check
+(the two segments at the end of ``full_ring``), which the patched copy
+keeps. On that copy the results were these:
 
 .. list-table::
    :header-rows: 1
@@ -1609,23 +1611,28 @@ On the patched copy of 3a02680 the results were these:
    * - Run
      - Result
    * - ``signoff run --only lock,design,bench``
-     - all twelve runs pass; ``cull`` ends its last segment at cycle
-       2,090, ``workload`` gives 36.41 cycles a workgroup
+     - all twelve runs pass, the most that sign-off allows; ``cull``
+       ends its last segment at cycle 2,090, ``workload`` gives 36.41
+       cycles a workgroup, ``full_ring``'s record orders hold as on the
+       base
    * - ``make trace-compare``
      - the eleven runs cycle-identical to 5a6ae30 at every port
        (``TRACE PASS``)
    * - ``signoff run --only coverage,mutants``
-     - lines 99.4%, branches 98.6%; mutants 28 of 30 and 17 of 20, with
-       ``--seed 2`` 26 of 30 and 18 of 20; no mutant drawn in the new
-       lines
+     - lines 99.42%, branches 98.56%; mutants 28 of 30 and 17 of 20
+       (survivors 5, 8, 92, 100, 108), with ``--seed 2`` 26 of 30 and 20
+       of 20 (survivors 9, 10, 22, 23), the same survivors as on the
+       base; no mutant drawn in the new lines
    * - ``make model``
      - 77 tests pass
    * - ``make latency``, ``xcheck``, ``rtl-monitors``, ``gate-assert``
-     - pass; the eleven runs' figures as on release 1.3, ``cull`` added
+     - pass; ``make latency`` judges 7,997 of 23,947 triangles over the
+       twelve runs, worst 6 cycles
    * - Copies of ``moc_rx``, made by hand, with a wrong cull (enable from
        ``wg_degen`` or ``cfg_degen`` alone, either flop loading only with
        ``accept``, no set bit, no reset of ``cfg_degen``, a compare
        missing, culling always on, degenerate lanes not counted to the
        limit)
      - each fails ``cull``; culling always on also fails seven of the
-       other runs
+       other runs (run on the patched copy of 3a02680, whose RTL and
+       ``cull`` cases the patch has unchanged)
