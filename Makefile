@@ -175,7 +175,7 @@ ECO_PATCH = eco/release-1.4.patch
 ECO_STAGE = $(PYTHON) flow/stage.py --build $(ECO_BUILD)
 
 .PHONY: eco-src eco-synth eco-edit eco-route eco-eco eco-finish eco-views eco-routed-report eco-scan-flush eco-check-views \
-  eco-pictures eco-ir-spec eco-bench eco-trace-compare eco-src-fault routed-report-fault routed-report-run scan-flush-run eco-signoff
+  eco-pictures eco-ir-spec eco-bench eco-trace-compare eco-src-fault routed-report-fault routed-report-run eco-signoff signoff-base eco-views-commit
 
 eco-src:
 	$(PYTHON) eco/make_copy.py --patch $(ECO_PATCH) --copy $(ECO_BUILD)/src --design $(ECO_BUILD)/design.json
@@ -198,7 +198,7 @@ eco-synth: eco-src
 
 # the cones and the edit, on the base's ECO-stage database; the floorplan's
 # feed points are the base's, since the ECO moves no supply
-eco-edit: eco-synth
+eco-edit: eco-synth eco
 	mkdir -p $(ECO_BUILD)/reports/floorplan
 	cp $(MOC_BUILD)/reports/floorplan/ir_sources_VDD.loc $(MOC_BUILD)/reports/floorplan/ir_sources_VSS.loc $(ECO_BUILD)/reports/floorplan/
 	$(ECO_STAGE) eco_edit --inputs $(MOC_BUILD)/6_eco.odb $(MOC_BUILD)/reports/cts/scan_chains.csv $(ECO_BUILD)/1_synth.v \
@@ -333,9 +333,13 @@ test: model macros xcheck latency gate-assert rtl-monitors trace-compare
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
-signoff: finish views routed-report scan-flush check-views pictures
-	signoff run signoff/moc.toml $(SIGNOFF_FLAGS); verdict=$$?; $(MAKE) ir-spec && [ $$verdict = 0 ] && \
-	  $(MAKE) eco-signoff
+# Both releases: release 1.3 with signoff/moc.toml, release 1.4 with
+# signoff/moc_eco.toml; with make -j2 the ECO's stages run beside the base's
+# sign-off. Either verdict other than a pass fails the target.
+signoff: signoff-base eco-signoff
+
+signoff-base: finish views routed-report scan-flush check-views pictures
+	signoff run signoff/moc.toml $(SIGNOFF_FLAGS); verdict=$$?; $(MAKE) ir-spec && exit $$verdict
 
 # Static drop with the requirements' macro powers, which sign-off adds to the
 # macros' Liberty power: cell powers from sign-off's power run. The macros'

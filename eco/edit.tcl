@@ -125,7 +125,7 @@ while {[llength $stack]} {
     set inputs [lmap iterm [$inst getITerms] {
       expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getName] : [continue]}
     }]
-    lappend removed [list [$inst getName] [$master getName]]
+    lappend removed [list [$inst getName] [$master getName] {*}[$inst getLocation]]
     odb::dbInst_destroy $inst
     lappend stack {*}$inputs
   }

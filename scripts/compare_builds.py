@@ -7,7 +7,9 @@ time the file was written (SPEF *DATE, Liberty date) is left out of the hash.
 The GDS files are compared by KLayout's strmcmp, since a GDS header carries
 the time it was written too. Prints one line a file and exits 1
 when any file differs or is missing in either build.
-Usage: scripts/compare_builds.py BUILD_A BUILD_B   (each the folder that holds 1_synth.v)
+Usage: scripts/compare_builds.py [--eco] BUILD_A BUILD_B   (each the folder that holds 1_synth.v)
+With --eco the folders are release 1.4 ECO folders (build/moc_eco), and
+the ECO's own outputs are compared.
 """
 import hashlib
 import re
@@ -31,6 +33,17 @@ FILES = [
     "reports/final/slew_near_limit.txt",
 ]
 GDS = ["6_final.gds"]
+# the outputs of release 1.4's ECO folder
+ECO_FILES = [
+    "1_synth.v", "1_synth.sdc", "reports/eco/cones.tcl", "reports/eco/edit.txt", "reports/eco/added.txt",
+    "reports/eco/removed.txt", "reports/eco/nets_to_route.txt", "6_edit.odb", "6_drt.odb", "reports/eco/route.txt",
+    "6_eco_placed.odb", "6_eco.odb", "6_final.odb", "6_final.def", "6_final.v", "6_final_pg.v",
+    "views/moc.lef", "views/moc_ss.lib", "views/moc_ff.lib",
+    "views/moc_func.sdc", "views/moc_capture.sdc", "views/moc_shift.sdc",
+    "reports/cts/scan_chains.csv", "reports/eco/timing.txt", "reports/eco/cut_repair.txt", "reports/eco/cut_check.txt",
+    "reports/final/clock.txt", "reports/final/hold_buffers.txt", "reports/final/l_util.txt",
+    "reports/final/slvt_share.txt", "reports/final/rules.txt", "reports/final/slew_near_limit.txt",
+]
 
 
 # the line that gives the time a file was written, by the kinds that carry one
@@ -52,11 +65,16 @@ def md5(path: Path) -> str:
 
 
 def main() -> int:
-    if len(sys.argv) != 3:
+    args = sys.argv[1:]
+    files = FILES
+    if args[:1] == ["--eco"]:
+        files = ECO_FILES
+        args = args[1:]
+    if len(args) != 2:
         sys.exit(__doc__)
-    a, b = Path(sys.argv[1]), Path(sys.argv[2])
+    a, b = Path(args[0]), Path(args[1])
     differ = 0
-    for name in FILES:
+    for name in files:
         fa, fb = a / name, b / name
         if not fa.is_file() or not fb.is_file():
             print(f"MISSING {name} ({'a' if not fa.is_file() else ''}{'b' if not fb.is_file() else ''})")
@@ -76,7 +94,7 @@ def main() -> int:
         same = result.returncode == 0
         differ += not same
         print(f"{'equal  ' if same else 'DIFFERS'} {name} (strmcmp exit {result.returncode})")
-    print(f"compare_builds: {len(FILES) + len(GDS) - differ} of {len(FILES) + len(GDS)} equal")
+    print(f"compare_builds: {len(files) + len(GDS) - differ} of {len(files) + len(GDS)} equal")
     return 1 if differ else 0
 
 

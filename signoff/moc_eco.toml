@@ -75,8 +75,41 @@ needs = ["build/moc_eco/6_final.odb"]
 [frozen]
 start = "$base/6_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_rx/cfg_degen*", "u_rx/wg_degen*"]
-reason = "cfg_degen and wg_degen are the two new registers of the cull, added sinks of the clock tree; the removed cells are the gates of the old survivor mask that the ECO left without a load"
+except = [
+  "u_rx/cfg_degen*", "u_rx/wg_degen*",
+  "u_rx/_5681_",
+  "u_rx/_5680_",
+  "u_rx/_5679_",
+  "u_rx/_5678_",
+  "u_rx/_5676_",
+  "u_rx/_5675_",
+  "u_rx/_5674_",
+  "u_rx/_5673_",
+  "u_rx/_4238_",
+  "u_rx/_4237_",
+  "u_rx/_4236_",
+  "u_rx/_4235_",
+  "u_rx/_4234_",
+  "u_rx/_4233_",
+  "u_rx/_4232_",
+  "u_rx/_4231_",
+  "u_rx/_4230_",
+  "u_rx/_4229_",
+  "u_rx/_4228_",
+  "u_rx/_4225_",
+  "u_rx/_4224_",
+  "u_rx/_4212_",
+  "u_rx/_4240_",
+  "u_rx/_4222_",
+  "u_rx/_4221_",
+  "u_rx/_4220_",
+  "u_rx/_4219_",
+  "u_rx/_4218_",
+  "u_rx/_4239_",
+  "u_rx/_4242_",
+  "u_rx/_4241_"
+]
+reason = "cfg_degen and wg_degen are the two new registers of the cull, added sinks of the clock tree; the 31 removed cells are gates of release 1.3's survivor mask in moc_rx that the ECO left without a load (eco/edit.tcl, reports/eco/removed.txt)"
 
 # Targets of the ECO (Architecture, 15)
 [[goal]]
