@@ -136,9 +136,10 @@ while {[llength $stack]} {
 lappend report "eco edit: [llength $removed] gates removed, left without a load: [join [lmap r $removed {lindex $r 0}] { }]"
 
 # A free-running leaf of the core clock for the new registers (Design
-# review, DR-25): a leaf net of register clock pins whose drivers up to the
-# clock port are buffers, no clock gate, within the tree builder's limits of
-# 24 sinks and 12 fF of pin load in 32 um of half perimeter (flow/cts.tcl).
+# review, DR-25): a leaf net of register clock pins, one of them moc_rx's,
+# none at a port, whose drivers up to the clock port are buffers, no clock
+# gate, within the tree builder's limits of 24 sinks and 12 fF of pin load in
+# 32 um of half perimeter (flow/cts.tcl).
 set leaf_sinks 24
 set leaf_load 12.0
 set leaf_span 32.0
@@ -161,6 +162,46 @@ proc leaf_is_free {net} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+# A register at a port: its data pin is reached from an input port, or its
+# output reaches an output port, through buffers and inverters alone; the
+# sign-off clock check judges these registers' clock arrivals, so the new
+# registers keep off their leaves (Architecture, 15)
+proc through_buffers {net direction depth} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+    if {$direction eq "back" && [$iterm isOutputSignal]} {
+      set next [[[$iterm getInst] findITerm A] getNet]
+    } elseif {$direction eq "forward" && [$iterm isInputSignal]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+    } else {
+      continue
+    }
+    if {$next ne "NULL" && [through_buffers $next $direction [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc at_port {inst} {
+  set d [$inst findITerm D]
+  if {$d ne "NULL" && [$d getNet] ne "NULL" && [through_buffers [$d getNet] back 6]} {
+    return 1
+  }
+  foreach pin {Q QN} {
+    set q [$inst findITerm $pin]
+    if {$q ne "NULL" && [$q getNet] ne "NULL" && [through_buffers [$q getNet] forward 6]} {
+      return 1
+    }
   }
   return 0
 }
@@ -196,17 +237,27 @@ foreach net [$block getNets] {
   set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {![llength $sinks]} continue
   set registers_only 1
-  set in_rx 1
+  set in_rx 0
+  set at_port 0
   foreach iterm $sinks {
     set inst [$iterm getInst]
     if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
       set registers_only 0
+      break
     }
-    if {![string match u_rx/* [$inst getName]]} {
-      set in_rx 0
+    if {[string match u_rx/* [$inst getName]]} {
+      set in_rx 1
+    }
+    if {[at_port $inst]} {
+      set at_port 1
     }
   }
-  if {!$registers_only || !$in_rx || ![leaf_is_free $net]} continue
+  if {!$registers_only || !$in_rx} continue
+  if {$at_port} {
+    lappend candidates "leaf [$net getName]: clocks a register at a port, left out"
+    continue
+  }
+  if {![leaf_is_free $net]} continue
   set count [expr {[llength $sinks] + [llength $new_regs]}]
   set load [expr {[tcl::mathop::+ {*}[lmap iterm $sinks {pin_cap $iterm}]] + [llength $new_regs] * $clk_cap}]
   # the new registers between the leaf's sinks and the cells that they
