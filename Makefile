@@ -154,10 +154,12 @@ routed-report-run:
 	[ "$$(cat $(MOC_BUILD)/reports/final/rules.status)" = 0 ] || { echo "routed-report: RULES FAIL on $(MOC_BUILD)/6_final.odb"; exit 1; }
 
 # The rule verdict stops routed-report: a copy of the final database with a
-# trunk wire moved to M3 (the rule's own fault) must fail it
+# trunk wire moved to M3 (the rule's own fault), beside the build's views and
+# ECO reports, must fail it at the rules
 routed-report-fault:
 	rm -rf $(MOC_BUILD)/fault_rules && mkdir -p $(MOC_BUILD)/fault_rules/reports/final
-	ln -s ../views $(MOC_BUILD)/fault_rules/views
+	ln -s $(abspath $(MOC_BUILD))/views $(MOC_BUILD)/fault_rules/views
+	ln -s $(abspath $(MOC_BUILD))/reports/eco $(MOC_BUILD)/fault_rules/reports/eco
 	$(ODBPY) tests/faults/break.py trunk $(MOC_BUILD)/6_final.odb $(MOC_BUILD)/fault_rules/6_final.odb
 	! $(MAKE) routed-report-run MOC_BUILD=$(MOC_BUILD)/fault_rules > $(MOC_BUILD)/fault_rules/routed_report.log 2>&1
 	grep -q "^routed-report: RULES FAIL" $(MOC_BUILD)/fault_rules/routed_report.log || \

@@ -33,11 +33,12 @@ FILES = [
     "reports/final/slew_near_limit.txt",
 ]
 GDS = ["6_final.gds"]
-# the outputs of release 1.4's ECO folder
+# the outputs of release 1.4's ECO folder (6_eco_placed.odb, written only when the
+# release ECO stage's repair round adds cells, is left out)
 ECO_FILES = [
     "1_synth.v", "1_synth.sdc", "reports/eco/cones.tcl", "reports/eco/edit.txt", "reports/eco/added.txt",
     "reports/eco/removed.txt", "reports/eco/nets_to_route.txt", "6_edit.odb", "6_drt.odb", "reports/eco/route.txt",
-    "6_eco_placed.odb", "6_eco.odb", "6_final.odb", "6_final.def", "6_final.v", "6_final_pg.v",
+    "6_eco.odb", "6_final.odb", "6_final.def", "6_final.v", "6_final_pg.v",
     "views/moc.lef", "views/moc_ss.lib", "views/moc_ff.lib",
     "views/moc_func.sdc", "views/moc_capture.sdc", "views/moc_shift.sdc",
     "reports/cts/scan_chains.csv", "reports/eco/timing.txt", "reports/eco/cut_repair.txt", "reports/eco/cut_check.txt",

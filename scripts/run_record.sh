@@ -2,13 +2,56 @@
 # Copy a finished build's short report excerpts and pictures into runs/NAME/,
 # for the run record that names them. Run from the repository root after
 # make signoff; every excerpt listed must exist, else nothing is written.
-# Usage: scripts/run_record.sh NAME [BUILD]
+# Usage: scripts/run_record.sh NAME [BUILD], or scripts/run_record.sh --eco NAME [ECO_BUILD]
+# for release 1.4's ECO folder (build/moc_eco), whose global route is the
+# edit's incremental one and has no congestion table of its own.
 set -euo pipefail
+eco=0
+if [[ ${1:-} == --eco ]]; then
+  eco=1
+  shift
+fi
 name=${1:?run name}
 build=${2:-${MOC_BUILD:-build/moc}}
 out=runs/$name
 
 # excerpt in the record <- file in the build
+if (( eco )); then
+files=(
+  stage_times.csv:stamps/times.csv
+  synth_cells.txt:reports/synth/cells.txt
+  cones.txt:reports/eco/cones.txt
+  edit.txt:reports/eco/edit.txt
+  added.txt:reports/eco/added.txt
+  removed.txt:reports/eco/removed.txt
+  nets_to_route.txt:reports/eco/nets_to_route.txt
+  route.txt:reports/eco/route.txt
+  eco_timing.txt:reports/eco/timing.txt
+  worst_setup_ss.txt:reports/eco/setup.rpt
+  worst_hold_ff.txt:reports/eco/hold.rpt
+  cut_check.txt:reports/eco/cut_check.txt
+  new_paths_ss.txt:reports/eco/new_paths_ss.txt
+  new_paths_ff.txt:reports/eco/new_paths_ff.txt
+  new_paths_ss_worst.txt:reports/eco/new_paths_ss_worst.rpt
+  new_paths_ff_worst.txt:reports/eco/new_paths_ff_worst.rpt
+  clock.txt:reports/final/clock.txt
+  clock_levels.csv:reports/final/clock_levels.csv
+  hold_buffers.txt:reports/final/hold_buffers.txt
+  l_util.txt:reports/final/l_util.txt
+  slvt_share.txt:reports/final/slvt_share.txt
+  rules.txt:reports/final/rules.txt
+  slew_near_limit.txt:reports/final/slew_near_limit.txt
+  slew_near_limit_bad_input.log:reports/final/slew_near_limit_bad_input.log
+  ir_requirements.txt:reports/final/ir_requirements.txt
+  ir_requirements_x2.txt:reports/final/ir_requirements_x2.txt
+  ir_workload.txt:reports/final/ir_workload.txt
+  abstract.txt:reports/views/abstract.txt
+  model.txt:reports/views/model.txt
+  units.png:reports/final/units.png
+  routing.png:reports/final/routing.png
+  clock.png:reports/final/clock.png
+)
+else
 files=(
   stage_times.csv:stamps/times.csv
   port_leaves.txt:reports/cts/port_leaves.txt
@@ -33,6 +76,7 @@ files=(
   routing.png:reports/final/routing.png
   clock.png:reports/final/clock.png
 )
+fi
 missing=0
 for entry in "${files[@]}"; do
   source=$build/${entry#*:}
@@ -42,9 +86,10 @@ for entry in "${files[@]}"; do
   fi
 done
 # the global route's last congestion table
-congestion=$(awk '/Final congestion report/{found=1; block=""} found{block=block $0 "\n"} /^Total/{if (found) {last=block; found=0}} END{printf "%s", last}' \
+congestion=
+(( eco )) || congestion=$(awk '/Final congestion report/{found=1; block=""} found{block=block $0 "\n"} /^Total/{if (found) {last=block; found=0}} END{printf "%s", last}' \
   "$build/logs/5_grt.log")
-if [[ -z $congestion ]]; then
+if (( ! eco )) && [[ -z $congestion ]]; then
   echo "run_record: no congestion report in $build/logs/5_grt.log"
   missing=1
 fi
@@ -55,5 +100,9 @@ mkdir -p "$out"
 for entry in "${files[@]}"; do
   cp "$build/${entry#*:}" "$out/${entry%%:*}"
 done
-printf '%s\n' "$congestion" > "$out/congestion.txt"
-echo "run_record: ${#files[@]} excerpts and the congestion table in $out"
+if (( eco )); then
+  echo "run_record: ${#files[@]} excerpts in $out"
+else
+  printf '%s\n' "$congestion" > "$out/congestion.txt"
+  echo "run_record: ${#files[@]} excerpts and the congestion table in $out"
+fi
