@@ -13,3 +13,17 @@ moc,setup_slack_ns,0.016409
 moc,synth_cells,58516
 moc,timed_endpoints,115213
 moc,wire_length_um,857379
+moc_eco,bench_adversarial_wg_cycles,163.56
+moc_eco,bench_wg_cycles,36.41
+moc_eco,cell_area_um2,11268.4
+moc_eco,core_area_um2,46707.3
+moc_eco,die_area_um2,47703.4
+moc_eco,excepted_endpoints,0
+moc_eco,exceptions,2
+moc_eco,hold_slack_ns,0.009023
+moc_eco,period_ns,0.909
+moc_eco,power_mw,78.5255
+moc_eco,setup_slack_ns,0.016408
+moc_eco,synth_cells,58723
+moc_eco,timed_endpoints,115227
+moc_eco,wire_length_um,858336
