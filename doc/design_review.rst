@@ -494,7 +494,10 @@ timing of the compares and the chain length.
        that database is the frozen start.
      - the frozen check of the ECO configuration and the rule script on
        the ECO's final database
-     - open
+     - closed: on build R14 of 8942f18 the frozen check (start: the base's
+       ``6_eco.odb``) passes with 184 cells added, 31 removed (listed), 0
+       moved; the rule script passes on the ECO's final database, no shape
+       on a reserved M7 track (*Release 1.4*, Sign-off)
    * - DR-25
      - Synthesis gates only enable groups of 16 flops or more, so the two
        new one-bit registers are free-running in the reference netlist,
@@ -510,10 +513,15 @@ timing of the compares and the chain length.
        gate-level bench with the cull case (``cull``, case
        ``cull_packet_then_idle_cycle``: ``exp_valid`` low in the cycle
        after a packet and after a first triangle beat)
-     - open. On the RTL, ``cull`` passes on the
-       patched copy and fails in that case alone on copies whose
-       ``cfg_degen`` or ``wg_degen`` loads only at edges with ``accept``
-       high, as on a gated leaf
+     - closed: the new flops are on ``clock_leaf_25_output``, buffers
+       only up to the clock port (``cfg_rpv``'s leaf has 23 sinks, over
+       the 24-sink limit with two more; the leaves that clock port
+       registers are left out); on build R14 of 8942f18 sign-off's
+       equivalence against the patched netlist passes and its gate-level
+       simulation passes all 12 runs, ``cull`` among them, on both
+       netlists. On the RTL, ``cull`` passes on the patched copy and fails
+       in that case alone on copies whose ``cfg_degen`` or ``wg_degen``
+       loads only at edges with ``accept`` high, as on a gated leaf
    * - DR-26
      - "Like ``R``" gives a wrong mask. ``R`` is taken once at the first
        beat, but the survivor mask is decided on every beat: a mask from

@@ -399,3 +399,16 @@ Rebuilding the views
 
 Sign-off's ``rebuilt`` check holds the committed copies in ``views/`` to
 the ones just built.
+
+Release 1.4's views come from its ECO's final database: ``make eco-views``
+writes ``build/moc_eco/views`` and ``make eco-views-commit`` copies the
+three files into ``views/release-1.4``, held by the ECO configuration's
+``rebuilt`` check. The ports, pins, pin order and outline are release
+1.3's (sign-off's frozen check); release 1.4's abstract differs from
+release 1.3's in its obstructions, and its Liberty models in the area
+(18,548.3 against 18,527.0 um2) and in the tables of 1,438 arcs of input and
+output pins, by up to 9.2 ps at SS (setup and hold of
+``exp_vtx_data[960]``) and 3.0 ps at FF. The cause of those shifts was not
+traced; the ECO rerouted 363 nets and resized four cells (*Release 1.4*,
+Sign-off). The integrator takes release 1.4's views together with its
+configuration-packet rule above.

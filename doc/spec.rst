@@ -1470,6 +1470,13 @@ is repaired as in the release ECO, and the ECO's own finish adds fill, GDS
 and views. Its sign-off configuration includes the same limits and a
 ``[frozen]`` table whose start is the ECO-stage database.
 
+On release 1.3's database the ECO brings in 182 gates and removes 31
+(*Release 1.4*, The edit). The flops go on ``clock_leaf_25_output`` (12
+sinks before, 14 after), buffers only up to the clock port: ``cfg_rpv``'s
+leaf has 23 sinks and would be over the tree builder's 24 with two more,
+and the leaves that clock registers at ports are left out. They join scan
+chain 13 behind ``record_data[30]``, which grows from 941 to 943 flops.
+
 Verification
 ------------
 
