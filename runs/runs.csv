@@ -24,3 +24,6 @@ build-S1-a9f9f59,a9f9f59,6_eco (build S1 from an empty folder; the ECO stopped o
 dev-trunk-d1-d3,d6d1d73 (working tree; d3's flow is d6d1d73's),6_drt (development builds from build S1's databases: d1 all windows cut (stopped in round 1); d2 round 4 with other windows open (rule FAIL 1 net); d3 as released: trunk rule PASS on 6_trunk.odb and 6_drt.odb),-20.5 (d3 drt),-376.3 (d3 drt),-2.9 (FF; d3 drt),0,0 router violations (d3),,,runs/release-1.3.rst
 build-A-6f395fa,d6d1d73 to check-views; views again at 6f395fa,views (from an empty folder; whole sign-off --record SIGNOFF PASS: 78.5 mW; drop 1.28% VDD and 1.81% VSS; --release SIGNOFF PASS),+16.4 (sign-off SS),0,+8.8 (FF; sign-off; every mode),0,pass (sign-off DRC and LVS),11247.0,0.546,runs/release-1.3.rst
 build-B-6f395fa,d6d1d73 to check-views; views again at 6f395fa,views (from an empty folder beside A; 46 of 46 stage outputs equal to A's; sign-off not run),+16.4 (equal to A),0,+8.8 (equal to A),0,not run (equal to A's GDS),11247.0,0.546,runs/release-1.3.rst
+build-R14-8942f18,3a02680 to views (stage inputs equal to 8942f18's); make -j2 signoff at 8942f18,views (from an empty folder; 39 of 39 stage outputs equal to build A of 6f395fa; signoff/moc.toml SIGNOFF PASS: 78.5 mW; drop 1.28% VDD and 1.81% VSS),+16.4 (sign-off SS),0,+8.8 (FF; sign-off; every mode),0,pass (sign-off DRC and LVS),11247.0,0.546,runs/release-1.4.rst
+eco-E1-8942f18,8942f18,views of the ECO (release 1.4 on build R14's 6_eco.odb; make -j2 signoff; signoff/moc_eco.toml --record SIGNOFF PASS; --release SIGNOFF PASS at a110558),+16.4 (sign-off SS),0,+9.0 (FF; sign-off; every mode),0 (incremental),pass (sign-off DRC and LVS),11268.4,0.547,runs/release-1.4.rst
+eco-E2-81dafd2,81dafd2 (views/release-1.4 as committed in 8942f18),views of the ECO (release 1.4 on build A's 6_eco.odb; 28 of 32 ECO outputs byte-equal to E1's and the 3 mode SDCs equal once sorted; signoff/moc_eco.toml --record SIGNOFF PASS in its clone),+16.4 (sign-off SS),0,+9.0 (FF; sign-off; every mode),0 (incremental),pass (sign-off DRC and LVS),11268.4,0.547,runs/release-1.4.rst

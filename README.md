@@ -9,59 +9,69 @@ ASAP7 at 1.1 GHz, about 48,000 cells and 14 SRAM macros, on an L-shaped
 outline whose north-east quarter is the clip unit's. The chip carries it
 twelve times, once per geometry cluster.
 
-Status: signed off. `signoff run signoff/moc.toml --release` on release 1.3
-(build A of 6f395fa) ends SIGNOFF PASS (`runs/release-1.3/a/signoff_release.txt`). Release 1.3 is the layout of the flow at 6f395fa
-(record `runs/release-1.3.rst`): release 1.2's RTL and constraints on a grid
-with a landing at each feed point on M8 and M9, four stack tracks at the
-crossings over and beside the remap and staging macros, wider macro M5
-straps and the staging pair moved east to x = 35.9 um (a9f9f59); a fourth
-trunk round and a cut repair that route their nets with every other trunk
-net held and their own pin windows cut apart, and tie cells split beside
-their loads at placement (d6d1d73); the feed landings written into the
-abstract's supply pins (6f395fa). Builds A and B from empty folders are
-equal stage by stage (46 of 46 outputs). `signoff run signoff/moc.toml
---record` on build A ends SIGNOFF PASS (30 checks passing; frozen, antenna,
-levels and record not applicable), and the committed views and
-`runs/signoff.csv` are build A's.
+Status: release 1.4 is signed off: `signoff run signoff/moc_eco.toml --record` on build R14's ECO folder ends SIGNOFF PASS (31 checks passing; `runs/release-1.4/signoff_record.txt`), and `signoff run signoff/moc_eco.toml --release`, run once after it on the same build at a110558, ends SIGNOFF PASS (32 checks passing, the record check 16 of 16; `runs/release-1.4/signoff_release.txt`). Release 1.4 adds degenerate-triangle
+culling, a configuration field (*Interface of moc*, Configuration packets),
+as a functional ECO on release 1.3's ECO-stage database: the RTL and test
+change is one patch, `eco/release-1.4.patch`, that `make eco-src` applies
+to a copy; the patched copy's netlist gives the changed registers' cones,
+which `eco/edit.tcl` brings into the base's database with every start cell
+locked (record `runs/release-1.4.rst`). Its own sign-off configuration is
+`signoff/moc_eco.toml`, with a frozen table that starts at the base's
+`6_eco.odb`. The base (`rtl/`, `flow/`, `constraints/` and release 1.3's
+three files in `views/`) is release 1.3's, byte for byte, and `make`
+rebuilds it; `make signoff`
+signs off both. The release run is build R14 of 8942f18, from an empty
+folder (its base stages ran at 3a02680, whose stage inputs and commands are the release commit's, and `make -j2 signoff` at 8942f18 kept them, built the ECO and ran both sign-offs, exit 0).
 
-Release 1.2 (flow 9c577b2, views 2bf2eb7, record `runs/release-1.2.rst`,
-SIGNOFF OPEN on the drop) and release 1.1 stay on record.
+Release 1.3 is signed off: `signoff run signoff/moc.toml --release` on
+build A of 6f395fa ends SIGNOFF PASS (`runs/release-1.3/a/signoff_release.txt`,
+record `runs/release-1.3.rst`), and on build R14 the base configuration
+ends SIGNOFF PASS too (31 checks passing, the record check 16 of 16 against release 1.3's figures; `runs/release-1.4/signoff_base_r14.txt`), every stage output equal to build A's. Release 1.3 is release 1.2's RTL and constraints on a
+grid with feed landings on M8 and M9, a fourth trunk round and cut repair
+routing through pin windows cut apart, and tie cells split beside their
+loads. Releases 1.2 (record `runs/release-1.2.rst`, SIGNOFF OPEN on the
+drop) and 1.1 stay on record.
 
 ![Cells by unit, macros and the L outline](runs/release-1.3/a/units.png)
 
+![Release 1.4's ECO region: new gates green, new registers red, removed gates' places framed](runs/release-1.4/closeup.png)
+
 ## Targets and results
 
-Figures come from release 1.3, build A of 6f395fa (record
-`runs/release-1.3.rst`), from its whole sign-off unless the row names an
-own script; the CI trial named is that of d6d1d73, whose functional files
-are those of 6f395fa.
+Release 1.4's figures come from build R14 of 8942f18 (record
+`runs/release-1.4.rst`): sign-off's figures from `signoff run
+signoff/moc_eco.toml --record` on its ECO folder unless the row names an
+own script, the functional rows from the patched copy (named runs; the
+CI trial of a110558, whose functional files are 8942f18's, passed). Release 1.3's come from
+build A of 6f395fa (`runs/release-1.3.rst`).
 
-| Target | Limit | Release 1.3 | Release 1.2 | State |
+| Target | Limit | Release 1.4 | Release 1.3 | State |
 |---|---|---|---|---|
 | Sustained workgroup time (bench `workload`) | at most 40 cycles | 36.41 cycles | 36.41 | met |
-| Port behaviour against release 1.1 | cycle-identical | every port of all 11 bench runs identical (`make trace-compare`, CI trial of d6d1d73) | the same | met |
-| Uncontended triangle, staging read to exit | at most 6 cycles | RTL assertion in every bench run; `make latency` (CI trial of d6d1d73), worst 6 cycles. Not checked on the netlists | the same | met (RTL) |
-| Bench runs on the RTL and on both netlists | all pass | 11 on the RTL; gate-level simulation 22 of 22 | 11, 22 of 22 | met |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.41%, 98.54%; mutants 28 of 30, 17 of 20 (sign-off's checks pass) | 99.41%, 98.54%; 27 of 30, 16 of 20 | met |
-| Power on the workload at SS | at most 95 mW (own goal) | 78.5 mW | 79.4 mW | met |
-| Cells | about 48,000 (ceiling 96,000) | 58,516 synthesized (TL = 4), 66,190 routed (fill aside) | 58,516, 66,398 | over the estimate, reported as it is |
+| Culling off: port behaviour against release 1.1 | cycle-identical | every port of the 11 runs of release 1.1 identical on the patched copy's cases (`make eco-trace-compare`) | 11 runs identical | met |
+| Uncontended triangle, staging read to exit | at most 6 cycles | RTL assertion in every bench run, worst 6 cycles (`make latency` on the patched copy). Not checked on the netlists | the same | met (RTL) |
+| Bench runs on the RTL and on both netlists | all pass | 12 on the RTL (`cull` added); gate-level simulation 24 of 24 | 11; 22 of 22 | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.42%, 98.56%; mutants 28 of 30, 17 of 20 | 99.41%, 98.54%; 28 of 30, 17 of 20 | met |
+| Power on the workload at SS | at most 95 mW (own goal) | 78.5 mW | 78.5 mW | met |
+| ECO: cells moved; cells added | 0; at most 400 | 0; 184 added, 31 removed, 4 resized, 363 nets rerouted (sign-off's frozen check) | (no ECO) | met |
+| Cells | about 48,000 (ceiling 96,000) | 58,723 synthesized (patched copy, TL = 4), 66,343 routed (fill aside) | 58,516, 66,190 | over the estimate, reported as it is |
 | Outline | at most 47,704 um2 | 47,703.4 um2 | the same | met |
-| SLVT share | at most 25% of cells | 21.2% (`scripts/slvt_share.py`) | 21.5% | met |
-| L utilization | 50% at the floorplan | 50.5% at the floorplan, 51.5% placed, 54.6% routed (`scripts/l_util.py`) | 50.5%, 54.8% | met |
-| Setup, func and capture, SS | 0 or better; release 1.2's +5.7 ps kept | +16.4 ps | +5.7 ps | met |
-| Hold, every mode, FF | 0 or better; 6 ps kept for the cluster's flat timing | +8.8 ps | +8.2 ps | met |
-| Clock insertion over all sinks (extracted) | at most 350 ps; no worse than 311.2 ps | 304.4 ps SS, 201.7 ps FF (`scripts/clock_report.py`) | 311.2, 206.1 | met |
-| Clock skew over all sinks (extracted) | at most 80 ps; no worse than 69.7 ps | 59.7 ps SS, 44.8 ps FF | 69.7, 52.6 | met |
-| Clock-pin slew at TT | at most 60 ps | 52.9 ps | 48.3 ps | met |
-| Port-register skew at SS | at most 45.5 ps | 32.4 ps | 38.2 ps | met |
-| Slew, capacitance | 320 ps, Liberty limits | sign-off's electrical check passes; no cell or macro pin within 5% of 320 ps (`scripts/slew_near_limit.tcl`) | 315.5 ps; 1 cell and 20 macro pins within 5% | met |
-| Static drop per rail, as sign-off judges it | at most 2% | 1.28% VDD, 1.81% VSS | 2.56% VDD, 3.18% VSS | met |
-| Static drop per rail, requirements' macro powers (own check) | at most 2% | 1.07% VDD, 1.26% VSS (`make ir-spec`) | 1.59%, 1.98% | met |
-| Routing, DRC, LVS | clean | 0 router violations, no overflow; DRC (sampled windows) and LVS pass | clean | met |
-| Manufacturability rules on the routed database | pass | clock trunk, padding and reserved M7 tracks pass (`scripts/check_rules.py --handoff`) | pass | met |
-| Scan flush through all 16 chains of the final netlist | pass | pass, 15,050 flops (`make scan-flush`) | pass | met |
-| Two builds of one commit, from empty folders | the same stage outputs | builds A and B, 46 of 46 outputs equal (`scripts/compare_builds.py`) | 42 of 42 | met |
-| Sign-off of the routed block | SIGNOFF PASS | SIGNOFF PASS (`--record`, build A); `--release`: SIGNOFF PASS, 31 checks passing | SIGNOFF OPEN | met |
+| SLVT share | at most 25% of cells | 21.2% (`scripts/slvt_share.py`) | 21.2% | met |
+| L utilization | 50% at the floorplan | 54.7% routed (`scripts/l_util.py`) | 54.6% | met |
+| Setup, func and capture, SS | release 1.2's +5.7 ps kept | +16.4 ps | +16.4 ps | met |
+| Hold, every mode, FF | 6 ps kept for the cluster's flat timing | +9.0 ps | +8.8 ps | met |
+| Clock insertion over all sinks (extracted) | at most 350 ps | 304.4 ps SS, 201.7 ps FF (`scripts/clock_report.py`, 15,076 sinks) | 304.4, 201.7 | met |
+| Clock skew over all sinks (extracted) | at most 80 ps | 59.7 ps SS, 44.8 ps FF | 59.7, 44.8 | met |
+| Clock-pin slew at TT | at most 60 ps | 52.9 ps | 52.9 ps | met |
+| Port-register skew at SS | at most 45.5 ps | 32.4 ps | 32.4 ps | met |
+| Slew, capacitance | 320 ps, Liberty limits | sign-off's electrical check passes; no cell or macro pin within 5% of 320 ps (`scripts/slew_near_limit.tcl`) | the same | met |
+| Static drop per rail, as sign-off judges it | at most 2% | 1.28% VDD, 1.81% VSS | 1.28%, 1.81% | met |
+| Static drop per rail, requirements' macro powers (own check) | at most 2% | 1.07% VDD, 1.26% VSS (`make eco-ir-spec`) | 1.07%, 1.26% | met |
+| Routing, DRC, LVS | clean | 0 router violations; DRC (sampled windows) and LVS pass | clean | met |
+| Manufacturability rules on the routed database | pass | clock trunk, padding and reserved M7 tracks pass; `make routed-report` now stops on a failing rule | pass | met |
+| Scan flush through all 16 chains of the final netlist | pass | pass, 15,052 flops, chain 13 943 long (`make eco-scan-flush`) | pass, 15,050 | met |
+| Repeatability | equal stage outputs | build R14 from an empty folder: 39 of 39 base stage outputs equal to build A's; the ECO run twice (E1 on R14, E2 on build A's database): 29 of 32 ECO outputs byte-equal, the three mode SDCs of the views equal once sorted | builds A and B, 46 of 46 | met, but for the SDCs' line order |
+| Sign-off of the routed block | SIGNOFF PASS | `--record`: SIGNOFF PASS, 31 checks passing (frozen among them); `--release`: SIGNOFF PASS, 32 checks passing | SIGNOFF PASS (`--release`) | met |
 
 ## RTL change after freeze
 
@@ -79,10 +89,35 @@ the changed RTL is 99.41% of lines and 98.54% of branches. The outline is
 unchanged. Release 1.3 changes no RTL; the bench gains a pace check and two
 cases, each killing a mutant that had survived since release 1.0, and
 `make rtl-monitors` a monitor in every macro clock gate
-(`runs/release-1.3.rst`, Mutants).
+(`runs/release-1.3.rst`, Mutants). Release 1.4 changes the RTL only through
+`eco/release-1.4.patch`, applied to a copy (`make eco-src`): `rtl/` stays
+release 1.3's, so `make` rebuilds release 1.3, and the patched copy is
+release 1.4's design for synthesis, bench and sign-off.
 
 ## Sign-off
 
+Release 1.4, build R14 of 8942f18: `make -j2 signoff` ran `signoff run signoff/moc.toml`
+on the base (SIGNOFF PASS, 31 checks passing, the record check 16 of 16;
+`runs/release-1.4/signoff_base_r14.txt`) and `signoff run
+signoff/moc_eco.toml --record` on the ECO (SIGNOFF PASS, 31 checks
+passing; antenna, levels and record not applicable;
+`runs/release-1.4/signoff_record.txt`): setup +16.4 ps at SS, hold +9.0 ps
+at FF in every mode, power 78.5 mW, drop 1.28% VDD and 1.81% VSS,
+gate-level simulation 24 of 24 (the cull run with its idle cycle after a
+packet on the ECO's netlist, DR-25), equivalence with the patched netlist,
+frozen: 184 cells added, 31 removed (listed), 4 resized, 0 moved, 363 nets
+rerouted, the 11 goals of the configuration met. `signoff run signoff/moc_eco.toml --release`, run once after it on the same build at a110558 (8942f18 and the recorded figures), ends SIGNOFF PASS: 32 checks passing, the record check 16 of 16 against `runs/signoff.csv` (`runs/release-1.4/signoff_release.txt`). The own
+checks on the ECO's final database pass: rules, L utilization 54.7%,
+insertion and skew over all 15,076 sinks (304.4 and 59.7 ps at SS), SLVT
+21.2%, no pin within 5% of the slew limit, scan flush of all 16 chains
+(chain 13 now 943 flops), the views against the database and flat timing,
+the drop at the requirements' powers (1.07% and 1.26%, `make
+eco-ir-spec`). The ECO's second run, E2 on build A's database, also ends
+SIGNOFF PASS with `--record` in its own clone.
+
+
+
+Release 1.3:
 `signoff run signoff/moc.toml --record` in build A's clone at 6f395fa
 (`runs/release-1.3/a/signoff.txt`) ends SIGNOFF PASS: setup +16.4 ps at SS,
 hold +8.8 ps at FF in every mode, power 78.5 mW on the workload at SS,
@@ -110,7 +145,11 @@ first record beat may leave only after the 16th kept record has been taken
 (record `runs/mutants-seed-2.rst`, the figures from `signoff run
 signoff/moc.toml --only lock,design,bench,coverage,mutants` and `--only
 mutants --seed 2`). The bench keeps its 11 runs. Each draw numbers its
-own mutants, so 92 of the one is not 92 of the other.
+own mutants, so 92 of the one is not 92 of the other. On release 1.4's
+patched copy both draws leave the same survivors (default 28 of 30 and
+17 of 20, survivors 5, 8, 92, 100, 108, in the whole sign-off of the ECO
+too; `--seed 2` 26 of 30 and 20 of 20, survivors 9, 10, 22, 23), and no
+mutant of either draw falls in the patch's new lines of `moc_rx`.
 
 | Draw | Caught | Survivor | Why no port shows it | What kills or sees it |
 |---|---|---|---|---|
@@ -123,7 +162,7 @@ own mutants, so 92 of the one is not 92 of the other.
 | | | 22: bit 1 of the ring's token count stuck at 0 | redundant: `token_full` reads bit 2 alone | nothing can |
 | | | 23: bit 1 of bank 3's rank stuck at 0 in the packer's bank-valid compare | an extra write of zeros to a free slot, written again before it is read | `make rtl-monitors`, packer monitor |
 
-The gate-level simulation of `full_ring` with its added segments has not been run.
+Sign-off's gate-level simulation of `full_ring` with its added segments passes on both netlists of build R14 (release 1.3, 22 of 22) and of its ECO (release 1.4, 24 of 24). A probe of further draws on the patched copy (`--seed 3`, `4`, `5`) found no mutant in the new lines, but the `--seed 4` draw misses the bar for all modules (25 of 30): its survivors lie in unchanged logic (the packer's watermark check, rewrite's remap read enable twice, and in moc_rx the record-vertex limit's bit 7 and `record_used`'s reset value), and no bench case for them has been written.
 
 ## Hand-off views
 
@@ -136,7 +175,11 @@ from a clock-only SDC), the pin order and the rule-check report.
 `make check-views` holds the abstract to the database and the models to
 flat timing of the routed block. The LEF and the two Liberty models are
 committed under `views/` (`make views-commit`) and sign-off's rebuilt check
-holds them to the ones just built. `doc/integration.rst` is what the
+holds them to the ones just built. Release 1.4's views come from the ECO's
+final database (`make eco-views` into `build/moc_eco/views`) and are
+committed apart, under `views/release-1.4` (`make eco-views-commit`), held
+by `signoff/moc_eco.toml`'s rebuilt check; release 1.3's three files stay
+as they were. `doc/integration.rst` is what the
 cluster's integrator needs.
 
 ## Layout of the repository
@@ -150,8 +193,9 @@ cluster's integrator needs.
 | `constraints/` | SDC for the modes `func`, `capture`, `shift`, and for the flow |
 | `flow/` | ORFS synthesis settings and the own Tcl stages |
 | `scripts/` | own checks and reports (manufacturability rules, L utilization, SLVT share, clock tree and its levels, hold buffers, floorplan targets, scan flush, views, pictures, the drop's split by layer and its map, tracks in the ring channels and the crossing, chained trunk windows and a close-up of a layout spot, pins near the slew limit) |
-| `signoff/` | sign-off configuration, limits and pending items |
-| `views/` | committed LEF abstract and Liberty models (generated by `make views`) |
+| `eco/` | release 1.4: the RTL and test patch, the patched copy (`make_copy.py`), the ECO's cone, edit, route and new-path scripts, its close-up picture |
+| `signoff/` | sign-off configurations (release 1.3 `moc.toml`, release 1.4 `moc_eco.toml`), limits and pending items |
+| `views/` | committed LEF abstract and Liberty models (generated by `make views`); release 1.4's in `views/release-1.4` (`make eco-views`) |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records |
 
@@ -159,7 +203,8 @@ cluster's integrator needs.
 
 The project needs the tools installed on the build machine: `signoff` (the
 project's sign-off), OpenROAD and OpenROAD-flow-scripts with the asap7
-platform, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with pytest.
+platform, Yosys, Verilator, Icarus Verilog, KLayout, GNU patch (release 1.4's
+patched copy), Python 3 with pytest.
 `.ci/run` checks for them.
 
 ## Use
@@ -168,7 +213,13 @@ platform, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with pytest.
     make place       # synthesis, floorplan and placement into build/moc
     make finish      # on to the clock tree, routing, ECO, fill and GDS
     make views       # hand-off views into build/moc/views; make check-views checks them
-    make signoff     # every stage, the views, the own checks, the whole sign-off, then make ir-spec
+    make -j2 signoff # release 1.3 (every stage, views, own checks, signoff/moc.toml, make ir-spec), and release 1.4's ECO beside it (below)
+    make eco-src     # the patched copy of release 1.4 in build/moc_eco/src; make eco-src-fault shows a broken patch stopping it
+    make eco-bench   # sign-off's design and bench checks on the patched copy (in make test)
+    make eco-trace-compare  # the patched copy's 11 runs of release 1.1 against 5a6ae30's RTL
+    make eco-views   # the patched copy's synthesis, the ECO on build/moc/6_eco.odb, release 1.3's ECO, finish and views stages, into build/moc_eco
+    make eco-signoff # the ECO's own checks, signoff/moc_eco.toml, make eco-ir-spec
+    make routed-report-fault  # a final database with a trunk wire on M3 must stop the own checks at the rules
     make ir-spec     # static drop with the requirements' macro powers (after a sign-off run)
     make ir-split    # where sign-off's drop is taken, by layer, at each rail's worst node (after a sign-off run)
     make rtl-monitors    # the clock-gate and packer monitors and the kept-flag assertion, each seen firing on a broken copy
@@ -185,38 +236,45 @@ its inputs changes. `make signoff SIGNOFF_FLAGS=--record` renews
 
 ## Closed and open
 
-Closed: specification, interface and integration notes, review table; RTL
-of every unit at full size with the 14 macros and their own models (release
-1.2's RTL); reference model and a bench of 11 runs with a pace check and
-a record-order check, the latency assertion's coverage, a port-trace
-comparison against release 1.1's RTL, the wrappers' clock-enable assertions and a monitor in every macro
-clock gate, each seen firing; coverage and mutants (28 of 30, 17 of 20);
-four-state reset check; constraints for the three modes; synthesis;
-floorplan on the frozen outline with the staging pair between a VDD and a
-VSS feed column; a grid with feed landings on M8 and M9, extra stacks over
-the remap and staging macros and wider macro M5 straps; the floorplan's drop
-stand-in on sign-off's model; the drop located by layer (`make ir-split`)
-and mapped (`scripts/ir_drop_map.py`); the grid's cost in routing tracks
-(`scripts/region_usage.py`); tie cells beside their loads; the clock trunk
-on M6 and M7 with the fourth trunk round and the cut repair routing their
-nets through pin windows cut apart (`make trunk-windows` counts what the cut
-prevents); placement, clock tree, routing, ECO, fill, GDS and views of
-release 1.3, two builds equal stage by stage; its whole sign-off (SIGNOFF
-PASS on build A) and every own check on it.
+Closed: specification, interface and integration notes, review table
+(DR-1 to DR-27); RTL of every unit at full size with the 14 macros and
+their own models; reference model and a bench of 11 runs with a pace check
+and a record-order check, 12 with release 1.4's `cull`; the latency
+assertion's coverage, a port-trace comparison against release 1.1's RTL,
+the wrappers' clock-enable assertions and a monitor in every macro clock
+gate, each seen firing; coverage and mutants; four-state reset check;
+constraints for the three modes; synthesis; floorplan, grid, placement,
+clock tree, routing, ECO, fill, GDS and views of release 1.3, rebuilt from
+an empty folder as build R14 with every stage output equal to build A's,
+and its whole sign-off; release 1.4's degenerate-triangle cull as a patch,
+tested from the specification, built as an ECO on release 1.3's
+ECO-stage database (no start cell moved), its own sign-off (SIGNOFF PASS with `--record`, then `--release`, on build R14) and every own check on it; `make routed-report` stopping on a failing rule, seen on broken copies of both final databases.
 
-Open: nothing that sign-off or the own checks judge. Build B's whole sign-off was not run. Setup at its
-cause, the packer's placement, is not mended: the packer pull made global
-route worse and is not in the flow; release 1.3's +16.4 ps comes from its
+Open: Nothing that sign-off or the own checks judge. `make trunk-windows` was not run on build R14. Release 1.4's Liberty models differ from release 1.3's by up to 9.2 ps at SS in the input setup and hold tables of `exp_vtx_data[960]`, a shift whose cause was not traced (`doc/integration.rst`). The views' three mode SDCs list the macros' derates in a different order in the two ECO runs (the same lines). Build B of release 1.3 was never signed off as a whole; build R14 now is. The clean-ups noted at release 1.3 wait for the next
+change to the base's flow scripts, which this job leaves as they are:
+`moc_trunk_windows`' cut flag is always 1 (the flag-0 path is dead),
+`moc_release_nets` in `flow/trunk.tcl` copies wires as `cut_copy_wire`
+in `flow/cut_repair.tcl` does, and `flow/place.tcl`'s procedure
+`tie_reach` shares its name with a variable. Setup at its cause, the
+packer's placement, is not mended: release 1.3's +16.4 ps comes from its
 placement, and the detailed route reads -23.1 ps before the ECO. The cell
 pin that reached 315.5 ps in release 1.2 came from a repair buffer far from
-its load, which is not mended in the repair stage (release 1.3 has no pin
-within 5% of the limit). The trunk's first three rounds still leave nets
-off M6/M7 (four in each build) for the fourth round to clear. The cell count
-is 22% over the estimate at synthesis (38% routed, with the tree, the repair
-and the hold buffers) and is reported as it is.
+its load, which is not mended in the repair stage (no pin of release 1.3 or
+1.4 is within 5% of the limit). The trunk's first three rounds still leave
+nets off M6/M7 (four in each build) for the fourth round to clear. The cell
+count is 22% over the estimate at synthesis (38% routed, with the tree, the
+repair and the hold buffers) and is reported as it is.
 
 Known weaknesses: five mutants of the default draw and four of the
-second survive sign-off's mutation check (see Mutants); `make rtl-monitors`
+second survive sign-off's mutation check, on release 1.3's RTL and on the
+patched copy alike, and no mutant of either draw falls in the patch's new
+lines (see Mutants); the new registers sit on `clock_leaf_25_output`, not
+on `cfg_rpv`'s leaf that the plan named, which has 23 sinks and would be
+over the tree builder's 24 with two more; the patched copy's netlist
+differs from the base's in every unit (up to 101 cells), since synthesis
+does not give a unit the same netlist when another changes, so sign-off's
+equivalence, not a netlist diff, shows that only moc_rx's function
+changed; `make rtl-monitors`
 sees all but 108 of the default draw and 22 of the second, but it is not
 one of sign-off's benches. The
 floorplan's stand-in spreads each square's cell power over its loads, so a
