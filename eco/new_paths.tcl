@@ -26,6 +26,7 @@ if {[llength $pins] != [llength $eco_new_regs] + [llength $eco_changed_regs]} {
   error "new paths: [llength $pins] data pins found for [expr {[llength $eco_new_regs] + [llength $eco_changed_regs]}] registers"
 }
 set side [expr {$corner eq "ss" ? "max" : "min"}]
+set check [expr {$side eq "max" ? "setup" : "hold"}]
 set out $eco_build/reports/eco/new_paths_$corner.txt
 set stream [open $out w]
 set worst ""
@@ -33,13 +34,13 @@ foreach pin $pins {
   set path [lindex [find_timing_paths -to $pin -path_delay $side -group_path_count 1] 0]
   set slack [get_property $path slack]
   set start [get_full_name [get_property $path startpoint]]
-  puts $stream [format "%s %s slack %.1f ps from %s" [expr {$side eq "max" ? "setup" : "hold"}] [get_full_name $pin] $slack $start]
+  puts $stream [format "%s %s slack %.1f ps from %s" $check [get_full_name $pin] $slack $start]
   if {$worst eq "" || $slack < [lindex $worst 0]} {
     set worst [list $slack [get_full_name $pin]]
   }
 }
-puts $stream [format "new paths at %s: worst %s slack %.1f ps at %s over %d registers" $corner \
-  [expr {$side eq "max" ? "setup" : "hold"}] {*}$worst [llength $pins]]
+puts $stream [format "new paths at %s: worst %s slack %.1f ps at %s over %d registers" $corner $check \
+  {*}$worst [llength $pins]]
 close $stream
 report_checks -to [lindex $worst 1] -path_delay $side -format full_clock_expanded -fields {slew cap fanout} \
   > $eco_build/reports/eco/new_paths_${corner}_worst.rpt

@@ -15,7 +15,8 @@ name=${1:?run name}
 build=${2:-${MOC_BUILD:-build/moc}}
 out=runs/$name
 
-# excerpt in the record <- file in the build
+# excerpt in the record <- file in the build: the stages' own reports, then
+# those of the final database and its views, which both kinds of build have
 if (( eco )); then
 files=(
   stage_times.csv:stamps/times.csv
@@ -34,22 +35,9 @@ files=(
   new_paths_ff.txt:reports/eco/new_paths_ff.txt
   new_paths_ss_worst.txt:reports/eco/new_paths_ss_worst.rpt
   new_paths_ff_worst.txt:reports/eco/new_paths_ff_worst.rpt
-  clock.txt:reports/final/clock.txt
-  clock_levels.csv:reports/final/clock_levels.csv
-  hold_buffers.txt:reports/final/hold_buffers.txt
-  l_util.txt:reports/final/l_util.txt
-  slvt_share.txt:reports/final/slvt_share.txt
-  rules.txt:reports/final/rules.txt
   slew_near_limit.txt:reports/final/slew_near_limit.txt
   slew_near_limit_bad_input.log:reports/final/slew_near_limit_bad_input.log
-  ir_requirements.txt:reports/final/ir_requirements.txt
   ir_requirements_x2.txt:reports/final/ir_requirements_x2.txt
-  ir_workload.txt:reports/final/ir_workload.txt
-  abstract.txt:reports/views/abstract.txt
-  model.txt:reports/views/model.txt
-  units.png:reports/final/units.png
-  routing.png:reports/final/routing.png
-  clock.png:reports/final/clock.png
 )
 else
 files=(
@@ -62,6 +50,9 @@ files=(
   eco_timing.txt:reports/eco/timing.txt
   cut_repair.txt:reports/eco/cut_repair.txt
   cut_check.txt:reports/eco/cut_check.txt
+)
+fi
+files+=(
   clock.txt:reports/final/clock.txt
   clock_levels.csv:reports/final/clock_levels.csv
   hold_buffers.txt:reports/final/hold_buffers.txt
@@ -76,7 +67,6 @@ files=(
   routing.png:reports/final/routing.png
   clock.png:reports/final/clock.png
 )
-fi
 missing=0
 for entry in "${files[@]}"; do
   source=$build/${entry#*:}
@@ -85,13 +75,15 @@ for entry in "${files[@]}"; do
     missing=1
   fi
 done
-# the global route's last congestion table
+# the global route's last congestion table (an ECO folder has none)
 congestion=
-(( eco )) || congestion=$(awk '/Final congestion report/{found=1; block=""} found{block=block $0 "\n"} /^Total/{if (found) {last=block; found=0}} END{printf "%s", last}' \
-  "$build/logs/5_grt.log")
-if (( ! eco )) && [[ -z $congestion ]]; then
-  echo "run_record: no congestion report in $build/logs/5_grt.log"
-  missing=1
+if (( ! eco )); then
+  congestion=$(awk '/Final congestion report/{found=1; block=""} found{block=block $0 "\n"} /^Total/{if (found) {last=block; found=0}} END{printf "%s", last}' \
+    "$build/logs/5_grt.log")
+  if [[ -z $congestion ]]; then
+    echo "run_record: no congestion report in $build/logs/5_grt.log"
+    missing=1
+  fi
 fi
 if (( missing )); then
   exit 1
