@@ -67,7 +67,7 @@ build A of 6f395fa (`runs/release-1.3.rst`).
 | Slew, capacitance | 320 ps, Liberty limits | sign-off's electrical check passes; no cell or macro pin within 5% of 320 ps (`scripts/slew_near_limit.tcl`) | the same | met |
 | Static drop per rail, as sign-off judges it | at most 2% | 1.28% VDD, 1.81% VSS | 1.28%, 1.81% | met |
 | Static drop per rail, requirements' macro powers (own check) | at most 2% | 1.07% VDD, 1.26% VSS (`make eco-ir-spec`) | 1.07%, 1.26% | met |
-| Routing, DRC, LVS | clean | 0 router violations; DRC (sampled windows) and LVS pass | clean | met |
+| Routing, DRC, LVS | clean | 0 router violations; DRC (sampled windows) and LVS pass; the ECO's global route is the edit's incremental one, which writes no congestion table (the base's is release 1.3's, `runs/release-1.3/a/congestion.txt`, equal by build R14) | clean | met |
 | Manufacturability rules on the routed database | pass | clock trunk, padding and reserved M7 tracks pass; `make routed-report` now stops on a failing rule | pass | met |
 | Scan flush through all 16 chains of the final netlist | pass | pass, 15,052 flops, chain 13 943 long (`make eco-scan-flush`) | pass, 15,050 | met |
 | Repeatability | equal stage outputs | build R14 from an empty folder: 39 of 39 base stage outputs equal to build A's; the ECO run twice (E1 on R14, E2 on build A's database): 29 of 32 ECO outputs byte-equal, the three mode SDCs of the views equal once sorted | builds A and B, 46 of 46 | met, but for the SDCs' line order |
