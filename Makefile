@@ -166,115 +166,8 @@ routed-report-fault:
 	  { echo "routed-report-fault: the broken database did not stop routed-report at the rules"; exit 1; }
 	echo "routed-report-fault: the broken database stopped routed-report at the rules"
 
-# Release 1.4 (Architecture, 15): the degenerate-triangle cull as a functional
-# ECO on release 1.3's ECO-stage database, in its own folder. The patched copy
-# (eco/release-1.4.patch applied to this commit's sources) is synthesized by
-# the same script and settings; eco/cones.tcl and eco/edit.tcl bring its
-# changed registers' cones into the base's 6_eco.odb, eco/route.tcl routes
-# them, and release 1.3's own ECO, finish and views stages run on the result.
-ECO_BUILD ?= build/moc_eco
-ECO_PATCH = eco/release-1.4.patch
-ECO_STAGE = $(PYTHON) flow/stage.py --build $(ECO_BUILD)
-
-.PHONY: eco-src eco-synth eco-edit eco-route eco-eco eco-finish eco-views eco-routed-report eco-scan-flush eco-check-views \
-  eco-pictures eco-ir-spec eco-bench eco-trace-compare eco-src-fault routed-report-fault routed-report-run eco-signoff signoff-base eco-views-commit
-
-eco-src:
-	$(PYTHON) eco/make_copy.py --patch $(ECO_PATCH) --copy $(ECO_BUILD)/src --design $(ECO_BUILD)/design.json
-
-# a patch that does not apply exactly must stop the copy: one hunk's context changed
-eco-src-fault:
-	mkdir -p $(ECO_BUILD)/fault_patch
-	awk '!done && /^@@/ {hunk = 1} hunk && !done && /^ / {print " BROKEN" substr($$0, 2); done = 1; next} {print}' \
-	  $(ECO_PATCH) > $(ECO_BUILD)/fault_patch/broken.patch
-	! $(PYTHON) eco/make_copy.py --patch $(ECO_BUILD)/fault_patch/broken.patch --copy $(ECO_BUILD)/fault_patch/src \
-	  --design $(ECO_BUILD)/fault_patch/design.json > $(ECO_BUILD)/fault_patch/copy.log 2>&1
-	grep -q "does not apply cleanly" $(ECO_BUILD)/fault_patch/copy.log
-	echo "eco-src-fault: the broken patch stopped the copy"
-
-eco-synth: eco-src
-	$(ECO_STAGE) 1_synth --inputs $(ECO_BUILD)/src/rtl $(ECO_BUILD)/src/flow/orfs $(ECO_BUILD)/src/constraints \
-	  $(ECO_BUILD)/src/scripts/synth_report.py --outputs $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/1_synth.sdc -- \
-	  bash -c "cd $(ECO_BUILD)/src && MOC_BUILD=$(abspath $(ECO_BUILD)) MOC_ORFS_WORK=$(abspath $(ECO_BUILD))/orfs \
-	  MOC_THREADS=$(MOC_THREADS) TL=$(TL) bash flow/orfs/synth.sh"
-
-# the cones and the edit, on the base's ECO-stage database; the floorplan's
-# feed points are the base's, since the ECO moves no supply
-eco-edit: eco-synth eco
-	mkdir -p $(ECO_BUILD)/reports/floorplan
-	cp $(MOC_BUILD)/reports/floorplan/ir_sources_VDD.loc $(MOC_BUILD)/reports/floorplan/ir_sources_VSS.loc $(ECO_BUILD)/reports/floorplan/
-	$(ECO_STAGE) eco_edit --inputs $(MOC_BUILD)/6_eco.odb $(MOC_BUILD)/reports/cts/scan_chains.csv $(ECO_BUILD)/1_synth.v \
-	  eco/cones.tcl eco/edit.tcl $(TECH) flow/backend.tcl flow/scan.tcl flow/trunk.tcl \
-	  --outputs $(ECO_BUILD)/6_edit.odb $(ECO_BUILD)/reports/cts/scan_chains.csv -- bash -c \
-	  "mkdir -p $(ECO_BUILD)/reports/eco && env MOC_ECO_NETLIST=$(ECO_BUILD)/1_synth.v MOC_ECO_START=$(MOC_BUILD)/6_eco.odb \
-	  MOC_ECO_CONES=$(ECO_BUILD)/reports/eco/cones.tcl $(OPENROAD) -no_init -no_splash -exit eco/cones.tcl && \
-	  env MOC_ECO_START=$(MOC_BUILD)/6_eco.odb MOC_ECO_BUILD=$(ECO_BUILD) MOC_ECO_CHAINS=$(MOC_BUILD)/reports/cts/scan_chains.csv \
-	  MOC_ECO_EDITED=$(ECO_BUILD)/6_edit.odb MOC_THREADS=$(BE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(BE_THREADS) -exit eco/edit.tcl"
-
-eco-route: eco-edit
-	$(ECO_STAGE) eco_route --inputs $(ECO_BUILD)/6_edit.odb eco/route.tcl $(TECH) flow/backend.tcl flow/trunk.tcl \
-	  --outputs $(ECO_BUILD)/6_drt.odb -- env MOC_ECO_BUILD=$(ECO_BUILD) MOC_ECO_EDITED=$(ECO_BUILD)/6_edit.odb \
-	  MOC_ECO_ROUTED=$(ECO_BUILD)/6_drt.odb MOC_THREADS=$(BE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(BE_THREADS) -exit eco/route.tcl
-
-# release 1.3's ECO stage (timing repair, route, cut repair, checks) on the routed edit
-eco-eco: eco-route
-	$(ECO_STAGE) 6_eco --inputs $(ECO_BUILD)/6_drt.odb constraints $(TECH) flow/backend.tcl flow/padding.tcl flow/trunk.tcl flow/eco.tcl \
-	  flow/eco_swaps.tcl flow/cut_repair.tcl scripts/check_rules.py --outputs $(ECO_BUILD)/6_eco.odb -- \
-	  env MOC_BUILD=$(ECO_BUILD) MOC_THREADS=$(BE_THREADS) $(OPENROAD) -no_init -threads $(BE_THREADS) -exit flow/eco.tcl
-
-eco-finish: eco-eco
-	$(ECO_STAGE) 6_final --inputs $(ECO_BUILD)/6_eco.odb constraints $(TECH) flow/backend.tcl flow/finish.tcl scripts/wire_segments.py \
-	  --outputs $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds -- \
-	  env MOC_BUILD=$(ECO_BUILD) MOC_THREADS=$(BE_THREADS) $(OPENROAD) -no_init -threads $(BE_THREADS) -exit flow/finish.tcl
-
-eco-views: eco-finish
-	$(ECO_STAGE) views --inputs $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds constraints $(TECH) flow/views.tcl \
-	  flow/pin_order.txt scripts/abstract_lef.py scripts/check_rules.py \
-	  --outputs $(ECO_BUILD)/views/moc.lef $(ECO_BUILD)/views/moc_ss.lib $(ECO_BUILD)/views/moc_ff.lib \
-	  $(ECO_BUILD)/views/moc_func.sdc $(ECO_BUILD)/views/moc_capture.sdc $(ECO_BUILD)/views/moc_shift.sdc -- \
-	  env MOC_BUILD=$(ECO_BUILD) MOC_THREADS=$(BE_THREADS) $(OPENROAD) -no_init -threads $(BE_THREADS) -exit flow/views.tcl
-
-# release 1.4's views, committed apart from release 1.3's
-eco-views-commit:
-	mkdir -p views/release-1.4
-	cp $(ECO_BUILD)/views/moc.lef $(ECO_BUILD)/views/moc_ss.lib $(ECO_BUILD)/views/moc_ff.lib views/release-1.4/
-
-# the own checks of the ECO's final database, by the base's recipes
-eco-routed-report: eco-views
-	$(MAKE) routed-report-run MOC_BUILD=$(ECO_BUILD)
-
-eco-scan-flush: eco-finish
-	$(PYTHON) scripts/scan_flush.py $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/reports/cts/scan_chains.csv --work $(ECO_BUILD)/scan_flush
-
-eco-check-views: eco-views
-	$(MAKE) check-views MOC_BUILD=$(ECO_BUILD)
-
-eco-pictures: eco-finish
-	$(MAKE) pictures MOC_BUILD=$(ECO_BUILD)
-
-# The drop at the requirements' powers takes its cell powers from the
-# sign-off power run of the configuration, build/signoff/NAME/power: the
-# base's stage script reads the base's, so it runs for the ECO from a
-# folder in which that path is the ECO's run.
-eco-ir-spec:
-	rm -rf $(ECO_BUILD)/ir_root && mkdir -p $(ECO_BUILD)/ir_root/build/signoff
-	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(CURDIR)/scripts $(ECO_BUILD)/ir_root/
-	ln -s $(abspath build/signoff/moc_eco) $(ECO_BUILD)/ir_root/build/signoff/moc
-	cd $(ECO_BUILD)/ir_root && $(MAKE) -f $(CURDIR)/Makefile ir-spec MOC_BUILD=$(abspath $(ECO_BUILD))
-
-# the patched copy's design and bench checks (continuous integration), and its trace comparison
-eco-bench: eco-src
-	signoff run signoff/moc_eco.toml --only lock,design,bench --out build/signoff/eco_bench
-
-eco-trace-compare: eco-src
-	cd $(ECO_BUILD)/src && GIT_DIR=$(CURDIR)/.git $(MAKE) trace-compare
-
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-eco-signoff: eco-finish eco-views eco-routed-report eco-scan-flush eco-check-views eco-pictures
-	signoff run signoff/moc_eco.toml $(ECO_SIGNOFF_FLAGS); verdict=$$?; $(MAKE) eco-ir-spec && exit $$verdict
-
 # layout pictures of the final database: units, routing by layer, clock trunk
-.PHONY: pictures
+.PHONY: pictures routed-report-fault routed-report-run signoff-base
 pictures:
 	$(ODBPY) scripts/layout_pictures.py $(MOC_BUILD)/6_final.odb $(MOC_BUILD)/reports/final
 
@@ -326,19 +219,14 @@ scan-flush: finish
 faults: place
 	bash tests/faults/run.sh $(MOC_BUILD)/3_place.odb
 
-# the continuous-integration test: function, release 1.4's patched copy (design and bench),
-# then the flow through global placement
+# the continuous-integration test: function, then the flow through global placement
 test: model macros xcheck latency gate-assert rtl-monitors trace-compare
 	signoff run signoff/moc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
-	$(MAKE) eco-src-fault eco-bench
 	$(MAKE) early-synth early-place check-place
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
-# Both releases: release 1.3 with signoff/moc.toml, release 1.4 with
-# signoff/moc_eco.toml; with make -j2 the ECO's stages run beside the base's
-# sign-off. Either verdict other than a pass fails the target.
-signoff: signoff-base eco-signoff
+signoff: signoff-base
 
 signoff-base: finish views routed-report scan-flush check-views pictures
 	signoff run signoff/moc.toml $(SIGNOFF_FLAGS); verdict=$$?; $(MAKE) ir-spec && exit $$verdict

@@ -54,7 +54,8 @@
       "+test=reset_sweep",
       "+test=short_records",
       "+test=reset_mid_triangles",
-      "+test=full_ring"
+      "+test=full_ring",
+      "+test=cull"
     ]
   },
   "spec": "doc/spec.rst",

@@ -126,10 +126,10 @@ def _plan(count: int, masks: list[int] | None, rng: random.Random, sparse: bool,
 
 
 def config_beat(rng: random.Random, *, rpv: int | None = None, base: int | None = None,
-                watermark: int | None = None, junk: bool = True) -> InBeat:
+                watermark: int | None = None, degen: bool | None = None, junk: bool = True) -> InBeat:
     """A configuration packet whose unused fields and bits carry noise."""
     noise = rng.getrandbits(32) if junk else 0
-    word = config_word(rpv=rpv, base=base, watermark=watermark, junk=noise)
+    word = config_word(rpv=rpv, base=base, watermark=watermark, degen=degen, junk=noise)
     if not junk:
         return InBeat(cfg=True, vtx_tag=(word, 0, 0, 0))
     return InBeat(

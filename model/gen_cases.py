@@ -21,6 +21,8 @@ $fscanf, one record a line; counts are decimal and data fields hex:
                                     clip_rec_ready and exp_valid duty in
                                     percent; clip_rec_ready low for 'hold'
                                     cycles first
+    W beat cycles                   exp_valid low for 'cycles' cycles after
+                                    input beat 'beat' is taken
     O case beat                     the case's first record beat leaves only
                                     after input beat 'beat' of its segment
                                     is taken
@@ -45,7 +47,8 @@ from pathlib import Path
 
 from exporter import (add_stray_records, check_exporter_rules, config_beat, pack,
                       tri_last_positions, vtx_last_positions)
-from moc_model import InBeat, ModelResult, run_model
+from moc_model import (CFG_DEGEN, CFG_IGNORED, CFG_SET_RPV, CFG_SET_WATERMARK, InBeat, ModelResult,
+                       Triangle, run_model)
 from workload import (TagSource, WorkgroupSpec, adversarial, covering_workgroup, meshlet,
                       named_once, random_workgroup)
 
@@ -76,8 +79,11 @@ class Segment:
     """Workgroups sent between two resets, with their packing and extras.
 
     Anchors name a beat of the packed stream as (workgroup, kind, offset),
-    with kind one of first_tri, tri_last, first_rec, vtx_last. A segment
-    with its own rng is packed from it instead of the case file's.
+    with kind one of first_tri, tri_last, first_rec, vtx_last. A gap names
+    the beat after which exp_valid stays low by an anchor (the packed beat
+    itself, not a packet put in ahead of it), or a packet by its number in
+    configs. A segment with its own rng is packed from it instead of the
+    case file's.
     """
 
     specs: list[WorkgroupSpec] = field(default_factory=list)
@@ -91,6 +97,7 @@ class Segment:
     reset_cycles: int = 0
     tail: list[InBeat] = field(default_factory=list)
     pack_options: dict[str, object] = field(default_factory=dict)
+    gaps: list[tuple[Anchor | int, int]] = field(default_factory=list)
     record_after: list[tuple[int, int]] = field(default_factory=list)
     rng: random.Random | None = None
 
@@ -191,17 +198,21 @@ def render_segment(seg: Segment, rng: random.Random) -> tuple[list[str], dict[st
         packed[position] = add_stray_records(packed[position], tags, last)
 
     # packets go in ahead of their anchored beat
-    inserts: dict[int, list[InBeat]] = {}
-    for anchor, beat in seg.configs:
-        inserts.setdefault(resolve(anchor, packed), []).append(beat)
+    inserts: dict[int, list[tuple[int, InBeat]]] = {}
+    for number, (anchor, beat) in enumerate(seg.configs):
+        inserts.setdefault(resolve(anchor, packed), []).append((number, beat))
     beats: list[InBeat] = []
     new_position: dict[int, int] = {}
-    for n, beat in enumerate(packed):
+    data_position: dict[int, int] = {}
+    config_position: dict[int, int] = {}
+    for n in range(len(packed) + 1):
         new_position[n] = len(beats)
-        beats += inserts.get(n, [])
-        beats.append(beat)
-    new_position[len(packed)] = len(beats)
-    beats += inserts.get(len(packed), [])
+        for number, beat in inserts.get(n, []):
+            config_position[number] = len(beats)
+            beats.append(beat)
+        if n < len(packed):
+            data_position[n] = len(beats)
+            beats.append(packed[n])
 
     check_exporter_rules(beats)
     result: ModelResult = run_model(beats)
@@ -224,6 +235,9 @@ def render_segment(seg: Segment, rng: random.Random) -> tuple[list[str], dict[st
         assert at > previous, "stall settings out of order"
         previous = at
         lines.append(f"P {at} {stall.tri} {stall.rec} {stall.valid} {stall.hold}")
+    for where, cycles in seg.gaps:
+        at = config_position[where] if isinstance(where, int) else data_position[resolve(where, packed)]
+        lines.append(f"W {at} {cycles}")
 
     # a record order names the one input beat that carries the record
     for case, tag in seg.record_after:
@@ -806,9 +820,213 @@ def run_full_ring() -> CaseFile:
     return cf
 
 
+DEGENERATE_PATTERNS = 5
+
+
+def degenerate_workgroup(rng: random.Random, tags: TagSource, triangles: int, *, vertices: int = 48,
+                         spare: int = 16, phase: int = 0, cull_fraction: float = 0.1,
+                         patterns: tuple[int, ...] = (0, 1, 2, 3, 4)) -> WorkgroupSpec:
+    """Triangles of each degenerate pattern, naming spare vertices of their own.
+
+    Triangle k takes pattern patterns[(k + phase) mod len(patterns)]: 0 names
+    three different vertices below the vertex count, 1 to 4 repeat first and
+    second, second and third, first and third, or all three indices. With
+    full beats and five patterns every lane meets every pattern. Degenerate
+    triangles name only the spare vertices above the count, so one that
+    survives keeps records of its own.
+    """
+    tris: list[tuple[Triangle, bool]] = []
+    for k in range(triangles):
+        pattern = patterns[(k + phase) % len(patterns)]
+        if pattern == 0:
+            a, b, c = rng.sample(range(vertices), 3)
+            triangle = (a, b, c)
+        else:
+            a, b = rng.sample(range(vertices, vertices + spare), 2)
+            triangle = {1: (a, a, b), 2: (b, a, a), 3: (a, b, a), 4: (a, a, a)}[pattern]
+        tris.append((triangle, rng.random() < cull_fraction))
+    return WorkgroupSpec(triangles=tris, records=tags.take(vertices + spare), rpv=1)
+
+
+def limit_workgroup(rng: random.Random, tags: TagSource, before: int) -> WorkgroupSpec:
+    """Degenerate triangles up to the 256th valid lane, then triangles past it.
+
+    The first 'before' triangles mix every pattern; degenerate ones fill the
+    lanes up to the 256th, and eight more triangles of vertices 240 to 255,
+    which nothing else names, come after it and must be dropped.
+    """
+    spec = degenerate_workgroup(rng, tags, before)
+    spec.triangles += [((a, a, b), False) for a, b in
+                       (rng.sample(range(48, 64), 2) for _ in range(256 - before))]
+    spec.triangles += [(tuple(rng.sample(range(240, 256), 3)), False) for _ in range(8)]
+    spec.records = spec.records + tags.take(256 - len(spec.records))
+    return spec
+
+
+def raw_packet(word: int) -> InBeat:
+    """A packet with exactly this word and nothing else set."""
+    return InBeat(cfg=True, vtx_tag=(word, 0, 0, 0))
+
+
+def run_cull() -> CaseFile:
+    """Degenerate-triangle cull: reset value, every pattern, packets in every position, the limit, resets."""
+    cf = CaseFile("cull", 12, "degenerate-triangle cull on and off, packets around workgroups, limit, resets")
+    rng = cf.rng
+
+    def wg(seg: Segment, case: int, triangles: int = 72, **options: object) -> int:
+        options.setdefault("phase", rng.randrange(DEGENERATE_PATTERNS))
+        return cf.add(seg, case, degenerate_workgroup(rng, cf.tags, triangles, **options))  # type: ignore[arg-type]
+
+    seg = cf.segment()
+    seg.stalls = [Stall((0, "first_tri", 0), 80, 70, 90)]
+
+    case = cf.case("cull_off_from_reset")
+    wg(seg, case)
+    wg(seg, case)
+
+    # each pattern in each lane, with and without exp_tri_cull
+    case = cf.case("cull_on_every_pattern")
+    n = wg(seg, case, phase=0, cull_fraction=0.3)
+    seg.configs.append((before_wg(n), config_beat(rng, degen=True)))
+    for phase in range(1, DEGENERATE_PATTERNS):
+        wg(seg, case, phase=phase, cull_fraction=0.3)
+
+    # bit 25 without its set bit, and packets that set other fields, change nothing
+    case = cf.case("cull_set_bit_low")
+    n = wg(seg, case)
+    seg.configs.append((before_wg(n), raw_packet(CFG_IGNORED | CFG_SET_RPV)))
+    n = wg(seg, case)
+    seg.configs.append((before_wg(n), config_beat(rng, degen=False)))
+    n = wg(seg, case)
+    seg.configs.append((before_wg(n), raw_packet(CFG_DEGEN | CFG_IGNORED)))
+    n = wg(seg, case)
+    seg.configs.append((before_wg(n), raw_packet(CFG_DEGEN | CFG_SET_WATERMARK | (64 << 16))))
+
+    # packet in the beat just before a first triangle beat: that workgroup takes it
+    case = cf.case("cull_packet_before_first_beat")
+    for on in (True, False, True):
+        n = wg(seg, case)
+        seg.configs.append(((n, "first_tri", 0), config_beat(rng, degen=on)))
+
+    # packet between a workgroup's triangle beats: the next workgroup takes it
+    case = cf.case("cull_packet_between_triangle_beats")
+    n = wg(seg, case)
+    seg.configs.append(((n, "first_tri", 3), config_beat(rng, degen=False)))
+    n = wg(seg, case)
+    seg.configs.append(((n, "first_tri", 1), config_beat(rng, degen=True)))
+    seg.configs.append(((n, "tri_last", 0), config_beat(rng, degen=False)))
+    n = wg(seg, case)
+    seg.configs.append(((n, "first_tri", 5), config_beat(rng, degen=True)))
+    wg(seg, case)
+
+    # two packets back to back before a first beat: the later applies
+    case = cf.case("cull_packets_back_to_back")
+    for first, second in ((config_beat(rng, degen=True), config_beat(rng, degen=False)),
+                          (config_beat(rng, degen=False), config_beat(rng, degen=True)),
+                          (config_beat(rng, base=0x40, degen=False), config_beat(rng, watermark=64)),
+                          (config_beat(rng, degen=True), config_beat(rng, rpv=1, degen=True))):
+        n = wg(seg, case)
+        seg.configs.append(((n, "first_tri", 0), first))
+        seg.configs.append(((n, "first_tri", 0), second))
+
+    # packet in the overlapped stretch: records of n, triangles of n + 1 in flight
+    case = cf.case("cull_packet_in_overlap")
+    n = wg(seg, case)
+    wg(seg, case)
+    seg.configs.append(((n, "first_rec", 3), config_beat(rng, degen=False)))
+    n = wg(seg, case)
+    wg(seg, case)
+    seg.configs.append(((n, "first_rec", 2), config_beat(rng, degen=True)))
+    wg(seg, case)
+
+    # a workgroup without triangles takes the value too; all-degenerate workgroups
+    case = cf.case("cull_empty_and_all_degenerate")
+    n = cf.add(seg, case, WorkgroupSpec(triangles=[], records=cf.tags.take(8)))
+    wg(seg, case, triangles=40, patterns=(1, 2, 3, 4))
+    n = cf.add(seg, case, WorkgroupSpec(triangles=[], records=cf.tags.take(8)))
+    seg.configs.append(((n, "first_tri", 0), config_beat(rng, degen=False)))
+    wg(seg, case, triangles=40, patterns=(1, 2, 3, 4))
+    seg.reset_mode = RESET_AFTER_DONE
+    seg.reset_delay = 2
+    seg.reset_cycles = 4
+
+    # DR-25: exp_valid low in the cycle after a packet, and after a first triangle beat
+    seg = cf.segment()
+    case = cf.case("cull_packet_then_idle_cycle")
+    n = wg(seg, case)
+    seg.configs.append(((n, "first_tri", 0), config_beat(rng, degen=True)))
+    seg.gaps.append((len(seg.configs) - 1, 1))
+    seg.gaps.append(((n, "first_tri", 0), 1))
+    n = wg(seg, case)
+    seg.configs.append(((n, "first_tri", 0), config_beat(rng, degen=False)))
+    seg.gaps.append((len(seg.configs) - 1, 1))
+    seg.gaps.append(((n, "first_tri", 0), 2))
+    n = wg(seg, case)
+    seg.configs.append(((n, "first_tri", 4), config_beat(rng, degen=True)))
+    seg.gaps.append((len(seg.configs) - 1, 1))
+    n = wg(seg, case)
+    seg.gaps.append(((n, "first_tri", 0), 1))
+    wg(seg, case)
+    seg.configs.append(((n, "first_rec", 4), config_beat(rng, degen=False)))
+    seg.gaps.append((len(seg.configs) - 1, 3))
+    wg(seg, case)
+
+    # reset in mid-traffic with culling on
+    case = cf.case("cull_reset_mid_triangles")
+    n = wg(seg, case)
+    seg.configs.append((before_wg(n), config_beat(rng, degen=True)))
+    wg(seg, case)
+    seg.reset_mode = RESET_AFTER_BEAT
+    seg.reset_anchor = (n + 1, "first_tri", 6)
+    seg.reset_cycles = 4
+
+    # culling off in the first cycle after reset; degenerate lanes at the 256-triangle limit
+    seg = cf.segment()
+    case = cf.case("cull_off_first_cycle_after_reset")
+    wg(seg, case)
+    case = cf.case("cull_limit_256")
+    n = cf.add(seg, case, limit_workgroup(rng, cf.tags, 252))
+    seg.configs.append((before_wg(n), config_beat(rng, degen=True)))
+    cf.add(seg, case, limit_workgroup(rng, cf.tags, 254))
+    n = cf.add(seg, case, limit_workgroup(rng, cf.tags, 253))
+    seg.configs.append((before_wg(n), config_beat(rng, degen=False)))
+    n = wg(seg, case)
+    seg.configs.append(((n, "first_tri", 0), config_beat(rng, degen=True)))
+    seg.reset_mode = RESET_AFTER_BEAT
+    seg.reset_anchor = (n, "first_tri", 0)
+    seg.reset_cycles = 4
+
+    # reset right after a packet turned culling on; then a packet in the first cycle after reset
+    seg = cf.segment()
+    case = cf.case("cull_off_after_reset_behind_packet")
+    wg(seg, case)
+    seg.reset_mode = RESET_AFTER_DONE
+    seg.reset_cycles = 4
+    seg = cf.segment()
+    case = cf.case("cull_packet_first_cycle_after_reset")
+    n = wg(seg, case)
+    seg.configs.append((before_wg(n), config_beat(rng, degen=True)))
+    wg(seg, case)
+    seg.reset_mode = RESET_AFTER_DONE
+    seg.reset_cycles = 4
+
+    # sparse lanes, stalls and random packets
+    seg = cf.segment()
+    seg.pack_options = {"sparse_tri": True, "sparse_rec": True}
+    seg.stalls = [Stall((0, "first_tri", 0), 60, 60, 70)]
+    case = cf.case("cull_sparse_random_packets")
+    for _ in range(16):
+        triangles = rng.randrange(0, 100)
+        n = wg(seg, case, triangles=triangles, cull_fraction=rng.choice([0.0, 0.3]))
+        if rng.random() < 0.6:
+            anchor = (n, "tri_last", 0) if triangles >= 8 and rng.random() < 0.5 else before_wg(n)
+            seg.configs.append((anchor, config_beat(rng, degen=rng.random() < 0.5)))
+    return cf
+
+
 RUNS = [run_workload, run_stalls, run_rpv_config, run_limits, run_adversarial,
         run_short_after_long, run_last_beat_marks, run_reset_sweep, run_short_records,
-        run_reset_mid_triangles, run_full_ring]
+        run_reset_mid_triangles, run_full_ring, run_cull]
 
 
 def main() -> None:

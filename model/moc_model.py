@@ -23,9 +23,14 @@ RING_SLOTS = 256
 CFG_SET_RPV = 1 << 28
 CFG_SET_BASE = 1 << 29
 CFG_SET_WATERMARK = 1 << 30
+CFG_DEGEN = 1 << 25
+CFG_SET_DEGEN = 1 << 31
+# bits that no field reads
+CFG_IGNORED = 0x0C0000FC
 RESET_RPV = 1
 RESET_BASE = 0
 RESET_WATERMARK = 16
+RESET_DEGEN = False
 
 Triangle = tuple[int, int, int]
 
@@ -83,6 +88,7 @@ class Workgroup:
     rpv: int
     restart_base: int | None
     first_beat: int
+    degen: bool = RESET_DEGEN
     triangles: list[tuple[Triangle, bool]] = field(default_factory=list)
     dropped_triangles: int = 0
     records: list[int] = field(default_factory=list)
@@ -112,13 +118,19 @@ def decode_config(word: int) -> dict[str, int]:
         fields["base"] = (word >> 8) & 0xFF
     if word & CFG_SET_WATERMARK:
         fields["watermark"] = (word >> 16) & 0x1FF
+    if word & CFG_SET_DEGEN:
+        fields["degen"] = int(bool(word & CFG_DEGEN))
     return fields
 
 
 def config_word(rpv: int | None = None, base: int | None = None,
-                watermark: int | None = None, junk: int = 0) -> int:
-    """Packet word that sets the given fields; junk fills the ignored bits."""
-    word = junk & 0x8E0000FC
+                watermark: int | None = None, degen: bool | None = None, junk: int = 0) -> int:
+    """Packet word that sets the given fields; junk fills the ignored bits.
+
+    The value bits of a field that is not set take junk too, except bit 25,
+    which stays low with its set bit unless degen is given.
+    """
+    word = junk & CFG_IGNORED
     if rpv is not None:
         assert 1 <= rpv <= 4
         word |= CFG_SET_RPV | (rpv - 1)
@@ -132,6 +144,8 @@ def config_word(rpv: int | None = None, base: int | None = None,
         word |= CFG_SET_WATERMARK | ((watermark & 0x1FF) << 16)
     else:
         word |= junk & 0x1FF0000
+    if degen is not None:
+        word |= CFG_SET_DEGEN | (CFG_DEGEN if degen else 0)
     return word
 
 
@@ -143,6 +157,7 @@ def frame(beats: list[InBeat]) -> tuple[list[Workgroup], int, int, int, list[str
     and notes on input whose outcome the interface leaves open.
     """
     pending_rpv = RESET_RPV
+    pending_degen = RESET_DEGEN
     pending_base = RESET_BASE
     restart_pending = False
     watermark = RESET_WATERMARK
@@ -162,6 +177,7 @@ def frame(beats: list[InBeat]) -> tuple[list[Workgroup], int, int, int, list[str
                     "may or may not open the next workgroup")
             fields = decode_config(beat.cfg_word)
             pending_rpv = fields.get("rpv", pending_rpv)
+            pending_degen = bool(fields.get("degen", pending_degen))
             if "base" in fields:
                 pending_base = fields["base"]
                 restart_pending = True
@@ -191,14 +207,20 @@ def frame(beats: list[InBeat]) -> tuple[list[Workgroup], int, int, int, list[str
                 number=len(workgroups),
                 rpv=pending_rpv,
                 restart_base=pending_base if restart_pending else None,
-                first_beat=number)
+                first_beat=number,
+                degen=pending_degen)
             restart_pending = False
             workgroups.append(open_wg)
         for lane in range(LANES):
             if not beat.tri_vld >> lane & 1:
                 continue
             if len(open_wg.triangles) < MAX_TRIANGLES:
-                open_wg.triangles.append((beat.tri_idx[lane], bool(beat.tri_cull >> lane & 1)))
+                triangle = beat.tri_idx[lane]
+                culled = bool(beat.tri_cull >> lane & 1)
+                # with culling on, a triangle that names a vertex twice is a culled one
+                if open_wg.degen and len(set(triangle)) < 3:
+                    culled = True
+                open_wg.triangles.append((triangle, culled))
             else:
                 open_wg.dropped_triangles += 1
         if beat.tri_last:

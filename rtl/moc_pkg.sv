@@ -26,6 +26,9 @@ package moc_pkg;
   localparam int CFG_SET_RPV = 28;
   localparam int CFG_SET_BASE = 29;
   localparam int CFG_SET_WM = 30;
+  // release 1.4: degenerate-triangle cull, field and its set bit
+  localparam int CFG_DEGEN = 25;
+  localparam int CFG_SET_DEGEN = 31;
 
   // watermark: legal range and reset value, in free ring slots
   localparam int WM_MIN = 16;

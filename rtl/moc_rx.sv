@@ -127,6 +127,9 @@ module moc_rx
   logic [1:0]       cfg_rpv;
   logic             cfg_restart;
   logic [7:0]       cfg_base;
+  // degenerate-triangle cull: pending value, and the copy of the workgroup in flight
+  logic             cfg_degen;
+  logic             wg_degen;
 
   // beat classes
   logic cfg_beat;
@@ -158,7 +161,22 @@ module moc_rx
     end
   end
 
-  assign tri_survivors = tri_keep & ~port_tri_cull;
+  // With culling on, a lane whose three indices are not all different is
+  // treated as a culled lane. A workgroup's first triangle beat takes the
+  // pending value, every later beat the copy taken at that first beat.
+  logic [LANES-1:0] tri_degen;
+  logic             degen_on;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      tri_degen[i] = (port_tri_idx[i*TRI_W +: IDX_W] == port_tri_idx[i*TRI_W + IDX_W +: IDX_W])
+                  || (port_tri_idx[i*TRI_W + IDX_W +: IDX_W] == port_tri_idx[i*TRI_W + 2*IDX_W +: IDX_W])
+                  || (port_tri_idx[i*TRI_W +: IDX_W] == port_tri_idx[i*TRI_W + 2*IDX_W +: IDX_W]);
+    end
+  end
+
+  assign degen_on = tri_first ? cfg_degen : wg_degen;
+  assign tri_survivors = tri_keep & ~port_tri_cull & ~(tri_degen & {LANES{degen_on}});
   assign tri_count_sum = tri_count + 9'(tri_lanes);
 
   // record lanes: owner workgroup, vertex of each record, 256-vertex limit
@@ -225,6 +243,8 @@ module moc_rx
       cfg_rpv <= '0;
       cfg_restart <= 1'b0;
       cfg_base <= '0;
+      cfg_degen <= 1'b0;
+      wg_degen <= 1'b0;
       watermark <= 8'(WM_RESET);
     end else begin
       // triangle framing
@@ -239,6 +259,7 @@ module moc_rx
         if (tri_first) begin
           seq_rpv[tri_seq] <= cfg_rpv;
           cfg_restart <= 1'b0;
+          wg_degen <= cfg_degen;
         end
       end
 
@@ -266,6 +287,9 @@ module moc_rx
         if (port_vtx_data[CFG_SET_BASE]) begin
           cfg_restart <= 1'b1;
           cfg_base <= port_vtx_data[CFG_BASE_LSB +: 8];
+        end
+        if (port_vtx_data[CFG_SET_DEGEN]) begin
+          cfg_degen <= port_vtx_data[CFG_DEGEN];
         end
         if (port_vtx_data[CFG_SET_WM]) begin
           if (port_vtx_data[CFG_WM_LSB +: 9] < 9'(WM_MIN)) begin

@@ -118,6 +118,7 @@ module moc_tb;
 
   // case file contents
   string     test_name;
+  string     cases_dir;
   string     case_names [int];
   in_beat_t  beats [$];
   tri_beat_t tri_expect [$];
@@ -138,6 +139,9 @@ module moc_tb;
   int        case_start_seg [$];
   int        case_start_beat [$];
   int        case_start_id [$];
+  int        gap_seg [$];
+  int        gap_beat [$];
+  int        gap_cycles [$];
   int        initial_reset;
   int        stall_seed;
   string     figure_name;
@@ -163,6 +167,7 @@ module moc_tb;
   int          rec_pct;
   int          valid_pct;
   int          hold_left;
+  int          gap_left;
   int          idle_cycles;
   int          reset_beat_cycle;
   int          done_cycle;
@@ -331,6 +336,12 @@ module moc_tb;
           stalls.push_back(stall);
           seg_stall_count[seg_stall_count.size() - 1]++;
         end
+        "W": begin
+          code = $fscanf(fd, "%d %d", a, b);
+          gap_seg.push_back(seg_mode.size() - 1);
+          gap_beat.push_back(a);
+          gap_cycles.push_back(b);
+        end
         "K": begin
           code = $fscanf(fd, "%d %d", a, b);
           case_start_seg.push_back(seg_mode.size() - 1);
@@ -458,6 +469,7 @@ module moc_tb;
     rec_seen = 0;
     stall_next = 0;
     hold_left = 0;
+    gap_left = 0;
     reset_beat_cycle = -1;
     done_cycle = -1;
     tri_lasts_sent = 0;
@@ -711,6 +723,8 @@ module moc_tb;
     if (take_in) begin
       count_taken_beat(beats[seg_beat_first[seg] + beat_next]);
       if (seg_mode[seg] == RESET_AFTER_BEAT && beat_next == seg_reset_beat[seg]) reset_beat_cycle = cycle;
+      foreach (gap_seg[k])
+        if (gap_seg[k] == seg && gap_beat[k] == beat_next) gap_left = gap_cycles[k];
       beat_next++;
       offering = 0;
     end
@@ -781,7 +795,10 @@ module moc_tb;
       drive_idle_export();
     end else if (!offering) begin
       apply_stalls();
-      if (beat_next < seg_beat_count[seg] && chance(valid_pct)) begin
+      if (gap_left > 0) begin
+        gap_left--;
+        drive_idle_export();
+      end else if (beat_next < seg_beat_count[seg] && chance(valid_pct)) begin
         announce_cases();
         check_exporter_rule(beats[seg_beat_first[seg] + beat_next], beat_next);
         drive_beat(beats[seg_beat_first[seg] + beat_next]);
@@ -831,7 +848,9 @@ module moc_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     period_ns = 0.909;
     if ($value$plusargs("period_ns=%f", period_ns)) begin end
-    read_cases({"tests/cases/", test_name, ".txt"});
+    // the case folder: the repository's, or a patched copy's (+cases=FOLDER/)
+    if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases/";
+    read_cases({cases_dir, test_name, ".txt"});
     seed = stall_seed;
     if ($value$plusargs("seed=%d", seed)) begin end
     rnd_state = 32'h9E3779B9 ^ (32'(seed) * 32'h85EBCA6B);

@@ -12,7 +12,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 from exporter import check_exporter_rules, config_beat, pack, tri_last_positions, vtx_last_positions  # noqa: E402
 from gen_cases import spread_words  # noqa: E402
-from moc_model import InBeat, RecBeat, TriBeat, config_word, decode_config, run_model  # noqa: E402
+from moc_model import (CFG_DEGEN, CFG_IGNORED, CFG_SET_DEGEN, InBeat, RecBeat, TriBeat,  # noqa: E402
+                       config_word, decode_config, run_model)
 from workload import (TagSource, WorkgroupSpec, adversarial, capped_cylinder,  # noqa: E402
                       meshlet, named_once, one_bank_vertices, random_workgroup)
 
@@ -205,6 +206,9 @@ def test_decode_config_set_bits() -> None:
     assert decode_config(0x0000_FF03) == {}
     assert decode_config(config_word(rpv=3)) == {"rpv": 3}
     assert decode_config(config_word(base=0x5A, watermark=300)) == {"base": 0x5A, "watermark": 300}
+    assert decode_config(config_word(degen=True)) == {"degen": 1}
+    assert decode_config(config_word(degen=False)) == {"degen": 0}
+    assert decode_config(CFG_DEGEN) == {}
 
 
 def test_rpv_applies_to_the_workgroup_records() -> None:
@@ -224,7 +228,7 @@ def test_rpv_from_next_workgroup_first_triangle_beat() -> None:
 
 def test_packet_other_fields_ignored() -> None:
     packet = InBeat(cfg=True, tri_idx=((1, 2, 3),) * 4, tri_vld=0xF, tri_last=True,
-                    vtx_tag=(config_word(rpv=4) | 0x8E0000FC, 9, 9, 9), vtx_vld=0xF, vtx_last=True)
+                    vtx_tag=(config_word(rpv=4) | CFG_IGNORED, 9, 9, 9), vtx_vld=0xF, vtx_last=True)
     beats = [tri_beat([(0, 1, 2)], last=True), packet] + records(0, 3)
     result = run_model(beats)
     assert len(result.workgroups) == 1
@@ -233,9 +237,25 @@ def test_packet_other_fields_ignored() -> None:
 
 
 def test_packet_without_set_bits_changes_nothing() -> None:
-    beats = [InBeat(cfg=True, vtx_tag=(0x8FFFFFFF, 0, 0, 0)), tri_beat([(0, 1, 1)], last=True)]
-    beats += records(0, 4)
-    assert [(b.slot, b.rpv) for b in run_model(beats).rec_beats] == [(0, 0)]
+    # every bit but the four set bits, ahead of a degenerate triangle and records at R = 1
+    plain = [tri_beat([(0, 1, 1), (2, 3, 4)], last=True)] + records(10, 6)
+    packet = InBeat(cfg=True, vtx_tag=(0x0FFFFFFF, 0, 0, 0))
+    a = run_model(plain)
+    b = run_model([packet] + plain)
+    assert (a.tri_beats, a.rec_beats, a.watermark) == (b.tri_beats, b.rec_beats, b.watermark)
+    assert b.tri_beats[0].vld == 0b11
+    assert [(r.tags, r.slot, r.rpv) for r in b.rec_beats] == [((10, 11), 0, 0), ((12, 13), 2, 0), ((14, 0), 4, 0)]
+
+
+@pytest.mark.parametrize("bit", [n for n in range(32) if CFG_IGNORED >> n & 1])
+def test_each_ignored_bit_changes_nothing(bit: int) -> None:
+    # ignored bits beside a packet that turns culling on, and beside one that changes no field
+    plain = [tri_beat([(0, 1, 1), (2, 3, 4)], last=True)] + records(10, 6)
+    cull_on = [InBeat(cfg=True, vtx_tag=(config_word(degen=True), 0, 0, 0))] + plain
+    for beats in (plain, cull_on):
+        noisy = [InBeat(cfg=True, vtx_tag=(1 << bit, 0, 0, 0))] + beats
+        assert run_model(noisy).tri_beats == run_model(beats).tri_beats
+        assert run_model(noisy).rec_beats == run_model(beats).rec_beats
 
 
 def test_ring_base_restart() -> None:
@@ -309,6 +329,102 @@ def test_watermark_changes_no_stream() -> None:
 def test_packet_after_empty_beat_is_flagged() -> None:
     beats = [tri_beat([(0, 1, 2)], last=True), rec_beat([0, 1]), cfg(rpv=2), tri_beat([(0, 0, 0)], last=True)]
     assert run_model(beats).ambiguities
+
+
+# degenerate-triangle cull
+
+def kept_tags(beats: list[InBeat]) -> list[int]:
+    """Tags of the kept records, in order."""
+    result = run_model(beats)
+    return [tag for b in result.rec_beats for lane, tag in enumerate(b.tags) if b.vld >> lane & 1]
+
+
+def test_cull_off_from_reset() -> None:
+    beats = [tri_beat([(5, 5, 7), (1, 2, 3)], last=True)] + records(0, 8)
+    result = run_model(beats)
+    assert result.tri_beats == [TriBeat(0, ((3, 3, 4), (0, 1, 2), Z, Z), 0b11, True)]
+    assert kept_tags(beats) == [1, 2, 3, 5, 7]
+
+
+@pytest.mark.parametrize("triangle", [(5, 5, 7), (7, 5, 5), (5, 7, 5), (5, 5, 5)])
+@pytest.mark.parametrize("lane", range(4))
+def test_cull_drops_every_pattern_in_every_lane(triangle: tuple[int, int, int], lane: int) -> None:
+    lanes = [(1, 2, 3), (1, 3, 4), (2, 3, 4), (1, 2, 4)]
+    lanes[lane] = triangle
+    beats = [cfg(degen=True), tri_beat(lanes, last=True)] + records(0, 8)
+    result = run_model(beats)
+    assert result.tri_beats[0].vld == 0b111
+    assert kept_tags(beats) == [1, 2, 3, 4]
+    off = [cfg(degen=False), tri_beat(lanes, last=True)] + records(0, 8)
+    assert run_model(off).tri_beats[0].vld == 0b1111
+
+
+def test_cull_and_cull_flag_together() -> None:
+    beats = [cfg(degen=True), tri_beat([(5, 5, 7), (6, 6, 6), (1, 2, 3)], cull=0b011, last=True)] + records(0, 8)
+    assert kept_tags(beats) == [1, 2, 3]
+
+
+def test_cull_packet_just_before_first_beat() -> None:
+    # the example of Design review, DR-26: (5, 5, 7) leaves no triangle and marks neither 5 nor 7
+    beats = [tri_beat([(0, 1, 2)], last=True), cfg(degen=True),
+             tri_beat([(5, 5, 7), (4, 6, 4)], last=True, tags=(0, 1, 2, 3), vtx_vld=0xF, vtx_last=True)]
+    beats += records(10, 8)
+    result = run_model(beats)
+    assert result.tri_beats[1] == TriBeat(1, (Z, Z, Z, Z), 0, True)
+    assert [b.vld for b in result.rec_beats if b.wg == 1] == [0]
+
+
+def test_cull_packet_inside_workgroup_waits_for_the_next() -> None:
+    beats = [tri_beat([(5, 5, 7)]), cfg(degen=True), tri_beat([(6, 6, 8)], last=True),
+             tri_beat([(5, 5, 7), (0, 1, 2)], last=True, tags=(0, 1, 2, 3), vtx_vld=0xF),
+             rec_beat([4, 5, 6, 7]), rec_beat([8], last=True)]
+    beats += records(20, 8)
+    result = run_model(beats)
+    assert [(b.wg, b.vld) for b in result.tri_beats] == [(0, 0b11), (1, 0b01)]
+    assert kept_tags(beats) == [5, 6, 7, 8, 20, 21, 22]
+
+
+@pytest.mark.parametrize("first, second, culled", [(True, False, False), (False, True, True),
+                                                   (True, None, True)])
+def test_cull_later_packet_applies(first: bool, second: bool | None, culled: bool) -> None:
+    later = cfg(degen=second) if second is not None else cfg(watermark=40)
+    beats = [cfg(degen=first), later, tri_beat([(5, 5, 7), (0, 1, 2)], last=True)] + records(0, 8)
+    assert run_model(beats).tri_beats[0].vld == (0b01 if culled else 0b11)
+
+
+def test_cull_field_needs_its_set_bit() -> None:
+    on = InBeat(cfg=True, vtx_tag=(CFG_SET_DEGEN | CFG_DEGEN, 0, 0, 0))
+    off = InBeat(cfg=True, vtx_tag=(CFG_SET_DEGEN, 0, 0, 0))
+    value_alone = InBeat(cfg=True, vtx_tag=(CFG_DEGEN, 0, 0, 0))
+    body = [tri_beat([(5, 5, 7), (0, 1, 2)], last=True)] + records(0, 8)
+    assert run_model([on] + body).tri_beats[0].vld == 0b01
+    assert run_model([on, off] + body).tri_beats[0].vld == 0b11
+    assert run_model([value_alone] + body).tri_beats[0].vld == 0b11
+    assert run_model([on, value_alone] + body).tri_beats[0].vld == 0b01
+
+
+def test_cull_stays_for_later_workgroups_and_empty_ones() -> None:
+    beats = [cfg(degen=True), tri_beat([], last=True, vld=0),
+             tri_beat([(3, 3, 3), (0, 1, 2)], last=True, tags=(0, 1, 0, 0), vtx_vld=0b11, vtx_last=True)]
+    beats += records(10, 4)
+    result = run_model(beats)
+    assert [w.degen for w in result.workgroups] == [True, True]
+    assert [b.vld for b in result.tri_beats] == [0, 0b01]
+
+
+def test_cull_degenerate_lanes_count_to_the_limit() -> None:
+    # the degenerate triangle is the 256th valid lane, so (7, 8, 10) after it is dropped
+    body = [tri_beat([(0, 1, 2)] * 4) for _ in range(63)] + [tri_beat([(0, 1, 2)] * 3)]
+    beats = [cfg(degen=True)] + body + [tri_beat([(9, 9, 4), (7, 8, 10)], last=True)] + records(0, 12)
+    result = run_model(beats)
+    assert result.workgroups[0].dropped_triangles == 1
+    assert kept_tags(beats) == [0, 1, 2]
+    assert sum(bin(b.vld).count("1") for b in result.tri_beats) == 255
+
+
+def test_cull_with_rpv_in_one_packet() -> None:
+    beats = [cfg(rpv=2, degen=True), tri_beat([(1, 1, 2), (0, 2, 3)], last=True)] + records(0, 8)
+    assert kept_tags(beats) == [0, 1, 4, 5, 6, 7]
 
 
 # unfinished input
@@ -398,6 +514,19 @@ def test_exporter_rule_violation_is_seen() -> None:
 def test_config_beat_noise_keeps_fields() -> None:
     beat = config_beat(random.Random(4), rpv=2, base=7)
     assert decode_config(beat.cfg_word) == {"rpv": 2, "base": 7}
+
+
+def test_config_beat_noise_leaves_cull_bits() -> None:
+    # the noise word is the first draw, masked, and every packet draws alike
+    for seed in range(200):
+        rng = random.Random(seed)
+        word = config_beat(rng, watermark=40).cfg_word
+        noise = random.Random(seed).getrandbits(32)
+        assert word & (CFG_DEGEN | CFG_SET_DEGEN) == 0
+        assert word & CFG_IGNORED == noise & CFG_IGNORED
+        other = random.Random(seed)
+        config_beat(other, rpv=3, degen=True)
+        assert rng.getstate() == other.getstate()
 
 
 def test_named_once_moves_every_vertex_through_all_marks() -> None:

@@ -6,8 +6,9 @@ into moc (moc_trace_probe.sv) for two RTL trees: a reference commit, whose
 rtl/ and design.json are extracted with git archive into the work folder,
 and a new tree, by default this working tree's rtl/ and design.json. Both
 builds use the working tree's bench (tb/) and cases (tests/cases), so only
-the RTL differs. Every bench run of the new design.json runs on both builds,
-at most four at a time; each writes one trace line per rising clk edge with
+the RTL differs. Every bench run of the reference's design.json runs on both
+builds, at most four at a time (a run that only the new design.json lists
+tests a function that the reference lacks, and is left out); each writes one trace line per rising clk edge with
 every port of moc, and the traces are compared line by line. The check
 passes when every run ends in BENCH PASS on both trees, every trace is
 complete, non-empty, holds every port of its tree's moc and was stable from
@@ -364,10 +365,13 @@ def checks(args: argparse.Namespace, prefix: str) -> int:
         trees["new"] = (new_root, new_design, top_ports(new_root, new_design))
     run_design = trees["new"][1] if "new" in trees else ref_design
 
-    plusargs = list(run_design["bench"]["plusargs"])
-    missing = [p for p in ref_design["bench"]["plusargs"] if p not in plusargs]
+    plusargs = list(ref_design["bench"]["plusargs"])
+    missing = [p for p in plusargs if p not in run_design["bench"]["plusargs"]]
     if missing:
         raise CheckError(f"bench runs of {args.ref} missing from the new design.json: {missing}")
+    left_out = [p for p in run_design["bench"]["plusargs"] if p not in plusargs]
+    if left_out:
+        print(f"runs not in {args.ref}'s design.json, left out: {' '.join(left_out)}")
     if args.self_test and not args.only:
         args.only = ["workload"]
     if args.only:
