@@ -6,8 +6,8 @@ requirements and the plan and working concrete cases through them. A second
 review of the plan added cases R2-1 to R2-5, and a review of the release 1.2
 change added DR-15 to DR-17, and one of the release 1.3 change DR-18 to
 DR-21; two faults found in release 1.3's first build and in release 1.2's
-slew added DR-22 and DR-23, and a review of the release 1.4 change DR-24
-to DR-27. Each row gives the failing case,
+slew added DR-22 and DR-23, a review of the release 1.4 change DR-24
+to DR-27, and one of the release 1.5 change DR-28 to DR-33. Each row gives the failing case,
 its severity, the change made, and the test or run that covers it. A run
 named in the last column is a run of the top-level testbench (tb/moc_tb.sv)
 unless it names a flow stage. The state column says what the newest run
@@ -559,3 +559,84 @@ timing of the compares and the chain length.
        5a6ae30 at every port (``TRACE PASS``); 41 packets in five case
        files differ, in bit 25 or 31 alone; 77 model tests pass, and the
        rewritten one fails with the old word
+
+Release 1.5 change
+------------------
+
+One review of the plan for release 1.5 (release 1.4 in the RTL, the
+record-head select at its cause, spare cells), held before design work on
+it, added DR-28 to DR-33. It also recomputed, and found sound, the spare
+pitch and count against the L's standard-cell area (about 24,100 um2, 39
+groups on the grid).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 32 15 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-28
+     - One-hot copies of the pointer over slices of 64 to 128 bits need 9
+       to 17 copies of six flops, each changing on the pop, which comes
+       late (after the ring's issue decision) and today moves only the
+       3-bit pointer: on the copies' enables it would gain 54 to 102 loads.
+     - high
+     - Each copy is loaded through a clock gate enabled by the pop, so the
+       pop gains one gate enable a copy; the pop path is one of the hard
+       paths of *Timing budget*, judged at placement with and without the
+       copies.
+     - the pop path's placed slack with and without the copies
+     - open
+   * - DR-29
+     - The scan swap connects the scan enable only on flops that it swaps,
+       so a spare SDFHx1 placed in the floorplan keeps a tied enable;
+       stitched into a chain with SE low it loads D = 0 on every shift
+       clock and breaks the chain.
+     - high
+     - Spare flops' SE on ``scan_en``; only D tied low.
+     - scan flush of all 16 chains with the spares in them
+     - open
+   * - DR-30
+     - About 130 select pins are 47 to 68 fF before wire; SDFHx1's QN
+       allows 46 fF and reads 535 ps of transition there, over the 320 ps
+       limit, and repair would buffer every select net anyway.
+     - medium
+     - One designed buffer a select bit, at most about 130 pins each.
+     - check after the ECO stage that every select net of the copies has
+       exactly one buffer level
+     - open
+   * - DR-31
+     - Groups kept off channels, halos and pin rows leave a cell at the foot
+       of an open strip beside a ring bank's pins 35 to 47 um from the
+       nearest group.
+     - low
+     - One group at mid-height in each of the four open strips.
+     - the largest distance from any cell to a spare group, on the placed
+       database
+     - open
+   * - DR-32
+     - The route target cannot be met by the select class alone: build A
+       of release 1.3 lost 28 ps from global to detailed route, and the 20
+       worst paths are all ``beat_data`` endpoints within 0.35 ps of each
+       other, so they show one class.
+     - medium
+     - Read the worst path of each endpoint register group at placement
+       and global route; judge the mend by the select class's own slack at
+       detailed route (at least +100 ps); placement classes stay with the
+       flow and its ECO stage.
+     - the per-group path table at placement, global route and detailed
+       route, before and after
+     - open
+   * - DR-33
+     - The tie split moves every tie cell to its pins' centre and adds
+       ``tie_split_N`` cells, so a fixed spare tie would be unfixed and
+       new ties would not be named ``spare_*``.
+     - low
+     - The tie split leaves spare ties alone.
+     - every spare group keeps its one tie, in place, in the final
+       database
+     - open

@@ -1400,11 +1400,13 @@ Degenerate-triangle cull
 
 From release 1.4 a configuration packet can turn on the culling of
 degenerate triangles, those whose three indices are not all different
-(*Interface of moc*, Configuration packets). The change lives in
-``eco/release-1.4.patch``, which holds every file of it outside the
-documents (RTL, model, case generator and cases, model tests, bench,
-``design.json``) and applies with ``patch -p1`` to a copy of this
-repository.
+(*Interface of moc*, Configuration packets). In release 1.4 the change
+lived in ``eco/release-1.4.patch`` (at 8942f18), which held every file of it
+outside the documents (RTL, model, case generator and cases, model tests,
+bench, ``design.json``) and applied with ``patch -p1`` to a copy of the
+repository. From release 1.5 the same change is in ``rtl/`` and the test
+files themselves (*Release 1.5*); the paragraphs below on the ECO describe
+how release 1.4 was built.
 
 The whole change is in ``moc_rx``, at the lane survivor mask that goes into
 the triangle queue. In release 1.3 that mask is the in-limit mask without
@@ -1476,6 +1478,91 @@ sinks before, 14 after), buffers only up to the clock port: ``cfg_rpv``'s
 leaf has 23 sinks and would be over the tree builder's 24 with two more,
 and the leaves that clock registers at ports are left out. They join scan
 chain 13 behind ``record_data[30]``, which grows from 941 to 943 flops.
+
+Release 1.5
+-----------
+
+Release 1.5 is the next base of the block, rebuilt from RTL: release 1.4's
+function in the RTL, the record-head select at its cause, and a reserve of
+spare cells for a later metal-only change (Architecture, 16). The outline,
+ports, memories, clocks and modes are release 1.4's.
+
+**Catch-up.** ``rtl/``, the model, the case generator, the cases, the model
+tests, the bench and ``design.json`` take release 1.4's patch as it is (the
+cull field, ``cfg_degen``, ``wg_degen``, the enable of DR-26, the ``cull``
+run, the ``W`` case line). The reason for this RTL change after freeze is
+release 1.4's signed-off function. ``make trace-compare`` runs all twelve
+bench runs on this RTL and on release 1.4's patched copy of 8942f18, and
+the eleven runs of release 1.1 on this RTL and on 5a6ae30's, and compares
+every port at every rising edge; both must be identical.
+
+**Record-head select.** The head of the record queue is
+``store_mem[store_read]``, a 6:1 select over 1,063 bits (1,024 data, 4
+valid, 32 vertex, 1 last, 2 sequence). In releases 1.3 and 1.4 the 3-bit
+pointer reached every bit through an AND2 and eight buffer levels, about
+600 ps of the 909 ps cycle, on the block's worst SS setup path. The reason
+for this RTL change after freeze is that path. From release 1.5 the pointer
+is also kept as copies, one per slice of the head, each in an instance of
+``moc_head_select`` that stays in the hierarchy (as ``moc_ring_select``
+does): a one-hot copy of the pointer (six flops, reset to entry 0), loaded
+through its own clock gate enabled by the pop or the reset (test enable
+``scan_en``), each of its six select bits through one buffer of its own
+(``moc_select_buffer``, mapped to one kit buffer by the synthesis script)
+to the slice's AND-OR select. The pop therefore gains one gate enable a
+copy, not six flop enables (DR-28), and each select net has exactly one
+buffer level (DR-30). The copies hold equal values; an RTL assertion in
+``moc_xbus`` checks every cycle that each equals the one-hot of
+``store_read``. After global placement each copy's cells go to the centre
+of its slice's select cells, and the placement check holds them there.
+Cycle behaviour at the ports does not change.
+
+**Spare cells.** The base carries groups of spare cells on a regular grid
+over the standard-cell area of the L, at a pitch of about 25 um, and one
+group at mid-height in each of the four open strips beside the ring banks'
+pins (DR-31). A group holds 22 LVT cells and a tie:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use in a metal-only change
+   * - NAND2xp5, NOR2xp33
+     - 4 each
+     - two-input logic, any function with inverters
+   * - INVx1
+     - 4
+     - inversion, polarity of an enable
+   * - XNOR2xp5
+     - 2
+     - compares, parity
+   * - AOI22xp5, AO22x1
+     - 2 each
+     - AND-OR; AO22 with an inverter is a two-way select
+   * - BUFx2
+     - 2
+     - a repeater or a delay on a hold fix
+   * - SDFHx1
+     - 2
+     - a register, a pipeline stage or a retimed flag
+   * - TIELOx1
+     - 1
+     - holds the group's unused inputs low
+
+Every spare is named ``spare_<group>_<cell><n>``, its tie too. The groups
+are placed and fixed in the floorplan stage, before global placement, off
+the macro halos and the pin access rows, with the padding that the rules
+give their class. Gate inputs are tied to the group's tie cell and gate
+outputs are left open. The spare flops are scan flops in full use: clock
+pin on the core clock net before the tree is built (so each is a timed sink
+of a free-running leaf), scan enable on ``scan_en`` like every other scan
+flop, data input tied low, and each stitched into the nearest chain by
+location, so full scan and the flush cover them (DR-29). The tie split
+leaves the spare ties where they stand (DR-33). No spare is used by the
+function, and every cell figure counts spares apart. A metal-only change
+takes a group's cells by name: it cuts a gate input from the tie and
+routes it, and it can clock a spare flop on its own leaf, with ``scan_en``
+and the chain kept.
 
 Verification
 ------------
