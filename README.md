@@ -189,7 +189,7 @@ cluster's integrator needs.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` the macros' behavioural models |
 | `tb/` | top-level self-checking testbench |
 | `model/` | Python reference model and case generators |
-| `tests/` | model unit tests, generated bench cases, unit benches, fault cases, scan flush, latency probe, port traces and enable rates, clock-enable assertions, trunk procedures, probes |
+| `tests/` | model unit tests, generated bench cases, unit benches, fault cases, scan flush, latency probe, port traces and enable rates, clock-enable assertions, probes |
 | `constraints/` | SDC for the modes `func`, `capture`, `shift`, and for the flow |
 | `flow/` | ORFS synthesis settings and the own Tcl stages |
 | `scripts/` | own checks and reports (manufacturability rules, L utilization, SLVT share, clock tree and its levels, hold buffers, floorplan targets, scan flush, views, pictures, the drop's split by layer and its map, tracks in the ring channels and the crossing, chained trunk windows and a close-up of a layout spot, pins near the slew limit) |
@@ -283,8 +283,8 @@ feed landings cut the other net's straps near each feed, so the M9 pins
 near the feed points are in two pieces, and the landing bars are pins too
 (`doc/integration.rst`). `tests/trunk_procs/run.sh`, which compared the
 trunk procedures moved in release 1.2 with their old copies, no longer
-holds for round 4 and the cut repair, whose windows changed on purpose in
-d6d1d73; it was not run for release 1.3. The
+held for round 4 and the cut repair, whose windows changed on purpose in
+d6d1d73; it was removed at release 1.5. The
 weaknesses recorded for release 1.2 stand (`runs/release-1.2.rst`): the
 four-state reset check cannot see a lost reset on a counter read only
 through an `int'()` cast; the flow constraints drop the core-clock setup
