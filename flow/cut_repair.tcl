@@ -20,16 +20,6 @@ proc cut_wire_data {net} {
   return $data
 }
 
-# a net's wire replaced by its wire in the rerouted database
-proc cut_copy_wire {net source} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if {$source ne "NULL"} {
-    [odb::dbWire_create $net] append $source
-  }
-}
-
 # Reroute in a session of its own: a second detailed_route in one session
 # does not see new blockages. Trunk nets go in a round of their own, as in
 # the trunk rounds of the detailed route stage: every other net is held as a
@@ -276,7 +266,7 @@ if {[llength $cut_nets]} {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set source [$cut_rerouted_block findNet [$net getName]]
     if {[cut_wire_data $net] ne [cut_wire_data $source]} {
-      cut_copy_wire $net [$source getWire]
+      moc_copy_wire $net [$source getWire]
       lappend cut_changed [$net getName]
       if {[cut_wire_data $net] ne [cut_wire_data $source]} {
         error "cut repair: the wire of [$net getName] differs from the rerouted one after the copy"

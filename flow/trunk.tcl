@@ -51,6 +51,17 @@ proc moc_pin_windows {block nets reach_um} {
   return $windows
 }
 
+# a net's wire replaced by a copy of a wire of another block (none if the
+# source is NULL)
+proc moc_copy_wire {net source} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {$source ne "NULL"} {
+    [odb::dbWire_create $net] append $source
+  }
+}
+
 # Nets held as fixed shapes through a route: each becomes a special net
 # without guides (they are saved), its wire copied into special wires, since
 # the router reads no wire of a special net. moc_release_nets puts back the
@@ -92,13 +103,7 @@ proc moc_release_nets {block nets db_path saved} {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set source [[$block_in findNet [$net getName]] getWire]
-    if {$source ne "NULL"} {
-      [odb::dbWire_create $net] append $source
-    }
+    moc_copy_wire $net [[$block_in findNet [$net getName]] getWire]
   }
   odb::dbDatabase_destroy $db_in
   moc_restore_guides $saved
