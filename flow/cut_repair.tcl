@@ -49,7 +49,7 @@ if {[info exists ::env(MOC_CUT_REPAIR)]} {
     # the detailed route stage's fourth trunk round.
     # The windows are cut apart where two would touch, as in the stage's
     # fourth trunk round (moc_trunk_windows).
-    set blockages [moc_block_lower_layers $block [moc_trunk_windows $block [list [list $trunk 0.3 1]]]]
+    set blockages [moc_block_lower_layers $block [moc_trunk_windows $block [list [list $trunk 0.3]]]]
   }
   # the trunk round keeps the access points of the round before, as the
   # trunk rounds of the stage do

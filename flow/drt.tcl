@@ -165,7 +165,7 @@ if {[info exists ::env(MOC_TRUNK_PASS)]} {
       # routed nets' own windows alone open, cut apart where they would touch
       set held [lmap net $trunk {expr {$net in $route ? [continue] : $net}}]
       set held_guides [moc_hold_nets $block $held]
-      set windows [moc_trunk_windows $block [list [list $route $::trunk_reach_last 1]]]
+      set windows [moc_trunk_windows $block [list [list $route $::trunk_reach_last]]]
     } else {
       set windows [moc_pin_windows $block $open $::trunk_reach]
     }

@@ -110,31 +110,30 @@ proc moc_release_nets {block nets db_path saved} {
 }
 
 # Open windows around trunk pins, cut apart where they would touch: {nets
-# reach_um cut} triples in, windows in dbu out, in the order of the pins'
-# left edges. Windows of pins a row or two apart overlap, and a chain of them
+# reach_um} pairs in, windows in dbu out, in the order of the pins' left
+# edges. Windows of pins a row or two apart overlap, and a chain of them
 # is a corridor on M2 to M5 between two pins of one net: five clock gates
 # cloned for one cluster (u_xbus/_26691.._26697 clone 15, build S1 of
 # a9f9f59), stacked in six rows, chained their windows over 2.5 um, and the
 # trunk rounds joined two gates of clock_tile_29_output, 1.6 um apart, by an
-# M3 wire through them, off M6/M7 beyond the rule's 1 um. A window of a
-# group whose cut flag is 1 is cut apart from every window that comes within
-# gap_um of it, by a band of gap_um (or the whole space between the pins
-# where that is less) midway between the two pins, across the axis in which
-# they lie further apart; so every wire between such a pin and any other
-# runs on M6 or M7. Windows of groups with the flag 0 are left as they are
-# among themselves. The procedure writes how many pairs it cut and stops if
-# a cut window still touches another.
+# M3 wire through them, off M6/M7 beyond the rule's 1 um. Each window is
+# cut apart from every window that comes within gap_um of it, by a band of
+# gap_um (or the whole space between the pins where that is less) midway
+# between the two pins, across the axis in which they lie further apart; so
+# every wire between such a pin and any other runs on M6 or M7. The
+# procedure writes how many pairs it cut and stops if a cut window still
+# touches another.
 proc moc_trunk_windows {block groups {gap_um 0.018}} {
   set dbu [$block getDbUnitsPerMicron]
   set gap [expr {round($gap_um * $dbu)}]
   set pins {}
   foreach group $groups {
-    lassign $group nets reach_um flag
+    lassign $group nets reach_um
     set reach [expr {round($reach_um * $dbu)}]
     foreach net $nets {
       foreach term [concat [$net getITerms] [$net getBTerms]] {
         set box [$term getBBox]
-        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $reach $flag]
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $reach]
       }
     }
   }
@@ -149,12 +148,11 @@ proc moc_trunk_windows {block groups {gap_um 0.018}} {
   set cut 0
   set overlapping 0
   for {set i 0} {$i < $n} {incr i} {
-    lassign [lindex $pins $i] ax1 ay1 ax2 ay2 areach aflag
+    lassign [lindex $pins $i] ax1 ay1 ax2 ay2 areach
     for {set j [expr {$i + 1}]} {$j < $n} {incr j} {
-      lassign [lindex $pins $j] bx1 by1 bx2 by2 breach bflag
+      lassign [lindex $pins $j] bx1 by1 bx2 by2 breach
       # pins sorted by their left edge: none further right can come near
       if {$bx1 - $ax2 > $areach + $max_reach + $gap} break
-      if {!$aflag && !$bflag} continue
       lassign [lindex $windows $i] wax1 way1 wax2 way2
       lassign [lindex $windows $j] wbx1 wby1 wbx2 wby2
       if {max($wbx1 - $wax2, $wax1 - $wbx2) >= $gap || max($wby1 - $way2, $way1 - $wby2) >= $gap} continue
@@ -196,11 +194,10 @@ proc moc_trunk_windows {block groups {gap_um 0.018}} {
   # no two windows of pins apart may touch now
   for {set i 0} {$i < $n} {incr i} {
     lassign [lindex $windows $i] wax1 way1 wax2 way2
-    lassign [lindex $pins $i] ax1 ay1 ax2 ay2 areach aflag
+    lassign [lindex $pins $i] ax1 ay1 ax2 ay2 areach
     for {set j [expr {$i + 1}]} {$j < $n} {incr j} {
-      lassign [lindex $pins $j] bx1 by1 bx2 by2 breach bflag
+      lassign [lindex $pins $j] bx1 by1 bx2 by2 breach
       if {$bx1 - $ax2 > $areach + $max_reach + $gap} break
-      if {!$aflag && !$bflag} continue
       if {max($bx1 - $ax2, $ax1 - $bx2) <= 0 && max($by1 - $ay2, $ay1 - $by2) <= 0} continue
       lassign [lindex $windows $j] wbx1 wby1 wbx2 wby2
       if {max($wbx1 - $wax2, $wax1 - $wbx2) <= 0 && max($wby1 - $way2, $way1 - $wby2) <= 0} {
@@ -208,8 +205,7 @@ proc moc_trunk_windows {block groups {gap_um 0.018}} {
       }
     }
   }
-  set flagged [llength [lsearch -all -exact -index 5 $pins 1]]
-  puts "trunk windows: $n pins ($flagged to be cut apart), $cut pairs of windows cut apart, $overlapping pairs of overlapping pins left joined"
+  puts "trunk windows: $n pins, $cut pairs of windows cut apart, $overlapping pairs of overlapping pins left joined"
   return $windows
 }
 

@@ -107,7 +107,7 @@ foreach reach {0.3 0.8} {
   if {[info exists ::env(MOC_TRUNK_WINDOWS_UNCUT)]} {
     set cut $raw
   } else {
-    set cut [moc_trunk_windows $block [list [list $trunk $reach 1]]]
+    set cut [moc_trunk_windows $block [list [list $trunk $reach]]]
   }
   lassign [chained_pairs $cut] all exposed examples
   puts "reach $reach um, windows cut apart: $all pairs of one net's pins chained, $exposed more than $rule_um um apart"
