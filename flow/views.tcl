@@ -45,6 +45,26 @@ if {[info exists ::env(MOC_VIEW_MODE)]} {
   read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $views/moc_$mode.sdc.new
+  # write_sdc lists the macros' derates (one early and one late line for each
+  # macro in each corner's library) in the order of a table keyed by the
+  # library cells' addresses, which two sessions need not share (release
+  # 1.4's two ECO runs): they go in order of cell name, each cell's lines in
+  # the order written (lsort is stable), so that two builds give equal files
+  set stream [open $views/moc_$mode.sdc.new]
+  set lines [split [read $stream] \n]
+  close $stream
+  set derates [lsearch -all -regexp $lines {^set_timing_derate .*\[get_lib_cells \{[^\}]+\}\]$}]
+  if {![llength $derates] || [lindex $derates end] - [lindex $derates 0] != [llength $derates] - 1} {
+    error "views: moc_$mode.sdc.new has no block of library cell derates to sort ([llength $derates] lines)"
+  }
+  set keyed [lmap line [lrange $lines [lindex $derates 0] [lindex $derates end]] {
+    list [lindex [regexp -inline {\[get_lib_cells \{([^\}]+)\}\]$} $line] 1] $line
+  }]
+  set lines [lreplace $lines [lindex $derates 0] [lindex $derates end] \
+    {*}[lmap entry [lsort -index 0 $keyed] {lindex $entry 1}]]
+  set stream [open $views/moc_$mode.sdc.new w]
+  puts -nonewline $stream [join $lines \n]
+  close $stream
   set purpose [dict get {
     func "mode func, the core clock with scan off"
     capture "mode capture, at-speed capture at the core clock with scan_en low"
