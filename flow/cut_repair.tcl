@@ -1,4 +1,4 @@
-# V1 cut repair, sourced by the detailed route stage after its route: the routed block in, rerouted nets, V1 blockages
+# V1 cut repair, sourced by the ECO stage in a session of its own: the routed block in, rerouted nets, V1 blockages
 # (moc_blockage = cut_repair) and reports/drt/cut_repair.txt out; the reroute reads 6_cut_repair.odb and writes 6_cut_repaired.odb
 
 # The kit's deck wants 23 nm corner to corner between two V1 cuts with an M2
