@@ -766,7 +766,7 @@ def run_reset_mid_triangles() -> CaseFile:
 
 
 def run_full_ring() -> CaseFile:
-    """Fill the ring while clip_rec_ready is low, then drain it; then reads that wait for 16 writes."""
+    """Fill the ring while clip_rec_ready is low, then drain it; reads that wait for 16 writes; the record queue's depth."""
     cf = CaseFile("full_ring", 11, "256 records held back at R = 1 and R = 4")
     rng = cf.rng
     seg = cf.segment()
@@ -817,6 +817,28 @@ def run_full_ring() -> CaseFile:
     spec = named_once(cf.tags, list(range(2, 256, 4)), 0, 256)
     cf.add(seg, case, spec)
     seg.record_after.append((case, spec.records[62]))
+    seg.reset_mode = RESET_AFTER_DONE
+    seg.reset_delay = 2
+    seg.reset_cycles = 4
+
+    # The record queue's depth. With clip_rec_ready low and the watermark at its highest value (240), a
+    # record beat leaves the queue only while the occupied ring slots, four for a beat in the packer, and
+    # the watermark fit into 256, and the reader takes three beats of two records out of the ring (the
+    # output register and its two pending reads): the ring ends with 24 records, six beats. The queue's
+    # six storage entries then hold six more, and the port stops: its port and middle registers only carry
+    # beats through, and the receiver's credits cover the middle register and the storage. So the port
+    # takes the packet, six triangle beats and 12 record beats, and a queue that holds one beat less stops
+    # it a beat earlier. This segment has its own generator, so the earlier segments stay as they were.
+    queue = random.Random(cf.seed + 2000)
+    seg = cf.segment()
+    seg.rng = queue
+    case = cf.case("record_queue_holds_six_beats_behind_watermark")
+    seg.configs.append((before_wg(0), config_beat(queue, watermark=240)))
+    spec = covering_workgroup(queue, cf.tags, vertices=64, triangles=24)
+    cf.add(seg, case, spec)
+    cf.add(seg, case, covering_workgroup(queue, cf.tags, vertices=64, triangles=24))
+    seg.stalls = [Stall((0, "first_tri", 0), 100, 100, 100, hold=300)]
+    seg.record_after.append((case, spec.records[44]))
     return cf
 
 
