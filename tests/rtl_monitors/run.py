@@ -1,16 +1,19 @@
 #!/usr/bin/env python3
 """Checks inside the RTL that the port bench cannot see, on the RTL and on broken copies.
 
-The macro clock gates change power only, the kept flag of a remap entry is
+The macro clock gates and their enables change power only, the kept flag of a remap entry is
 read by nothing but moc_rewrite's assertion, and an extra bank write of the
 packer lands in a free slot, so no port shows a fault in them. This script
 builds the bench of design.json with moc_gate_monitor bound into every
 moc_clock_gate (an $error when gclk rises after a low phase of clk that ended
 with en and test_en low, or while clk is low) and moc_pack_monitor into
 moc_pack (an $error when a write group loads more or fewer bank write
-registers than it keeps records), and runs every bench run on the RTL: each
-must end in BENCH PASS, every gate must have had rising gclk edges judged and
-the packer write groups. It then builds copies of the RTL, each with one
+registers than it keeps records) and moc_remap_read_monitor into moc_rewrite
+(an $error when a remap bank's read clock enable is high without an
+unanswered lookup of that bank in the request registers), and runs every
+bench run on the RTL: each must end in BENCH PASS, every gate must have had
+rising gclk edges judged, and the packer write groups and the read clock
+enables too. It then builds copies of the RTL, each with one
 fault, and runs the workload on each:
 
 * the latched enable of the staging write clock gates held high at the AND;
@@ -19,7 +22,9 @@ fault, and runs the workload on each:
 * bit 17 of remap bank 1's write data inverted (the kept flag of entry 1);
 * clk inverted at the AND of the remap write clock gates;
 * bit 17 of remap bank 7's write data held at 0;
-* bit 1 of bank 3's rank held at 0 in the packer's bank-valid compare.
+* bit 1 of bank 3's rank held at 0 in the packer's bank-valid compare;
+* q_valid held high in rewrite's remap read clock enables;
+* the done flag of each lookup held low in those enables.
 
 A copy passes only when the workload stops on the expected message, from the
 expected instance, before BENCH PASS.
@@ -37,15 +42,18 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 MONITOR = [HERE / "moc_gate_monitor.sv", HERE / "moc_gate_monitor_bind.sv",
-           HERE / "moc_pack_monitor.sv", HERE / "moc_pack_monitor_bind.sv"]
+           HERE / "moc_pack_monitor.sv", HERE / "moc_pack_monitor_bind.sv",
+           HERE / "moc_remap_read_monitor.sv", HERE / "moc_remap_read_monitor_bind.sv"]
 BUILD_TIMEOUT_S = 600
 RUN_TIMEOUT_S = 120
 GATE_COUNT = 24
 MONITOR_RE = re.compile(r"^GATE_MONITOR (?P<scope>\S+) judged=(?P<judged>\d+)$")
 PACK_RE = re.compile(r"^PACK_MONITOR (?P<scope>\S+) judged=(?P<judged>\d+)$")
+REMAP_READ_RE = re.compile(r"^REMAP_READ_MONITOR (?P<scope>\S+) judged=(?P<judged>\d+)$")
 GATE_MESSAGE = "moc_gate_monitor: gclk rose after a low phase with en and test_en low"
 GATE_LOW_MESSAGE = "moc_gate_monitor: gclk rose while clk is low"
 PACK_MESSAGE = "moc_pack_monitor: a write group loads"
+REMAP_READ_MESSAGE = "moc_remap_read_monitor: remap read clock enable"
 KEPT_MESSAGE = "moc_rewrite: a looked-up vertex is not marked kept in the remap"
 
 # the gate copy takes a fault by parameter: 1 holds the latched enable high, 2 the latch input, 3 inverts clk
@@ -81,6 +89,14 @@ BREAKS = [
      [("rtl/moc_pack.sv", "group_bank_valid[b] = (3'(bank_rank[b]) < kept_count);",
        "group_bank_valid[b] = (3'(bank_rank[b] & ((b == 3) ? 2'b01 : 2'b11)) < kept_count);")],
      PACK_MESSAGE, r"\.u_pack\.u_pack_monitor"),
+    ("remap read clock enables with q_valid held high",
+     [("rtl/moc_rewrite.sv", "(q_valid && !q_done[i] && (int'(q_bank[i]) == b))",
+       "(1'b1 && !q_done[i] && (int'(q_bank[i]) == b))")],
+     REMAP_READ_MESSAGE, r"\.u_rewrite\.u_remap_read_monitor"),
+    ("remap read clock enables with each lookup's done flag held low",
+     [("rtl/moc_rewrite.sv", "(q_valid && !q_done[i] && (int'(q_bank[i]) == b))",
+       "(q_valid && 1'b1 && (int'(q_bank[i]) == b))")],
+     REMAP_READ_MESSAGE, r"\.u_rewrite\.u_remap_read_monitor"),
 ]
 
 
@@ -138,6 +154,7 @@ def check_rtl(design: dict, work: Path, threads: int) -> None:
     exe = build(design, ROOT, work, threads)
     judged: dict[str, int] = {}
     groups = 0
+    read_cycles = 0
     for plusarg in design["bench"]["plusargs"]:
         name = plusarg.removeprefix("+test=")
         lines = run(exe, work, plusarg)
@@ -154,6 +171,9 @@ def check_rtl(design: dict, work: Path, threads: int) -> None:
             match = PACK_RE.match(line)
             if match:
                 groups += int(match["judged"])
+            match = REMAP_READ_RE.match(line)
+            if match:
+                read_cycles += int(match["judged"])
         if len(run_judged) != GATE_COUNT:
             fail(f"RTL {name}: {len(run_judged)} gate monitors reported, {GATE_COUNT} expected")
         for scope, count in run_judged.items():
@@ -165,7 +185,9 @@ def check_rtl(design: dict, work: Path, threads: int) -> None:
         fail(f"no gclk edge judged at {idle[0]} in any run")
     if groups == 0:
         fail("the packer monitor judged no write group in any run")
-    print(f"RTL: {groups} packer write groups judged")
+    if read_cycles == 0:
+        fail("the remap read clock monitor judged no cycle with an enable high in any run")
+    print(f"RTL: {groups} packer write groups judged, {read_cycles} cycles with a remap read clock enable high")
 
 
 def check_break(design: dict, index: int, work: Path, threads: int) -> None:
