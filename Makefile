@@ -46,7 +46,7 @@ synth:
 # own stages
 floorplan: synth
 	$(STAGE) 2_floorplan --inputs $(MOC_BUILD)/1_synth.v $(TECH) flow/floorplan.tcl flow/pdn.tcl \
-	  flow/pin_order.txt flow/scan.tcl flow/ir_floorplan.tcl flow/ir_loads.csv flow/floorplan_image.py \
+	  flow/pin_order.txt flow/spares.tcl flow/scan.tcl flow/ir_floorplan.tcl flow/ir_loads.csv flow/floorplan_image.py \
 	  --outputs $(MOC_BUILD)/2_floorplan.odb -- \
 	  $(OPENROAD) -no_init -threads $(MOC_THREADS) -exit flow/floorplan.tcl
 	$(PYTHON) scripts/power_sources.py $(MOC_BUILD)/reports/floorplan

@@ -143,6 +143,9 @@ set halo [geometry macro_halo_um]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
+# spare cells, on the rows left by the taps and before the grid connects supplies
+source [file join [file dirname [info script]] spares.tcl]
+
 # reserved M7 tracks
 set m7 [$tech findLayer M7]
 set m7_half_width [expr {[$m7 getWidth] / 2}]
