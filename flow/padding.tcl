@@ -1,4 +1,4 @@
-# Placement padding of flops, latches, clock gates and cells with four or more inputs (Requirements, 5)
+# Placement padding of flops, latches, clock gates and cells with four or more inputs (Requirements, 5), and the spares' hold
 
 # Classes come from the loaded Liberty, never from a list of names. The kit
 # has no mux cell, so AO22, AOI22 and the like fall in the four-input class.
@@ -83,4 +83,30 @@ proc moc_apply_padding {} {
   }
   set_placement_padding -masters $masters -left 1 -right 1
   return [llength $masters]
+}
+
+# Spare cells (Architecture, 16) stay as the floorplan placed them: no repair,
+# buffer removal or swap may touch them or their tie nets. The hold is taken
+# off again after each repair, since the chain stitch, the scan enable tree and
+# the clock tree connect the spare flops' pins, which a held cell refuses.
+proc moc_spare_insts {} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set inst
+  }
+}
+proc moc_hold_spares {hold} {
+  set count 0
+  foreach inst [moc_spare_insts] {
+    $inst setDoNotTouch $hold
+    if {[string match *_tielo [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          [$iterm getNet] setDoNotTouch $hold
+        }
+      }
+    }
+    incr count
+  }
+  return $count
 }

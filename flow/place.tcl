@@ -134,6 +134,8 @@ foreach cap $caps {
 # by master; the detailed placer pads the Liberty classes alone.
 step "global placement"
 set padded_masters [moc_apply_padding]
+set spare_cells [moc_hold_spares 1]
+puts "place: $spare_cells spare cells held"
 remove_buffers
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 foreach blockage $density_blockages {
@@ -176,10 +178,11 @@ proc tie_reach {} {
 }
 lassign [tie_reach] tie_cells tie_longest tie_net
 set tie_before "$tie_cells tie cells, longest tie net $tie_net, [format %.1f $tie_longest] um from its tie cell to a load"
-set tie_reach [dbu $tie_group_um]
+set tie_group [dbu $tie_group_um]
 set tie_new 0
 foreach inst [$block getInsts] {
-  if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} continue
+  # the spares' ties stand fixed in their groups (DR-33)
+  if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
   set net [$output getNet]
   if {$net eq "NULL"} continue
@@ -195,7 +198,7 @@ foreach inst [$block getInsts] {
     set found -1
     for {set g 0} {$g < [llength $groups]} {incr g} {
       lassign [lindex $groups $g] gmacro gx gy
-      if {$macro ne "" ? $gmacro eq $macro : ($gmacro eq "" && abs($gx - $x) <= $tie_reach && abs($gy - $y) <= $tie_reach)} {
+      if {$macro ne "" ? $gmacro eq $macro : ($gmacro eq "" && abs($gx - $x) <= $tie_group && abs($gy - $y) <= $tie_group)} {
         set found $g
         break
       }
@@ -321,12 +324,14 @@ foreach {west east} $ring_banks {
 
 # scan chains and port buffers
 step "scan stitch"
+moc_hold_spares 0
 moc_scan_stitch $reports/scan_chains.csv
 moc_scan_enable_tree
 buffer_ports -inputs -outputs
 
 # repair and legalization
 step "repair design"
+moc_hold_spares 1
 estimate_parasitics -placement
 repair_design
 step "detailed placement"
@@ -337,6 +342,7 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 10
 moc_apply_padding
 detailed_placement
+moc_hold_spares 0
 # No optimize_mirroring: two builds of one commit first differed in it
 # (13,356 and 13,357 cells mirrored, one flop's orientation apart, every
 # figure before it equal). It flips cells on ties in an order taken from a

@@ -46,12 +46,12 @@ proc moc_port_net {name} {
   return [$bterm getNet]
 }
 
-# remove idle tie cells
+# remove idle tie cells; the spares' ties stay
 proc moc_remove_idle_ties {} {
   set block [ord::get_db_block]
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
+    if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set idle 1
