@@ -21,6 +21,8 @@ class Utilization:
     excluded: float
     cell_count: int
     macro_count: int
+    spare_cells: float = 0.0
+    spare_count: int = 0
 
     @property
     def figure(self) -> float:
@@ -50,8 +52,8 @@ def measure(block: odb.dbBlock) -> Utilization:
     core = polygon_area(points) / scale
     if core <= 0:
         raise ValueError("the database has no core area")
-    cells = taps = macros = excluded = 0.0
-    cell_count = macro_count = 0
+    cells = taps = macros = excluded = spare_cells = 0.0
+    cell_count = macro_count = spare_count = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         area = master.getWidth() * master.getHeight() / scale
@@ -66,7 +68,10 @@ def measure(block: odb.dbBlock) -> Utilization:
         else:
             cells += area
             cell_count += 1
-    return Utilization(core, cells, taps, macros, excluded, cell_count, macro_count)
+            if inst.getName().startswith("spare_"):
+                spare_cells += area
+                spare_count += 1
+    return Utilization(core, cells, taps, macros, excluded, cell_count, macro_count, spare_cells, spare_count)
 
 
 def read_block(path: str) -> odb.dbBlock:
@@ -89,7 +94,9 @@ def main() -> int:
         return 1
     print(f"L utilization {result.figure:.3f}: cells {result.cells:.1f} um2 ({result.cell_count}),"
           f" taps {result.taps:.1f} um2, macros {result.macros:.1f} um2 ({result.macro_count})"
-          f" over the L's core area {result.core:.1f} um2; fill and decap {result.excluded:.1f} um2 not counted")
+          f" over the L's core area {result.core:.1f} um2; fill and decap {result.excluded:.1f} um2 not counted;"
+          f" spare cells {result.spare_cells:.1f} um2 ({result.spare_count}) of the cells, without them"
+          f" {result.figure - result.spare_cells / result.core:.3f} with {result.cell_count - result.spare_count} cells")
     return 0
 
 

@@ -19,6 +19,7 @@ def main() -> int:
 
     Every standard cell with a signal pin counts, repair and tree buffers
     included; taps, fill and decap do not. The flavour is the kit's suffix.
+    Spare cells (Architecture, 16) count in the share and are also shown apart.
     """
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("database")
@@ -28,12 +29,15 @@ def main() -> int:
         print(f"slvt_share: FAIL: cannot read {args.database}")
         return 1
     counts: Counter[str] = Counter()
+    spares: Counter[str] = Counter()
     for inst in db.getChip().getBlock().getInsts():
         master = inst.getMaster()
         if master.isBlock() or not any(m.getSigType() not in ("POWER", "GROUND") for m in master.getMTerms()):
             continue
         match = re.search(r"_ASAP7_75t_([A-Z]+)$", master.getName())
-        counts[FLAVOURS.get(match.group(1), "other") if match else "other"] += 1
+        flavour = FLAVOURS.get(match.group(1), "other") if match else "other"
+        counts[flavour] += 1
+        spares[flavour] += inst.getName().startswith("spare_")
     total = sum(counts.values())
     if total == 0:
         print("slvt_share: FAIL: no standard cell")
@@ -41,7 +45,9 @@ def main() -> int:
     share = counts["SLVT"] / total
     detail = ", ".join(f"{name} {counts[name]} ({100.0 * counts[name] / total:.1f}%)" for name in ("SLVT", "LVT", "RVT", "other"))
     print(f"slvt_share: {'PASS' if share <= LIMIT else 'FAIL'}: SLVT {100.0 * share:.1f}% of {total} cells,"
-          f" limit {100.0 * LIMIT:.0f}% ({detail})")
+          f" limit {100.0 * LIMIT:.0f}% ({detail});"
+          f" without the {sum(spares.values())} spare cells SLVT {100.0 * (counts['SLVT'] - spares['SLVT']) / max(1, total - sum(spares.values())):.1f}%"
+          f" of {total - sum(spares.values())}")
     return 0 if share <= LIMIT else 1
 
 
