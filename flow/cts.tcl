@@ -719,6 +719,7 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 # corner. Slews are held 40% under the Liberty limit of 320 ps: a weak gate
 # left with 289 ps on a long net took the routed run of 9fc415d 51 ps over
 # setup, and routing pushed 23 pins over the limit.
+moc_hold_spares 1
 repair_design -slew_margin 40
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_passes 10
@@ -726,6 +727,7 @@ repair_timing -hold -hold_margin 10 -max_passes 10
 # legalize with padding
 moc_apply_padding
 detailed_placement
+moc_hold_spares 0
 # No optimize_mirroring: two builds of one commit first differed in it
 # (13,356 and 13,357 cells mirrored, one flop's orientation apart, every
 # figure before it equal). It flips cells on ties in an order taken from a

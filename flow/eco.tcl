@@ -342,6 +342,7 @@ if {$hold_misses || $electrical} {
   }
   set instances_before [llength [$block getInsts]]
   moc_apply_padding
+  moc_hold_spares 1
   global_route -start_incremental
   if {$electrical} {
     repair_design -slew_margin 20 -cap_margin 20
@@ -352,6 +353,7 @@ if {$hold_misses || $electrical} {
     repair_timing -hold -hold_margin $hold_target -max_passes 5
   }
   detailed_placement
+  moc_hold_spares 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

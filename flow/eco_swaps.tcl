@@ -47,7 +47,8 @@ proc swappable_cell {pin {flops 0}} {
   }
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[string match clock_* $name] || [regexp {^(ICG|DHL|DLL)} $master]} {
+  # spare cells keep their flavour (Architecture, 16)
+  if {[string match clock_* $name] || [string match spare_* $name] || [regexp {^(ICG|DHL|DLL)} $master]} {
     return NULL
   }
   if {!$flops && [regexp {^(SDF|DFF)} $master]} {

@@ -86,10 +86,12 @@ if {![regexp -line {^\s*(?:override\s+)?(?:export\s+)?DONT_USE_CELLS\s*=\s*(.*)$
 close $config
 set_dont_use $dont_use
 estimate_parasitics -global_routing
+moc_hold_spares 1
 repair_design -slew_margin 40
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 moc_apply_padding
 detailed_placement
+moc_hold_spares 0
 check_placement -verbose -report_file_name $reports/check_placement.json
 
 # the route that the detailed router follows, the trunk's from a route of its own
@@ -107,6 +109,7 @@ global_route -congestion_report_file $reports/congestion.rpt -congestion_iterati
 # repaired without margin.
 global_route -start_incremental
 estimate_parasitics -global_routing
+moc_hold_spares 1
 repair_design -slew_margin 40
 # Buffer removal is left out here: with it, this repair took the worst
 # slack from -115.6 to -331.2 ps, and from -143.5 to -229.9 ps with the
@@ -126,6 +129,7 @@ foreach net $trunk_nets {
 }
 moc_apply_padding
 detailed_placement
+moc_hold_spares 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
