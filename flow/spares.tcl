@@ -123,8 +123,10 @@ proc spare_origin {centre_x centre_y reach} {
 
 # The grid: as many columns and rows of about spare_pitch as fill the core
 # box, a centre at the middle of each cell of the grid, moved at most a third
-# of the pitch to a free origin; a centre with none (on a macro, a blocked
-# channel middle or the notch) gets no group.
+# of the pitch to a free origin. A centre with none (on a macro, a blocked
+# channel middle, a pin channel or the notch) is tried again last, up to half
+# the pitch away, and gets a group there only where no group stands within
+# half the pitch: the hole beside it, not a second group beside a neighbour.
 set spare_pitch [dbu 25.0]
 set columns [expr {max(1, round(double($core_right - $core_left) / $spare_pitch))}]
 set lines [expr {max(1, round(double($core_top - $core_bottom) / $spare_pitch))}]
@@ -164,18 +166,40 @@ if {$clock_net eq "NULL" || $scan_enable_net eq "NULL"} {
 set spare_report {}
 set spare_group 0
 set spare_dropped 0
-foreach centre $spare_centres {
+set spare_placed {}
+set spare_holes {}
+while {[llength $spare_centres]} {
+  set spare_centres [lassign $spare_centres centre]
   lassign $centre kind centre_x centre_y
-  set reach [expr {$kind eq "strip" ? [dbu [geometry macros ring channel_open_um]] : $spare_reach}]
+  set reach [dict get [list grid $spare_reach hole [expr {min($pitch_x, $pitch_y) / 2}] \
+    strip [dbu [geometry macros ring channel_open_um]]] $kind]
   set origin [spare_origin $centre_x $centre_y $reach]
+  if {$origin ne "" && $kind eq "hole"} {
+    lassign $origin x0 y0
+    foreach placed $spare_placed {
+      if {hypot([lindex $placed 0] - $x0, [lindex $placed 1] - $y0) < min($pitch_x, $pitch_y) / 2} {
+        set origin ""
+        break
+      }
+    }
+  }
   if {$origin eq ""} {
     if {$kind eq "strip"} {
       error "spares: no free place in the open strip at ([um $centre_x], [um $centre_y]) um"
     }
-    incr spare_dropped
+    if {$kind eq "grid"} {
+      lappend spare_holes [list hole $centre_x $centre_y]
+    } else {
+      incr spare_dropped
+    }
+    if {![llength $spare_centres]} {
+      set spare_centres $spare_holes
+      set spare_holes {}
+    }
     continue
   }
   lassign $origin x0 y0
+  lappend spare_placed $origin
   set prefix [format spare_%02d $spare_group]
   set tie_net [odb::dbNet_create $block ${prefix}_low]
   foreach member $spare_layout {
@@ -208,10 +232,15 @@ foreach centre $spare_centres {
   lappend spare_report [list $prefix $kind [um $centre_x] [um $centre_y] [um [expr {$x0 + $spare_width / 2}]] \
     [um [expr {$y0 + $spare_height / 2}]]]
   incr spare_group
+  if {![llength $spare_centres]} {
+    set spare_centres $spare_holes
+    set spare_holes {}
+  }
 }
 
 set stream [open $reports/spares.rpt w]
-puts $stream "spare groups: $spare_group ([llength [lsearch -all -index 1 $spare_report strip]] in the open strips),\
+puts $stream "spare groups: $spare_group ([llength [lsearch -all -index 1 $spare_report strip]] in the open strips,\
+  [llength [lsearch -all -index 1 $spare_report hole]] in holes of the grid),\
   [llength $spare_layout] cells a group with its tie, [expr {$spare_group * [llength $spare_layout]}] cells;\
   grid $columns x $lines at [format %.2f [um $pitch_x]] x [format %.2f [um $pitch_y]] um, $spare_dropped grid centres without a free place;\
   group [format %.3f [um $spare_width]] x [format %.3f [um $spare_height]] um"
