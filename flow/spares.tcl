@@ -1,6 +1,6 @@
 # Spare cells for a metal-only change, placed and fixed in the floorplan (Architecture, 16; DR-29, DR-31)
 
-# A group: its gates, two scan flops and one tie cell, all LVT, named spare_<group>_<cell><n>.
+# A group: its gates, two scan flops and one tie cell, all LVT, named spare_<group>_<cell>_<n> and spare_<group>_tielo.
 set spare_flavour _ASAP7_75t_L
 set spare_kinds {
   sdfh SDFHx1 2  xnor2 XNOR2xp5 2  ao22 AO22x1 2  aoi22 AOI22xp5 2  buf BUFx2 2
@@ -204,7 +204,7 @@ while {[llength $spare_centres]} {
   set tie_net [odb::dbNet_create $block ${prefix}_low]
   foreach member $spare_layout {
     lassign $member cell master n offset row
-    set name [expr {$cell eq "tielo" ? "${prefix}_tielo" : "${prefix}_$cell$n"}]
+    set name [expr {$cell eq "tielo" ? "${prefix}_tielo" : "${prefix}_${cell}_$n"}]
     set inst [odb::dbInst_create $block $master $name]
     set y [expr {$y0 + $row * $row_height}]
     set x [expr {$x0 + $offset}]
