@@ -183,6 +183,7 @@ ODBPY = $(OPENROAD) -python -no_init -no_splash
 check-place: place
 	$(ODBPY) scripts/check_floorplan.py --floorplan $(MOC_BUILD)/2_floorplan.odb \
 	  --chains $(MOC_BUILD)/reports/place/scan_chains.csv $(MOC_BUILD)/3_place.odb
+	$(ODBPY) scripts/check_spares.py --floorplan $(MOC_BUILD)/2_floorplan.odb $(MOC_BUILD)/3_place.odb
 	$(ODBPY) scripts/check_rules.py $(MOC_BUILD)/3_place.odb
 
 # four-state reset check (Icarus)

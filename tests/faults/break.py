@@ -138,10 +138,65 @@ def chain(block: odb.dbBlock) -> str:
     return f"scan input of {target.getName()} disconnected"
 
 
+def spare_groups(block: odb.dbBlock) -> dict[str, list[odb.dbInst]]:
+    """Spare cells by group number."""
+    groups: dict[str, list[odb.dbInst]] = {}
+    for inst in block.getInsts():
+        parts = inst.getName().split("_")
+        if parts[0] == "spare" and len(parts) > 2:
+            groups.setdefault(parts[1], []).append(inst)
+    if not groups:
+        raise Refused("no spare cell")
+    return groups
+
+
+def spare_group(block: odb.dbBlock) -> str:
+    """Remove the middle spare group, its tie net with it."""
+    groups = spare_groups(block)
+    group = sorted(groups)[len(groups) // 2]
+    nets = {iterm.getNet().getName() for inst in groups[group] for iterm in inst.getITerms()
+            if iterm.getNet() is not None and iterm.getNet().getName().startswith(f"spare_{group}_")}
+    for inst in groups[group]:
+        odb.dbInst_destroy(inst)
+    for name in nets:
+        odb.dbNet_destroy(block.findNet(name))
+    return f"spare group {group} removed ({len(groups[group])} cells)"
+
+
+def spare_cell(block: odb.dbBlock) -> str:
+    """Delete one gate of the first spare group."""
+    groups = spare_groups(block)
+    inst = sorted((inst for inst in groups[sorted(groups)[0]] if "_nand2_" in inst.getName()),
+                  key=lambda inst: inst.getName())[-1]
+    name = inst.getName()
+    odb.dbInst_destroy(inst)
+    return f"spare cell {name} deleted"
+
+
+def spare_unfixed(block: odb.dbBlock) -> str:
+    """Let one spare flop be moved by legalization."""
+    groups = spare_groups(block)
+    inst = next(inst for inst in groups[sorted(groups)[-1]] if "_sdfh_" in inst.getName())
+    inst.setPlacementStatus("PLACED")
+    return f"spare cell {inst.getName()} unfixed (PLACED)"
+
+
+def spare_tie(block: odb.dbBlock) -> str:
+    """Move the tie of the first spare group 5 um east, still fixed, as the tie split did (DR-33)."""
+    groups = spare_groups(block)
+    tie = next(inst for inst in groups[sorted(groups)[0]] if inst.getName().endswith("_tielo"))
+    x, y = tie.getLocation()
+    tie.setPlacementStatus("PLACED")
+    tie.setLocation(x + 5000, y)
+    tie.setPlacementStatus("FIRM")
+    return f"spare tie {tie.getName()} moved 5 um east"
+
+
 def main() -> int:
     """Read, break, write."""
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("fault", choices=["padding", "reserved", "trunk", "macro", "pin", "notch", "chain"])
+    parser.add_argument("fault", choices=["padding", "reserved", "trunk", "macro", "pin", "notch", "chain",
+                                          "spare_group", "spare_cell", "spare_unfixed", "spare_tie"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--geometry", default="flow/geometry.json")
@@ -169,6 +224,14 @@ def main() -> int:
             done = pin(block)
         elif args.fault == "notch":
             done = notch(block)
+        elif args.fault == "spare_group":
+            done = spare_group(block)
+        elif args.fault == "spare_cell":
+            done = spare_cell(block)
+        elif args.fault == "spare_unfixed":
+            done = spare_unfixed(block)
+        elif args.fault == "spare_tie":
+            done = spare_tie(block)
         else:
             done = chain(block)
     except Refused as error:

@@ -52,6 +52,7 @@ expect_pass placed_padding scripts/check_rules.py "$placed" "rule padding"
 expect_pass placed_reserved scripts/check_rules.py "$placed" "rule reserved_m7"
 expect_pass routed_trunk scripts/check_rules.py "$routed" "rule clock_trunk"
 expect_pass placed_floorplan scripts/check_floorplan.py "$placed" "FLOORPLAN"
+expect_pass placed_spares scripts/check_spares.py "$placed" "SPARES"
 
 run_fault padding "$placed" scripts/check_rules.py "rule padding"
 run_fault reserved "$placed" scripts/check_rules.py "rule reserved_m7"
@@ -60,6 +61,10 @@ run_fault macro "$placed" scripts/check_floorplan.py "check macros"
 run_fault pin "$placed" scripts/check_floorplan.py "check pin_sides"
 run_fault notch "$placed" scripts/check_floorplan.py "check notch_empty"
 run_fault chain "$placed" scripts/check_floorplan.py "check scan_chains"
+run_fault spare_group "$placed" scripts/check_spares.py "check spare_groups"
+run_fault spare_cell "$placed" scripts/check_spares.py "check spare_cells"
+run_fault spare_unfixed "$placed" scripts/check_spares.py "check spare_placement"
+run_fault spare_tie "$placed" scripts/check_spares.py "check spare_placement"
 
 if [[ $missed -ne 0 ]]; then
   echo "FAULTS MISSED"
