@@ -149,7 +149,7 @@ def main() -> int:
             sys.exit(f"clock_report: {arguments.clock} rises at {len(pins)} of {expected} sinks at {corner}")
 
     print(f"Clock {arguments.clock} of {arguments.database}, parasitics from {source}")
-    print(f"{'corner':8}{'sinks':>7}{'macro pins':>12}{'earliest ps':>13}{'latest ps':>11}{'skew ps':>9}")
+    print(f"{'corner':8}{'sinks':>7}{'macro pins':>12}{'spare flops':>13}{'earliest ps':>13}{'latest ps':>11}{'skew ps':>9}")
     missed = []
     for corner in sorted(arrivals):
         pins = arrivals[corner]
@@ -157,7 +157,9 @@ def main() -> int:
         latest = max(pins, key=pins.get)
         skew = pins[latest] - pins[earliest]
         macros = sum(1 for pin in pins if kinds[pin].startswith("fake"))
-        print(f"{corner:8}{len(pins):>7}{macros:>12}{pins[earliest]:>13.1f}{pins[latest]:>11.1f}{skew:>9.1f}")
+        # spare flops (Architecture, 16) are sinks like any other and counted apart
+        spares = sum(1 for pin in pins if pin.startswith("spare_"))
+        print(f"{corner:8}{len(pins):>7}{macros:>12}{spares:>13}{pins[earliest]:>13.1f}{pins[latest]:>11.1f}{skew:>9.1f}")
         if pins[latest] > INSERTION_LIMIT_PS:
             missed.append(f"{corner}: insertion {pins[latest]:.1f} ps at {latest} over {INSERTION_LIMIT_PS:.0f}")
         if skew > SKEW_LIMIT_PS:
