@@ -86,9 +86,10 @@ proc moc_apply_padding {} {
 }
 
 # Spare cells (Architecture, 16) stay as the floorplan placed them: no repair,
-# buffer removal or swap may touch them or their tie nets. The hold is taken
-# off again after each repair, since the chain stitch, the scan enable tree and
-# the clock tree connect the spare flops' pins, which a held cell refuses.
+# buffer removal or swap may touch the spare gates, ties or tie nets. The
+# spare flops are not held: repair buffers the scan enable and chain nets they
+# load, which a held load refuses, and the synthesis list already bars every
+# scan flop master from repair. The hold is taken off again after each repair.
 proc moc_spare_insts {} {
   lmap inst [[ord::get_db_block] getInsts] {
     if {![string match spare_* [$inst getName]]} continue
@@ -98,6 +99,7 @@ proc moc_spare_insts {} {
 proc moc_hold_spares {hold} {
   set count 0
   foreach inst [moc_spare_insts] {
+    if {[[$inst getMaster] findMTerm SI] ne "NULL"} continue
     $inst setDoNotTouch $hold
     if {[string match *_tielo [$inst getName]]} {
       foreach iterm [$inst getITerms] {

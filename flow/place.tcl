@@ -135,7 +135,7 @@ foreach cap $caps {
 step "global placement"
 set padded_masters [moc_apply_padding]
 set spare_cells [moc_hold_spares 1]
-puts "place: $spare_cells spare cells held"
+puts "place: $spare_cells spare gates and ties held"
 remove_buffers
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 foreach blockage $density_blockages {
