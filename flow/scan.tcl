@@ -163,6 +163,15 @@ proc moc_scan_flops {} {
   return $flops
 }
 
+# net on a flop's QN; a spare flop's QN is open until its chain gets a net
+proc moc_scan_out_net {inst} {
+  set iterm [$inst findITerm QN]
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_qn"]
+  }
+  return [$iterm getNet]
+}
+
 # instance centre
 proc moc_centre {inst} {
   set box [$inst getBBox]
@@ -327,7 +336,7 @@ proc moc_scan_stitch {report} {
     set previous $first
     foreach flop [lrange $order 1 end] {
       set inst [lindex $flop 0]
-      [$inst findITerm SI] connect [[$previous findITerm QN] getNet]
+      [$inst findITerm SI] connect [moc_scan_out_net $previous]
       set previous $inst
     }
     set out_bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -336,7 +345,7 @@ proc moc_scan_stitch {report} {
     if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
       odb::dbNet_destroy $old
     }
-    $out_bterm connect [[$previous findITerm QN] getNet]
+    $out_bterm connect [moc_scan_out_net $previous]
 
     set position 0
     foreach flop $order {
