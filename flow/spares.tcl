@@ -8,8 +8,11 @@ set spare_kinds {
 }
 set spare_rows_per_group 4
 
-# Every spare is stacked in the rows of its group with one free site after it, so
-# that the padded classes (flops, four-input cells) keep a free site each side.
+# Every spare is stacked in the rows of its group with one free site after it;
+# a cell of a padded class (flops, four-input cells, from the Liberty as
+# flow/padding.tcl reads it) also keeps its own padding site each side.
+source [file join [file dirname [info script]] padding.tcl]
+set spare_padded [moc_liberty_classes]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set spare_members [list [list tielo [$db findMaster TIELOx1$spare_flavour] 0]]
@@ -26,9 +29,11 @@ set spare_row_widths [lrepeat $spare_rows_per_group $site_width]
 set spare_layout {}
 foreach member [lsort -integer -decreasing -command {apply {{a b} {
     expr {[[lindex $a 1] getWidth] - [[lindex $b 1] getWidth]}}}} $spare_members] {
+  set master [lindex $member 1]
+  set pad [expr {[dict exists $spare_padded [$master getName]] ? $site_width : 0}]
   set row [lsearch -exact -integer $spare_row_widths [tcl::mathfunc::min {*}$spare_row_widths]]
-  lappend spare_layout [list {*}$member [lindex $spare_row_widths $row] $row]
-  lset spare_row_widths $row [expr {[lindex $spare_row_widths $row] + [[lindex $member 1] getWidth] + $site_width}]
+  lappend spare_layout [list {*}$member [expr {[lindex $spare_row_widths $row] + $pad}] $row]
+  lset spare_row_widths $row [expr {[lindex $spare_row_widths $row] + [$master getWidth] + 2 * $pad + $site_width}]
 }
 set spare_width [tcl::mathfunc::max {*}$spare_row_widths]
 set spare_height [expr {$spare_rows_per_group * $row_height}]
