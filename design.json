@@ -12,6 +12,8 @@
     "rtl/moc_xbus.sv",
     "rtl/moc_pack.sv",
     "rtl/moc_clock_gate.sv",
+    "rtl/moc_select_buffer.sv",
+    "rtl/moc_head_select.sv",
     "rtl/moc_ring_select.sv",
     "rtl/moc_ring.sv",
     "rtl/moc_sram_stage.sv",

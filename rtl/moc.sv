@@ -283,6 +283,7 @@ module moc
   moc_xbus u_xbus (
     .clk           (clk),
     .rst_tree_n    (rst_tree_n),
+    .scan_en       (scan_en),
     .record_push   (record_push),
     .record_data   (record_data),
     .record_vld    (record_vld),

@@ -3,14 +3,16 @@
 // Record beats cross from the receiver through a middle register into six
 // storage entries, and the packer reads the oldest entry through the read
 // multiplexer; with the receiver's port register these make the RQ_BEATS
-// beats of the record queue. The receiver's credits cover the middle register
-// and the queue, so nothing here stalls, and a popped entry returns its credit
-// in the next cycle.
+// beats of the record queue. The read multiplexer is split into slices of the
+// head, each with its own copy of the read pointer (moc_head_select). The
+// receiver's credits cover the middle register and the queue, so nothing here
+// stalls, and a popped entry returns its credit in the next cycle.
 module moc_xbus
   import moc_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst_tree_n,
+  input  logic                   scan_en,
 
   // record beats from the receiver
   input  logic                   record_push,
@@ -97,9 +99,46 @@ module moc_xbus
     end
   end
 
-  // queue head
+  // Queue head, by slices: each slice selects its bits of the entries with its
+  // own one-hot copy of store_read (Architecture, 16), the last slice taking
+  // the remainder. store_read itself is left for the copies' check.
+  localparam int SLICE_W = ENTRY_W / HEAD_SLICES;
+
+  logic [ENTRY_W-1:0]                head_entry;
+  logic [HEAD_SLICES-1:0][STORE-1:0] head_pointer;
+
+  for (genvar s = 0; s < HEAD_SLICES; s++) begin : g_head
+    localparam int LSB = s * SLICE_W;
+    localparam int WIDTH = (s == HEAD_SLICES - 1) ? ENTRY_W - LSB : SLICE_W;
+    logic [STORE-1:0][WIDTH-1:0] entries;
+
+    for (genvar e = 0; e < STORE; e++) begin : g_entry
+      assign entries[e] = store_mem[e][LSB +: WIDTH];
+    end
+
+    moc_head_select #(.WIDTH(WIDTH)) u_select (
+      .clk        (clk),
+      .rst_leaf_n (rst_leaf_n),
+      .scan_en    (scan_en),
+      .head_pop   (head_pop),
+      .entries    (entries),
+      .head       (head_entry[LSB +: WIDTH]),
+      .pointer    (head_pointer[s])
+    );
+  end
+
   assign head_valid = (store_count != 3'd0);
-  assign {head_data, head_vld, head_vertex, head_last, head_seq} = store_mem[store_read];
+  assign {head_data, head_vld, head_vertex, head_last, head_seq} = head_entry;
+
+  // every copy holds the one-hot of store_read
+  always_ff @(posedge clk) begin
+    if (rst_leaf_n) begin
+      for (int s = 0; s < HEAD_SLICES; s++) begin
+        assert (head_pointer[s] == STORE'(1) << store_read)
+          else $error("moc_xbus: head select copy %0d differs from the read pointer", s);
+      end
+    end
+  end
 
   // credit return
   always_ff @(posedge clk) begin

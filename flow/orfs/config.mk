@@ -48,6 +48,8 @@ export MOC_CLOCK_GATE_TEST_ENABLE = SE
 export MOC_CLOCK_GATE_MIN_FLOPS = 16
 # the macro clock gates of the RTL (moc_clock_gate), mapped to the same cell
 export MOC_CLOCK_GATE_MAP = flow/orfs/clock_gate_map.v
+# the record-head select buffers of the RTL (moc_select_buffer), each one kit buffer
+export MOC_SELECT_BUFFER_MAP = flow/orfs/select_buffer_map.v
 
 # The platform sets this list with '=', so only an override survives it. The
 # additions: DFFHQx4 has no scan twin, no flop with an asynchronous reset may

@@ -13,6 +13,15 @@ techmap -map $::env(MOC_CLOCK_GATE_MAP) t:moc_clock_gate
 hierarchy -top $::env(DESIGN_NAME)
 select -assert-none t:moc_clock_gate*
 
+# Record-head select buffers (Architecture, 16; DR-30): each moc_select_buffer
+# becomes one kit buffer under the instance's own name, as the clock gates do,
+# so that every select bit of a pointer copy reaches its slice through exactly
+# one buffer.
+chtype -set moc_select_buffer t:moc_select_buffer*
+techmap -map $::env(MOC_SELECT_BUFFER_MAP) t:moc_select_buffer
+hierarchy -top $::env(DESIGN_NAME)
+select -assert-none t:moc_select_buffer*
+
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 
 # coarse synthesis, then keep every unit as a module
@@ -60,6 +69,11 @@ setundef -zero
 # Requirements, 6; their path from the macros' read data to the record
 # register is not the ring's critical one (the select net was).
 log_cmd abc {*}$abc_args -dont_use *_ASAP7_75t_SL moc_ring_select*
+# The record-head select modules without ABC's buffering and resizing passes:
+# each select net has its one designed buffer (DR-30), and ABC's buffer pass
+# would put a second level behind it.
+set head_script "+&get,-n;&st;&dch;&nf;&put"
+log_cmd abc {*}[lreplace $abc_args 0 1 -script $head_script] moc_head_select*
 log_cmd abc {*}$abc_args
 splitnets
 opt_clean -purge

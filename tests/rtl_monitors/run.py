@@ -25,6 +25,8 @@ fault, and runs the workload on each:
 * bit 1 of bank 3's rank held at 0 in the packer's bank-valid compare;
 * q_valid held high in rewrite's remap read clock enables;
 * the done flag of each lookup held low in those enables.
+* the record-head select copy of slice 4 missing the pop that leaves entry 2
+  (moc_xbus's assertion that every copy is the one-hot of the read pointer).
 
 A copy passes only when the workload stops on the expected message, from the
 expected instance, before BENCH PASS.
@@ -46,7 +48,9 @@ MONITOR = [HERE / "moc_gate_monitor.sv", HERE / "moc_gate_monitor_bind.sv",
            HERE / "moc_remap_read_monitor.sv", HERE / "moc_remap_read_monitor_bind.sv"]
 BUILD_TIMEOUT_S = 600
 RUN_TIMEOUT_S = 120
-GATE_COUNT = 24
+# the 24 macro clock gates and one gate per record-head select copy (moc_pkg's HEAD_SLICES)
+HEAD_SLICES = re.search(r"localparam int HEAD_SLICES = (\d+);", (ROOT / "rtl" / "moc_pkg.sv").read_text())
+GATE_COUNT = 24 + int(HEAD_SLICES.group(1)) if HEAD_SLICES else None
 MONITOR_RE = re.compile(r"^GATE_MONITOR (?P<scope>\S+) judged=(?P<judged>\d+)$")
 PACK_RE = re.compile(r"^PACK_MONITOR (?P<scope>\S+) judged=(?P<judged>\d+)$")
 REMAP_READ_RE = re.compile(r"^REMAP_READ_MONITOR (?P<scope>\S+) judged=(?P<judged>\d+)$")
@@ -55,6 +59,7 @@ GATE_LOW_MESSAGE = "moc_gate_monitor: gclk rose while clk is low"
 PACK_MESSAGE = "moc_pack_monitor: a write group loads"
 REMAP_READ_MESSAGE = "moc_remap_read_monitor: remap read clock enable"
 KEPT_MESSAGE = "moc_rewrite: a looked-up vertex is not marked kept in the remap"
+COPY_MESSAGE = "moc_xbus: head select copy 4 differs from the read pointer"
 
 # the gate copy takes a fault by parameter: 1 holds the latched enable high, 2 the latch input, 3 inverts clk
 # at the AND
@@ -97,6 +102,9 @@ BREAKS = [
      [("rtl/moc_rewrite.sv", "(q_valid && !q_done[i] && (int'(q_bank[i]) == b))",
        "(q_valid && 1'b1 && (int'(q_bank[i]) == b))")],
      REMAP_READ_MESSAGE, r"\.u_rewrite\.u_remap_read_monitor"),
+    ("record-head select copy 4 missing the pop that leaves entry 2",
+     [("rtl/moc_xbus.sv", ".head_pop   (head_pop),", ".head_pop   (head_pop && !(s == 4 && store_read == 3'd2)),")],
+     COPY_MESSAGE, r"\.u_xbus\b"),
 ]
 
 
@@ -221,6 +229,8 @@ def main() -> None:
     args = parser.parse_args()
     start = time.monotonic()
     design = json.loads((ROOT / "design.json").read_text())
+    if GATE_COUNT is None:
+        fail("no HEAD_SLICES in rtl/moc_pkg.sv")
     work = args.work.resolve()
     check_rtl(design, work / "rtl", args.threads)
     for index in range(len(BREAKS)):
