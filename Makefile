@@ -202,10 +202,13 @@ rtl-monitors:
 latency:
 	$(PYTHON) tests/latency/run_latency.py --work build/latency --threads 4
 
-# port traces of every bench run, release 1.1 (5a6ae30) against the working tree, and the compare's self-test
+# port traces of every bench run against the working tree, and the compare's self-test: the eleven runs of
+# release 1.1 (5a6ae30), then all twelve of release 1.4's patched copy (8942f18 with its patch at fuzz 0)
 trace-compare:
-	mkdir -p build/trace/compare
+	mkdir -p build/trace/compare build/trace/compare-1.4
 	$(PYTHON) tests/trace/run_traces.py --ref 5a6ae30 --work build/trace/compare --threads 4
+	$(PYTHON) tests/trace/run_traces.py --ref 8942f18 --ref-patch eco/release-1.4.patch \
+	  --work build/trace/compare-1.4 --threads 4
 
 # enable rate of every macro clock gate on the workload run, by pin class
 enable-rates:

@@ -4,7 +4,11 @@
 Builds the top-level bench of design.json with Verilator and a probe bound
 into moc (moc_trace_probe.sv) for two RTL trees: a reference commit, whose
 rtl/ and design.json are extracted with git archive into the work folder,
-and a new tree, by default this working tree's rtl/ and design.json. Both
+and a new tree, by default this working tree's rtl/ and design.json. With
+--ref-patch, the reference is a patched copy: the commit's rtl/, design.json,
+the patch and every file it names are extracted, and the patch (a path in the
+commit) is applied with GNU patch -p1 at fuzz 0, failing on any offset, fuzz,
+rejected or already applied hunk. Both
 builds use the working tree's bench (tb/) and cases (tests/cases), so only
 the RTL differs. Every bench run of the reference's design.json runs on both
 builds, at most four at a time (a run that only the new design.json lists
@@ -291,13 +295,14 @@ def self_test(trace: Path, ports: dict[str, str], port: str | None, work: Path) 
     return False, f"no output port among {choices} changes value in {trace}"
 
 
-def extract(commit: str, dest: Path) -> None:
-    """rtl/ and design.json of a commit, by git archive."""
+def extract(commit: str, dest: Path, extra: list[str] | None = None) -> None:
+    """rtl/ and design.json of a commit, and any extra paths, by git archive."""
     if dest.exists():
         shutil.rmtree(dest)
     dest.mkdir(parents=True)
     try:
-        result = subprocess.run(["git", "-C", str(REPO), "archive", commit, "rtl", "design.json"],
+        result = subprocess.run(["git", "-C", str(REPO), "archive", commit, "rtl", "design.json",
+                                 *sorted(set(extra or []) - {"design.json"})],
                                 capture_output=True, timeout=120)
     except subprocess.TimeoutExpired as error:
         raise CheckError(f"git archive {commit} timed out") from error
@@ -305,6 +310,42 @@ def extract(commit: str, dest: Path) -> None:
         raise CheckError(f"git archive {commit}: {result.stderr.decode().strip()}")
     with tarfile.open(fileobj=io.BytesIO(result.stdout)) as archive:
         archive.extractall(dest, filter="data")
+
+
+CLEAN_PATCH = re.compile(r"^(patching file \S+|checking file \S+)$")
+
+
+def patched_paths(commit: str, patch: str) -> list[str]:
+    """The files that a patch in a commit names, as paths from the repository root."""
+    result = subprocess.run(["git", "-C", str(REPO), "show", f"{commit}:{patch}"], capture_output=True, timeout=120)
+    if result.returncode != 0:
+        raise CheckError(f"no {patch} in {commit}: {result.stderr.decode().strip()}")
+    paths = re.findall(r"^\+\+\+ b/(\S+)", result.stdout.decode(), flags=re.M)
+    if not paths:
+        raise CheckError(f"{commit}:{patch} names no file")
+    # files that the patch creates are not in the commit
+    listed = subprocess.run(["git", "-C", str(REPO), "ls-tree", "-r", "--name-only", commit, "--", *paths],
+                            capture_output=True, text=True, timeout=120)
+    if listed.returncode != 0:
+        raise CheckError(f"git ls-tree {commit}: {listed.stderr.strip()}")
+    return listed.stdout.split()
+
+
+def apply_patch(dest: Path, patch: str) -> int:
+    """Apply a patch of the extracted tree at fuzz 0; returns the number of files patched."""
+    if shutil.which("patch") is None:
+        raise CheckError("GNU patch not found")
+    for dry in (True, False):
+        command = ["patch", "-p1", "-F0", "-N", "--no-backup-if-mismatch", "-r", "-", "-i", str(dest / patch)]
+        if dry:
+            command.insert(1, "--dry-run")
+        result = subprocess.run(command, cwd=dest, capture_output=True, text=True, timeout=120)
+        output = (result.stdout + result.stderr).splitlines()
+        unclean = [line for line in output if not CLEAN_PATCH.match(line)]
+        if result.returncode != 0 or unclean:
+            raise CheckError(f"{patch} does not apply cleanly at fuzz 0 (exit {result.returncode}): "
+                             + "; ".join(unclean[:5]))
+    return len(output)
 
 
 def bench_note(commit: str) -> str:
@@ -319,6 +360,8 @@ def main() -> int:
     """Build both trees, run and compare, print one line a run and the verdict."""
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--ref", default="5a6ae30", help="reference commit (default 5a6ae30, release 1.1)")
+    parser.add_argument("--ref-patch", metavar="PATH",
+                        help="a patch in the reference commit (path from its root), applied to its extracted tree")
     parser.add_argument("--new", type=Path, default=REPO,
                         help="tree holding the new rtl/ and design.json (default: this working tree)")
     parser.add_argument("--work", type=Path, default=REPO / "build" / "trace" / "compare", help="work folder")
@@ -354,7 +397,14 @@ def checks(args: argparse.Namespace, prefix: str) -> int:
         print(f"SELF-TEST {'PASS' if ok else 'FAIL'}: {message}")
         return 0 if ok else 1
 
-    extract(args.ref, ref_root)
+    reference = args.ref
+    if args.ref_patch:
+        extract(args.ref, ref_root, [args.ref_patch] + patched_paths(args.ref, args.ref_patch))
+        count = apply_patch(ref_root, args.ref_patch)
+        reference = f"{args.ref} with {args.ref_patch}"
+        print(f"ref: {args.ref_patch} of {args.ref} applied at fuzz 0 to {count} files")
+    else:
+        extract(args.ref, ref_root)
     ref_design = read_design(ref_root)
     ref_ports = top_ports(ref_root, ref_design)
     print(bench_note(args.ref))
@@ -368,10 +418,10 @@ def checks(args: argparse.Namespace, prefix: str) -> int:
     plusargs = list(ref_design["bench"]["plusargs"])
     missing = [p for p in plusargs if p not in run_design["bench"]["plusargs"]]
     if missing:
-        raise CheckError(f"bench runs of {args.ref} missing from the new design.json: {missing}")
+        raise CheckError(f"bench runs of {reference} missing from the new design.json: {missing}")
     left_out = [p for p in run_design["bench"]["plusargs"] if p not in plusargs]
     if left_out:
-        print(f"runs not in {args.ref}'s design.json, left out: {' '.join(left_out)}")
+        print(f"runs not in {reference}'s design.json, left out: {' '.join(left_out)}")
     if args.self_test and not args.only:
         args.only = ["workload"]
     if args.only:
@@ -386,7 +436,7 @@ def checks(args: argparse.Namespace, prefix: str) -> int:
     threads = max(1, args.threads // len(trees))
     for tag, (root, _, _) in trees.items():
         (work / tag).mkdir(parents=True, exist_ok=True)
-        print(f"{tag}: rtl/ and design.json of {args.ref if tag == 'ref' else root}")
+        print(f"{tag}: rtl/ and design.json of {reference if tag == 'ref' else root}")
     with ThreadPoolExecutor(max_workers=len(trees)) as pool:
         futures = {tag: pool.submit(build, root, design, work / tag, threads, TRACE_PROBE)
                    for tag, (root, design, _) in trees.items()}
