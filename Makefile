@@ -18,7 +18,7 @@ STAGE = $(PYTHON) flow/stage.py
 RTL = rtl/moc_pkg.sv $(filter-out rtl/moc_pkg.sv,$(wildcard rtl/moc*.sv))
 TECH = flow/setup.tcl flow/geometry.json flow/padding.tcl
 
-.PHONY: trunk-windows gate-enables-fault gate-assert rtl-monitors all test model cases bench macros synth floorplan place early-synth early-place check-place faults xcheck latency trace-compare enable-rates scan-flush cts grt drt finish eco views check-views views-commit check-routed routed-report signoff ir-spec ir-split clean
+.PHONY: select-levels group-paths trunk-windows gate-enables-fault gate-assert rtl-monitors all test model cases bench macros synth floorplan place early-synth early-place check-place faults xcheck latency trace-compare enable-rates scan-flush cts grt drt finish eco views check-views views-commit check-routed routed-report signoff ir-spec ir-split clean
 
 all: place
 
@@ -185,6 +185,17 @@ check-place: place
 	  --chains $(MOC_BUILD)/reports/place/scan_chains.csv $(MOC_BUILD)/3_place.odb
 	$(ODBPY) scripts/check_spares.py --floorplan $(MOC_BUILD)/2_floorplan.odb $(MOC_BUILD)/3_place.odb
 	$(ODBPY) scripts/check_rules.py $(MOC_BUILD)/3_place.odb
+	$(ODBPY) scripts/check_head_select.py $(MOC_BUILD)/3_place.odb
+
+# record-head select copies of any stage database (DB=...; BEFORE_PLACE=1 for 2_floorplan.odb): one buffer
+# level a select net, no merge, each copy by its slice (Architecture, 16; DR-30)
+DB ?= $(MOC_BUILD)/3_place.odb
+select-levels:
+	$(ODBPY) scripts/check_head_select.py $(if $(BEFORE_PLACE),--before-place) $(DB)
+
+# worst setup path of each endpoint register group at SS, func, and the pop path (DR-32), on any stage database
+group-paths:
+	DB=$(DB) $(OPENROAD) -no_init -no_splash -threads $(BE_THREADS) -exit scripts/group_paths.tcl
 
 # four-state reset check (Icarus)
 xcheck:

@@ -721,7 +721,9 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 # setup, and routing pushed 23 pins over the limit.
 moc_hold_spares 1
 repair_design -slew_margin 40
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+# No pin swaps: the resizer's pin swap reconnects loads of a dont_touch net,
+# the record-head select nets, and stops the run (ODB-0372).
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_pin_swap
 repair_timing -hold -hold_margin 10 -max_passes 10
 
 # legalize with padding

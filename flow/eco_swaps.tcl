@@ -45,6 +45,10 @@ proc swappable_cell {pin {flops 0}} {
   if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
     return NULL
   }
+  # a cell kept from repair (the record-head select buffers, DR-30) keeps its master
+  if {[$inst isDoNotTouch]} {
+    return NULL
+  }
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   # spare cells keep their flavour (Architecture, 16)

@@ -88,7 +88,9 @@ set_dont_use $dont_use
 estimate_parasitics -global_routing
 moc_hold_spares 1
 repair_design -slew_margin 40
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+# No pin swaps: the resizer's pin swap reconnects loads of a dont_touch net,
+# the record-head select nets, and stops the run (ODB-0372).
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_pin_swap
 moc_apply_padding
 detailed_placement
 moc_hold_spares 0
@@ -114,7 +116,9 @@ repair_design -slew_margin 40
 # Buffer removal is left out here: with it, this repair took the worst
 # slack from -115.6 to -331.2 ps, and from -143.5 to -229.9 ps with the
 # slew margin.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+# No pin swaps: the resizer's pin swap reconnects loads of a dont_touch net,
+# the record-head select nets, and stops the run (ODB-0372).
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin 0 -max_passes 5
 # the trunk's cells stay where its guides reach them
 set locked {}

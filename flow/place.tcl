@@ -130,6 +130,26 @@ foreach cap $caps {
   lappend density_blockages $blockage
 }
 
+# Record-head select copies (Architecture, 16; DR-30): every select buffer
+# and its select net are kept from buffer removal and from every repair of
+# this and the later stages, so that each select bit of a copy reaches its
+# slice's gates through exactly one buffer, the one synthesis mapped.
+set head_kept 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_xbus/g_head\\\[[0-9]+\\\]\.u_select/g_select\\\[[0-9]+\\\]\.u_buffer$} [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  incr head_kept
+}
+puts "place: $head_kept record-head select buffers and their select nets kept from repair"
+if {$head_kept == 0} {
+  error "place: no record-head select buffer"
+}
+
 # Global placement pads every cell by a site each side, since it cannot pad
 # by master; the detailed placer pads the Liberty classes alone.
 step "global placement"
@@ -322,6 +342,58 @@ foreach {west east} $ring_banks {
   incr pair
 }
 
+# Record-head select copies (Architecture, 16): each slice's copy of the read
+# pointer, its flops, clock gate and select buffers, goes to the centre of the
+# slice's select cells, where its select nets end; legalization below finds
+# it sites there. Global placement puts the copy by its few other pins, the
+# pop and the clock, and lets the six select nets run long.
+set head_slices {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_xbus/g_head\\\[([0-9]+)\\\]\.u_select/(.*)$} [$inst getName] -> slice rest]} continue
+  set kind select
+  foreach {pattern name} {{^pointer_n\\\[} flop {^u_gate$} gate {^g_select\\\[[0-9]+\\\]\.u_buffer$} buffer} {
+    if {[regexp $pattern $rest]} {
+      set kind $name
+    }
+  }
+  dict lappend head_slices $slice [list $kind $inst]
+}
+set head_moved 0
+foreach slice [lsort -integer [dict keys $head_slices]] {
+  set copy_cells {}
+  set kinds {flop 0 gate 0 buffer 0}
+  set xs 0.0
+  set ys 0.0
+  set count 0
+  foreach entry [dict get $head_slices $slice] {
+    lassign $entry kind inst
+    if {$kind ne "select"} {
+      lappend copy_cells $inst
+      dict incr kinds $kind
+      continue
+    }
+    set box [$inst getBBox]
+    set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+    set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0 || [dict get $kinds gate] != 1 || [dict get $kinds flop] == 0
+      || [dict get $kinds flop] != [dict get $kinds buffer]} {
+    error "place: record-head slice $slice has $count select cells and copy cells $kinds, one gate and a buffer a flop expected"
+  }
+  set x [expr {round($xs / $count)}]
+  set y [expr {round($ys / $count)}]
+  foreach inst $copy_cells {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  }
+  incr head_moved
+  puts "place: record-head slice $slice: copy of [llength $copy_cells] cells to the centre of its $count select cells, ([format %.1f [um $x]], [format %.1f [um $y]]) um"
+}
+if {$head_moved == 0} {
+  error "place: no record-head select slice"
+}
+
 # scan chains and port buffers
 step "scan stitch"
 moc_hold_spares 0
@@ -339,7 +411,9 @@ moc_apply_padding
 detailed_placement
 step "repair timing"
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_passes 10
+# No pin swaps: the resizer's pin swap reconnects loads of a dont_touch net,
+# the record-head select nets, and stops the run (ODB-0372).
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_pin_swap
 moc_apply_padding
 detailed_placement
 moc_hold_spares 0

@@ -1,10 +1,11 @@
-"""Copy of a database with one deliberate fault for the rule and floorplan checks (run with openroad -python)."""
+"""Copy of a database with one deliberate fault for the rule, floorplan and head select checks (run with openroad -python)."""
 
 from __future__ import annotations
 
 import argparse
 import json
 import os
+import re
 import sys
 from pathlib import Path
 
@@ -190,13 +191,84 @@ def spare_tie(block: odb.dbBlock) -> str:
     tie.setLocation(x + 5000, y)
     tie.setPlacementStatus("FIRM")
     return f"spare tie {tie.getName()} moved 5 um east"
+SELECT_BUFFER = re.compile(r"^u_xbus[./]g_head\\?\[(\d+)\\?\][./]u_select[./]g_select\\?\[(\d+)\\?\][./]u_buffer$")
+
+
+def select_buffers(block: odb.dbBlock) -> dict[tuple[int, int], odb.dbInst]:
+    """The record-head select buffers by slice and pointer bit."""
+    found = {}
+    for inst in block.getInsts():
+        match = SELECT_BUFFER.match(inst.getName())
+        if match:
+            found[(int(match.group(1)), int(match.group(2)))] = inst
+    if (0, 0) not in found or (1, 0) not in found:
+        raise Refused("no record-head select buffers of slices 0 and 1")
+    return found
+
+
+def buffer_output(inst: odb.dbInst) -> odb.dbNet:
+    """The net a buffer drives."""
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            return iterm.getNet()
+    raise Refused(f"{inst.getName()} drives no net")
+
+
+def select_level(block: odb.dbBlock) -> str:
+    """A second buffer on one select net: half its loads moved behind a new buffer."""
+    buffer = select_buffers(block)[(0, 0)]
+    net = buffer_output(buffer)
+    net.setDoNotTouch(False)
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    extra = odb.dbInst_create(block, buffer.getMaster(), "select_level_fault")
+    extra.setLocation(*buffer.getLocation())
+    extra.setPlacementStatus("PLACED")
+    tail = odb.dbNet_create(block, "select_level_fault_net")
+    extra.findITerm("A").connect(net)
+    extra.findITerm("Y").connect(tail)
+    for load in loads[len(loads) // 2:]:
+        load.disconnect()
+        load.connect(tail)
+    net.setDoNotTouch(True)
+    return f"{len(loads) - len(loads) // 2} loads of {net.getName()} moved behind a second buffer"
+
+
+def select_merge(block: odb.dbBlock) -> str:
+    """The loads of one copy's select net reconnected to another copy's buffer, as a merge would."""
+    buffers = select_buffers(block)
+    kept, merged = buffer_output(buffers[(0, 0)]), buffer_output(buffers[(1, 0)])
+    kept.setDoNotTouch(False)
+    merged.setDoNotTouch(False)
+    loads = [iterm for iterm in merged.getITerms() if iterm.isInputSignal()]
+    for load in loads:
+        load.disconnect()
+        load.connect(kept)
+    kept.setDoNotTouch(True)
+    merged.setDoNotTouch(True)
+    return f"{len(loads)} loads of {merged.getName()} moved to {kept.getName()}"
+
+
+def select_away(block: odb.dbBlock) -> str:
+    """One copy's cells 40 um from where placement put them, as without the pull."""
+    prefix = select_buffers(block)[(3, 0)].getName().split("g_select")[0]
+    moved = 0
+    for inst in block.getInsts():
+        rest = inst.getName()[len(prefix):] if inst.getName().startswith(prefix) else ""
+        if rest.startswith(("pointer_n", "g_select", "u_gate")):
+            x, y = inst.getLocation()
+            inst.setLocation(x + 40000 if x < block.getDieArea().xMax() // 2 else x - 40000, y)
+            moved += 1
+    if not moved:
+        raise Refused("no copy cell of slice 3")
+    return f"{moved} copy cells of {prefix} moved 40 um"
 
 
 def main() -> int:
     """Read, break, write."""
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("fault", choices=["padding", "reserved", "trunk", "macro", "pin", "notch", "chain",
-                                          "spare_group", "spare_cell", "spare_unfixed", "spare_tie"])
+                                          "spare_group", "spare_cell", "spare_unfixed", "spare_tie",
+                                          "select_level", "select_merge", "select_away"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--geometry", default="flow/geometry.json")
@@ -232,6 +304,12 @@ def main() -> int:
             done = spare_unfixed(block)
         elif args.fault == "spare_tie":
             done = spare_tie(block)
+        elif args.fault == "select_level":
+            done = select_level(block)
+        elif args.fault == "select_merge":
+            done = select_merge(block)
+        elif args.fault == "select_away":
+            done = select_away(block)
         else:
             done = chain(block)
     except Refused as error:

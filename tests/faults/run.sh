@@ -53,6 +53,7 @@ expect_pass placed_reserved scripts/check_rules.py "$placed" "rule reserved_m7"
 expect_pass routed_trunk scripts/check_rules.py "$routed" "rule clock_trunk"
 expect_pass placed_floorplan scripts/check_floorplan.py "$placed" "FLOORPLAN"
 expect_pass placed_spares scripts/check_spares.py "$placed" "SPARES"
+expect_pass placed_head_select scripts/check_head_select.py "$placed" "HEAD SELECT"
 
 run_fault padding "$placed" scripts/check_rules.py "rule padding"
 run_fault reserved "$placed" scripts/check_rules.py "rule reserved_m7"
@@ -65,6 +66,9 @@ run_fault spare_group "$placed" scripts/check_spares.py "check spare_groups"
 run_fault spare_cell "$placed" scripts/check_spares.py "check spare_cells"
 run_fault spare_unfixed "$placed" scripts/check_spares.py "check spare_placement"
 run_fault spare_tie "$placed" scripts/check_spares.py "check spare_placement"
+run_fault select_level "$placed" scripts/check_head_select.py "check select_levels"
+run_fault select_merge "$placed" scripts/check_head_select.py "check select_levels"
+run_fault select_away "$placed" scripts/check_head_select.py "check select_place"
 
 if [[ $missed -ne 0 ]]; then
   echo "FAULTS MISSED"
