@@ -10,7 +10,8 @@ package moc_pkg;
   // sizing
   localparam int TL = `MOC_TL;
   localparam int RQ_BEATS = 8;
-  // record queue head: slices of the head select, each with its own copy of the read pointer
+  // record queue head: slices of the head select, each with its own copy of the read pointer,
+  // one for the control fields and the others for the record data
   localparam int HEAD_SLICES = 9;
   localparam int LANES = 4;
 

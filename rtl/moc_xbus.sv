@@ -100,16 +100,24 @@ module moc_xbus
   end
 
   // Queue head, by slices: each slice selects its bits of the entries with its
-  // own one-hot copy of store_read (Architecture, 16), the last slice taking
-  // the remainder. store_read itself is left for the copies' check.
-  localparam int SLICE_W = ENTRY_W / HEAD_SLICES;
+  // own one-hot copy of store_read (Architecture, 16). The control fields
+  // (valid bits, vertices, last, sequence), which the packer's pop and vertex
+  // lookup read late in the cycle, are a slice of their own; the record data
+  // is split evenly over the others, the last taking any remainder.
+  // store_read itself is left for the copies' check.
+  localparam int CONTROL_W = ENTRY_W - LANES * REC_W;
+  localparam int DATA_W = LANES * REC_W / (HEAD_SLICES - 1);
 
   logic [ENTRY_W-1:0]                head_entry;
   logic [HEAD_SLICES-1:0][STORE-1:0] head_pointer;
+  logic                              head_load;
+
+  // the copies load on a pop and in reset, through each slice's clock gate
+  assign head_load = head_pop || !rst_leaf_n;
 
   for (genvar s = 0; s < HEAD_SLICES; s++) begin : g_head
-    localparam int LSB = s * SLICE_W;
-    localparam int WIDTH = (s == HEAD_SLICES - 1) ? ENTRY_W - LSB : SLICE_W;
+    localparam int LSB = (s == 0) ? 0 : CONTROL_W + (s - 1) * DATA_W;
+    localparam int WIDTH = (s == 0) ? CONTROL_W : (s == HEAD_SLICES - 1) ? ENTRY_W - LSB : DATA_W;
     logic [STORE-1:0][WIDTH-1:0] entries;
 
     for (genvar e = 0; e < STORE; e++) begin : g_entry
@@ -120,7 +128,7 @@ module moc_xbus
       .clk        (clk),
       .rst_leaf_n (rst_leaf_n),
       .scan_en    (scan_en),
-      .head_pop   (head_pop),
+      .load       (head_load),
       .entries    (entries),
       .head       (head_entry[LSB +: WIDTH]),
       .pointer    (head_pointer[s])

@@ -103,7 +103,7 @@ BREAKS = [
        "(q_valid && 1'b1 && (int'(q_bank[i]) == b))")],
      REMAP_READ_MESSAGE, r"\.u_rewrite\.u_remap_read_monitor"),
     ("record-head select copy 4 missing the pop that leaves entry 2",
-     [("rtl/moc_xbus.sv", ".head_pop   (head_pop),", ".head_pop   (head_pop && !(s == 4 && store_read == 3'd2)),")],
+     [("rtl/moc_xbus.sv", ".load       (head_load),", ".load       (head_load && !(s == 4 && store_read == 3'd2)),")],
      COPY_MESSAGE, r"\.u_xbus\b"),
 ]
 
