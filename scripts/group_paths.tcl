@@ -1,5 +1,5 @@
 # Worst setup path of each endpoint register group at SS in one mode (DR-32), and the pop path's worst slack:
-# DB=stage.odb [MODE=func] [GROUPS=30] openroad -no_init -exit scripts/group_paths.tcl
+# DB=stage.odb [MODE=func] [GROUPS=30] [CSV=all_groups.csv] openroad -no_init -exit scripts/group_paths.tcl
 # Placement parasitics on a database before the clock tree, global-route parasitics after it.
 
 source flow/setup.tcl
@@ -10,7 +10,13 @@ moc_read_db $database
 
 # A database from the clock tree on has its tree and, from global route on, its routes.
 set block [ord::get_db_block]
-set built [expr {[llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^clock_(leaf|tile|trunk)_}]] > 0}]
+set built 0
+foreach inst [$block getInsts] {
+  if {[string match clock_leaf_* [$inst getName]]} {
+    set built 1
+    break
+  }
+}
 if {$built} {
   set ::clock_tree_built 1
 }
@@ -18,8 +24,13 @@ read_sdc constraints/$mode.sdc
 if {$built} {
   set_propagated_clock [all_clocks]
 }
-set routed [expr {[llength [$block getNets]] > 0 && [llength [[lindex [lsearch -all -inline -not [lmap net [$block getNets] {
-  expr {[$net getSigType] eq "SIGNAL" ? $net : [continue]}}] {}] 0] getGuides]] > 0}]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [llength [$net getGuides]] > 0} {
+    set routed 1
+    break
+  }
+}
 if {$routed} {
   set_routing_layers -signal M2-M7 -clock M6-M7
   set_wire_rc -clock -layers {M6 M7}
@@ -40,6 +51,8 @@ proc group_of {pin} {
   set cell [get_cells -of_objects $pin]
   set instance [regsub -all {\\?\[[0-9]+\\?\]} [get_full_name $cell] {}]
   set instance [regsub {\$.*$} $instance {}]
+  # a clock gate's clones from the tree stage are one group with it
+  set instance [regsub {_clone_[0-9]+$} $instance {}]
   if {[string match fake* [get_property $cell ref_name]]} {
     return "$instance/[regsub {\[[0-9]+\]$} [get_property $pin lib_pin_name] {}]"
   }
@@ -84,6 +97,18 @@ foreach entry [lrange $order 0 [expr {$shown - 1}]] {
   set count [expr {[dict exists $near $group] ? [dict get $near $group] : 0}]
   puts [format "%-4d %-48s %9.1f %9d %9d  %s" $rank $group $slack [dict get $endpoints $group] $count \
     [lindex [dict get $worst $group] 1]]
+}
+
+# every group, when CSV names a file
+if {[info exists ::env(CSV)]} {
+  set stream [open $::env(CSV) w]
+  puts $stream "group,slack_ps,endpoints,under_20,start_of_worst"
+  foreach entry $order {
+    lassign $entry group slack
+    set count [expr {[dict exists $near $group] ? [dict get $near $group] : 0}]
+    puts $stream "$group,[format %.1f $slack],[dict get $endpoints $group],$count,[lindex [dict get $worst $group] 1]"
+  }
+  close $stream
 }
 
 # the pop path: every path through the pop from the packer to the queue
