@@ -142,6 +142,9 @@ routed-report-run:
 	  echo $$? > $(MOC_BUILD)/reports/final/rules.status
 	$(PYTHON) scripts/clock_report.py --threads $(BE_THREADS) $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/clock.txt
 	$(ODBPY) scripts/hold_buffers.py $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/hold_buffers.txt
+	$(ODBPY) scripts/check_spares.py --floorplan $(MOC_BUILD)/2_floorplan.odb $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/spares.txt
+	$(ODBPY) scripts/check_head_select.py $(MOC_BUILD)/6_eco.odb > $(MOC_BUILD)/reports/final/head_select_eco.txt
+	$(ODBPY) scripts/check_head_select.py $(MOC_BUILD)/6_final.odb > $(MOC_BUILD)/reports/final/head_select.txt
 	$(OPENROAD) -no_init -no_splash -threads $(BE_THREADS) -exit scripts/clock_levels.tcl > $(MOC_BUILD)/reports/final/clock_levels.log
 	MOC_SLEW_DB=$(MOC_BUILD)/6_final.odb MOC_SLEW_SPEF=$(MOC_BUILD)/views/moc_ss.spef $(OPENROAD) -no_init -no_splash \
 	  -threads $(BE_THREADS) -exit scripts/slew_near_limit.tcl | grep -A1000 "^slew near limit:" > $(MOC_BUILD)/reports/final/slew_near_limit.txt
@@ -160,6 +163,7 @@ routed-report-fault:
 	rm -rf $(MOC_BUILD)/fault_rules && mkdir -p $(MOC_BUILD)/fault_rules/reports/final
 	ln -s $(abspath $(MOC_BUILD))/views $(MOC_BUILD)/fault_rules/views
 	ln -s $(abspath $(MOC_BUILD))/reports/eco $(MOC_BUILD)/fault_rules/reports/eco
+	ln -s $(abspath $(MOC_BUILD))/2_floorplan.odb $(abspath $(MOC_BUILD))/6_eco.odb $(MOC_BUILD)/fault_rules/
 	$(ODBPY) tests/faults/break.py trunk $(MOC_BUILD)/6_final.odb $(MOC_BUILD)/fault_rules/6_final.odb
 	! $(MAKE) routed-report-run MOC_BUILD=$(MOC_BUILD)/fault_rules > $(MOC_BUILD)/fault_rules/routed_report.log 2>&1
 	grep -q "^routed-report: RULES FAIL" $(MOC_BUILD)/fault_rules/routed_report.log || \
