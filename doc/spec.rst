@@ -1503,12 +1503,38 @@ pointer reached every bit through an AND2 and eight buffer levels, about
 600 ps of the 909 ps cycle, on the block's worst SS setup path. The reason
 for this RTL change after freeze is that path. From release 1.5 the pointer
 is also kept as copies, one per slice of the head, each in an instance of
-``moc_head_select`` that stays in the hierarchy (as ``moc_ring_select``
-does): a one-hot copy of the pointer (six flops, reset to entry 0), loaded
-through its own clock gate enabled by the pop or the reset (test enable
-``scan_en``), each of its six select bits through one buffer of its own
-(``moc_select_buffer``, mapped to one kit buffer by the synthesis script)
-to the slice's AND-OR select. The pop therefore gains one gate enable a
+``moc_head_select`` (``u_xbus/g_head[s].u_select``) that stays in the
+hierarchy, as ``moc_ring_select`` does: an active-low one-hot copy of the
+pointer (six flops ``pointer_n``, reset to entry 0, so that the flop's
+inverted output drives the buffer with no inverter), loaded through its own
+clock gate ``u_gate`` enabled by ``head_pop`` or the leaf reset (test
+enable ``scan_en``, a port of ``moc_xbus`` from release 1.5), and each of
+its six select bits through one buffer of its own (``moc_select_buffer``,
+``g_select[e].u_buffer``, mapped by the synthesis script to one
+BUFx12f_ASAP7_75t_L) to the slice's AND-OR select. There are nine slices
+(``HEAD_SLICES`` in ``moc_pkg``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Entry bits
+     - Select pins a bit
+   * - 0
+     - the 39 control bits (2 sequence, last, 32 vertex, 4 valid), read
+       late by the packer's pop and vertex lookup
+     - 39
+   * - 1 to 8
+     - 128 record data bits each
+     - 128
+
+With nine even slices of 118 or 119 bits, slice 0's control bits shared a
+select net of 118 pins and 125 fF (114 ps of slew), and at placement the
+pop path read -2.4 ps and ``beat_kept`` +1.1 ps; with the control fields
+alone in slice 0 they read +8.3 and +26.2 ps (the placement runs of the
+select change before it merged with the spares). BUFx12f of LVT was chosen
+from the SS Liberty: 37.4 ps at 46 fF and 58.0 ps at 92 fF, against 56.0
+and 95.6 ps for BUFx6f; SLVT buffers are barred by the Vt plan. The pop therefore gains one gate enable a
 copy, not six flop enables (DR-28), and each select net has exactly one
 buffer level (DR-30). The copies hold equal values; an RTL assertion in
 ``moc_xbus`` checks every cycle that each equals the one-hot of
@@ -1517,9 +1543,24 @@ of its slice's select cells, and the placement check holds them there.
 Cycle behaviour at the ports does not change.
 
 **Spare cells.** The base carries groups of spare cells on a regular grid
-over the standard-cell area of the L, at a pitch of about 25 um, and one
-group at mid-height in each of the four open strips beside the ring banks'
-pins (DR-31). A group holds 22 LVT cells and a tie:
+over the standard-cell area of the L, and one group at mid-height in each
+of the four open strips beside the ring banks' pins (DR-31). The floorplan
+stage (``flow/spares.tcl``) finds the standard-cell area, the macros, their
+halos and the ring channels from the database and the geometry file, and
+lays a grid of 12 by 6 centres at 25.56 by 25.38 um over the core. A group
+stands at a grid centre or within a third of the pitch of it, never within
+2 um of a halo or the core edge (the pin access rows), in a ring channel's
+blocked middle or in the remap pairs' 9.5 um pin channels. A centre with no
+free place is tried again up to half the pitch away, and gets a group there
+where none stands within half the pitch. That gives 50 groups: 39 on the
+grid, 7 in such holes (beside the staging macros and above the remap row)
+and the 4 in the open strips. The plan's 43 groups (39 and 4) left a cell
+28.0 um from the nearest group on a placement of the catch-up RTL, where
+macros and pin channels break the grid; with the 7 more the largest
+distance is 20.7 um, at the inner corner east of remap bank 7, and the
+placement check holds it within 21 um (the grid's half-diagonal is 18.0
+um). A group is 2.70 by 1.08 um over four rows and holds 22 LVT cells and
+a tie:
 
 .. list-table::
    :header-rows: 1
@@ -1549,7 +1590,9 @@ pins (DR-31). A group holds 22 LVT cells and a tie:
      - 1
      - holds the group's unused inputs low
 
-Every spare is named ``spare_<group>_<cell><n>``, its tie too. The groups
+Every spare is named ``spare_<group>_<cell>_<n>`` (``spare_07_nand2_0`` to
+``spare_07_sdfh_1``), its tie ``spare_<group>_tielo`` and the tie net
+``spare_<group>_low``: 1,150 cells in all, 113.0 um2 of cell area. The groups
 are placed and fixed in the floorplan stage, before global placement, off
 the macro halos and the pin access rows, with the padding that the rules
 give their class. Gate inputs are tied to the group's tie cell and gate
