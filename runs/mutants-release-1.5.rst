@@ -190,3 +190,48 @@ Not run
   30 of ``--seed 4``, stay survivors of sign-off's check. The monitors that
   see them are not sign-off's benches. Nothing can see 16, 22 and 24,
   which change nothing.
+
+On the merged RTL, with the record-head select copies (c87d198)
+---------------------------------------------------------------
+
+The record-head select change (``moc_head_select``, ``moc_select_buffer``,
+``moc_xbus``) merged after the runs above, so each draw was run again on
+the RTL of c87d198 (the release build's). The default draw is the CI
+trial's ``make test`` on a clean clone of c87d198
+(``signoff run signoff/moc.toml --only lock,design,bench,coverage,mutants
+--out build/signoff/function``); the other two ran in the working tree at
+the same RTL (``--only mutants --seed 2 --out build/signoff/m_seed2`` and
+``--seed 4 --out build/signoff/m_seed4``). The draws renumber with the new
+modules, so survivors are matched by mutation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Survivors (the same mutation above)
+   * - Default
+     - 28 of 30, 17 of 20 (2 control mutants proved equivalent)
+     - 6, 92, 101 (a staging or remap clock gate held open: 5, 92, 100
+       above); 8 (8 above); 109 (``q_valid`` in the remap read clock
+       enable: 108 above)
+   * - ``--seed 2``
+     - 27 of 30, 20 of 20 (1 equivalent in each part)
+     - 11 (bank 7's write data bit 17: 10 above); 23 (token count bit 1:
+       22 above); 24 (bank 3's rank bit 1: 23 above). The gate with
+       ``clk`` inverted (9 above) is not drawn
+   * - ``--seed 4``
+     - 26 of 30, 20 of 20 (3 proved equivalent)
+     - 17 (watermark sum bit 8: 16 above); 24 (``!q_done[i]``: 23
+       above); 25 (``rec_lane_vertex`` bit 7: 24 above, here not proved
+       equivalent in the time allowed); 31 (``q_valid``: 30 above).
+       ``record_used``'s reset value is not a survivor
+
+Each survivor is the same mutation as one in the table of survivors above,
+and is seen or explained the same way. Mutants drawn in the new modules:
+default 10 (a head select data bit inverted) and 96 (a copy flop stuck at
+1), ``--seed 2`` 6 (a copy's select bit inverted), ``--seed 4`` 10 (a head
+bit stuck at 0): all caught, by ``reset_mid_triangles`` and
+``short_records``. The proof of ``--seed 4``'s 25 ran on a machine loaded
+by two release builds, so it counts as a survivor here: 26 of 30, still
+over the bar of 85%.

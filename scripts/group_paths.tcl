@@ -1,6 +1,6 @@
 # Worst setup path of each endpoint register group at SS in one mode (DR-32), and the pop path's worst slack:
-# DB=stage.odb [MODE=func] [GROUPS=30] [CSV=all_groups.csv] openroad -no_init -exit scripts/group_paths.tcl
-# Placement parasitics on a database before the clock tree, global-route parasitics after it.
+# DB=stage.odb [MODE=func] [GROUPS=30] [CSV=all_groups.csv] [SPEF=extracted.spef] openroad -no_init -exit scripts/group_paths.tcl
+# Placement parasitics on a database before the clock tree, global-route parasitics after it, or a routed database's SPEF.
 
 source flow/setup.tcl
 set database $::env(DB)
@@ -31,7 +31,10 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  set parasitics "extracted ([file tail $::env(SPEF)])"
+} elseif {$routed} {
   set_routing_layers -signal M2-M7 -clock M6-M7
   set_wire_rc -clock -layers {M6 M7}
   estimate_parasitics -global_routing
