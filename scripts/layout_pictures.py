@@ -1,4 +1,4 @@
-"""Pictures of a routed database: units, routing by layer and clock trunk (run with openroad -python).
+"""Pictures of a routed database: units, routing by layer, clock trunk, spare groups (run with openroad -python).
 
 No imaging library is installed, so the pictures are drawn with numpy, written
 as PNG with zlib and lettered with a small bitmap font of their own.
@@ -491,6 +491,65 @@ def clock_picture(layout: Layout, path: Path, clock_port: str = "clk") -> str:
             f" to the leaf drivers; {len(buffers)} buffers above {len(tiles)} tile buffers")
 
 
+
+def spares_picture(layout: Layout, path: Path) -> str:
+    """Standard cells in grey, the spare groups framed in red with their numbers, the
+    record-head select copies in blue, and the placed cell farthest from any group."""
+    canvas = Canvas(layout.die, UNITS_WIDTH)
+    groups: dict[str, list[Box]] = {}
+    copies: list[Box] = []
+    cells: list[tuple[float, float]] = []
+    for inst in layout.block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or not inst.isPlaced():
+            continue
+        box = layout.box(inst.getBBox())
+        parts = inst.getName().split("_")
+        if parts[0] == "spare" and len(parts) > 2:
+            groups.setdefault(parts[1], []).append(box)
+            continue
+        if inst.getName().startswith("u_xbus/g_head") and ".u_select/" in inst.getName() and \
+                ("pointer_n" in inst.getName() or "u_buffer" in inst.getName() or "u_gate" in inst.getName()):
+            copies.append(box)
+        cells.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        canvas.fill(box, colour("#d0d0d0"))
+    if not groups:
+        raise Unreadable("no spare cell (spare_<group>_...) in the database")
+    if not copies:
+        raise Unreadable("no record-head select copy cell (u_xbus/g_head[s].u_select/...) in the database")
+    draw_macros(canvas, layout, colour("#f0f0f0"), colour("#000000"), 2, None)
+    canvas.polygon(layout.outline, colour("#000000"), 2)
+    frames = []
+    for name, boxes in sorted(groups.items()):
+        frame = (min(b[0] for b in boxes) - 1.5, min(b[1] for b in boxes) - 1.5,
+                 max(b[2] for b in boxes) + 1.5, max(b[3] for b in boxes) + 1.5)
+        frames.append(frame)
+        canvas.fill(frame, colour("#e15759"))
+        c1, r1, _, _ = canvas.box_px(frame)
+        canvas.text(c1, r1 - 10, name, colour("#a00000"))
+    for box in copies:
+        grown = (box[0] - 0.8, box[1] - 0.8, box[2] + 0.8, box[3] + 0.8)
+        canvas.fill(grown, colour("#1f4fb4"))
+    points = np.asarray(cells)
+    nearest = np.full(len(points), np.inf)
+    for x1, y1, x2, y2 in frames:
+        dx = np.maximum(np.maximum(x1 + 1.5 - points[:, 0], 0), points[:, 0] - x2 + 1.5)
+        dy = np.maximum(np.maximum(y1 + 1.5 - points[:, 1], 0), points[:, 1] - y2 + 1.5)
+        nearest = np.minimum(nearest, np.hypot(dx, dy))
+    far = int(np.argmax(nearest))
+    fx, fy = points[far]
+    canvas.frame((fx - 2.5, fy - 2.5, fx + 2.5, fy + 2.5), colour("#000000"), 2)
+    keys = [("box", colour("#e15759"), f"spare group, numbered ({len(groups)} groups, "
+             f"{sum(len(b) for b in groups.values()):,} cells)"),
+            ("box", colour("#1f4fb4"), f"record-head select copies ({len(copies)} cells)"),
+            ("box", colour("#d0d0d0"), f"other standard cells ({len(cells):,})"),
+            ("tile", colour("#000000"), f"cell centre farthest from a group: {nearest[far]:.1f} um")]
+    legend(canvas, layout, "Spare groups and select copies", keys)
+    footer(canvas, layout, "Fill and taps left out")
+    canvas.save(path)
+    return (f"{len(groups)} groups, {sum(len(b) for b in groups.values())} spare cells, {len(copies)} copy cells, "
+            f"farthest cell {nearest[far]:.1f} um from a group at ({fx:.1f}, {fy:.1f}) um")
+
 def main() -> int:
     """Read the database and write the three pictures."""
     if len(sys.argv) != 3:
@@ -501,7 +560,8 @@ def main() -> int:
         layout = Layout(database)
         out = Path(folder)
         out.mkdir(parents=True, exist_ok=True)
-        pictures = (("units.png", units_picture), ("routing.png", routing_picture), ("clock.png", clock_picture))
+        pictures = (("units.png", units_picture), ("routing.png", routing_picture), ("clock.png", clock_picture),
+                    ("spares.png", spares_picture))
         for name, draw in pictures:
             summary = draw(layout, out / name)
             print(f"layout_pictures: {out / name}: {summary}")
