@@ -1037,6 +1037,11 @@ uncertainty in. The known hard paths, each owned by its unit:
      - ``moc_pack``
    * - The 1,024-bit crossing, about 180 um register to register
      - ``moc_xbus``
+   * - From release 1.5, the record queue's pop: the ring's issue and the
+       watermark through the packer's pop decision to the gate enables of
+       the nine head select copies and of ``beat_data``'s gate and its
+       clones, one cycle (DR-28)
+     - ``moc_pack``, ``moc_xbus``
 
 Floorplan
 ---------
