@@ -138,31 +138,30 @@ Build B's whole sign-off was not run; its stage outputs equal A's.
 
 ## Mutants
 
-Sign-off's mutation check passes on the default draw and on the second
-draw (`--seed 2`), both on release 1.3's RTL. After the release the bench
-gains a record-order check, and the run `full_ring` two segments whose
-first record beat may leave only after the 16th kept record has been taken
-(record `runs/mutants-seed-2.rst`, the figures from `signoff run
-signoff/moc.toml --only lock,design,bench,coverage,mutants` and `--only
-mutants --seed 2`). The bench keeps its 11 runs. Each draw numbers its
-own mutants, so 92 of the one is not 92 of the other. On release 1.4's
-patched copy both draws leave the same survivors (default 28 of 30 and
-17 of 20, survivors 5, 8, 92, 100, 108, in the whole sign-off of the ECO
-too; `--seed 2` 26 of 30 and 20 of 20, survivors 9, 10, 22, 23), and no
-mutant of either draw falls in the patch's new lines of `moc_rx`.
+Sign-off's mutation check passes on all three draws run on release 1.5's
+RTL (c87d198, the release build's): the default draw in the CI trial's
+`make test`, `--seed 2` and `--seed 4` with `signoff run signoff/moc.toml
+--only mutants --seed N` (record `runs/mutants-release-1.5.rst`). Each
+draw numbers its own mutants, and the numbers moved with the new modules,
+so survivors are matched by mutation. Release 1.5's bench gains one
+`full_ring` segment (the record queue's six storage entries behind a
+watermark of 240, which kills `record_used` reset to 1, a survivor of
+release 1.4's `--seed 4` draw) and `make rtl-monitors` a remap read clock
+monitor; the mutants drawn in the head select copies are all caught. The
+earlier draws are on record (`runs/mutants-seed-2.rst`, release 1.3 and
+the patched copy of release 1.4).
 
 | Draw | Caught | Survivor | Why no port shows it | What kills or sees it |
 |---|---|---|---|---|
-| default | 28 of 30, 17 of 20 | 5, 92, 100: a macro clock gate held open | power only | `make rtl-monitors`, gate monitor |
-| | | 108: `q_valid` stuck at 1 in the remap read enable | the enable only widens while the request registers are empty | nothing |
+| default | 28 of 30, 17 of 20 | 6, 92, 101: a staging or remap clock gate held open | power only | `make rtl-monitors`, gate monitor |
+| | | 109: `q_valid` stuck at 1 in rewrite's remap read clock enable | the enable also rises while the request registers are empty: power only | `make rtl-monitors`, remap read clock monitor |
 | | | 8: bit 17 of remap bank 1's write data inverted | the kept flag is read only by rewrite's assertion | `make rtl-monitors`, kept-flag assertion |
-| `--seed 2` | 26 of 30, 20 of 20 (18 of 20 before the record-order check) | 92, 98: the ring's read-after-16-writes rule inverted, or off | (timing only: when record beats leave) | killed by `full_ring`'s record-order check |
-| | | 9: `clk` inverted at a remap write clock gate | the same data is written half a cycle early | `make rtl-monitors`, gate monitor (`gclk` rising with `clk` low) |
-| | | 10: bit 17 of remap bank 7's write data stuck at 0 | as 8 of the default draw | `make rtl-monitors`, kept-flag assertion |
-| | | 22: bit 1 of the ring's token count stuck at 0 | redundant: `token_full` reads bit 2 alone | nothing can |
-| | | 23: bit 1 of bank 3's rank stuck at 0 in the packer's bank-valid compare | an extra write of zeros to a free slot, written again before it is read | `make rtl-monitors`, packer monitor |
-
-Sign-off's gate-level simulation of `full_ring` with its added segments passes on both netlists of build R14 (release 1.3, 22 of 22) and of its ECO (release 1.4, 24 of 24). A probe of further draws on the patched copy (`--seed 3`, `4`, `5`) found no mutant in the new lines, but the `--seed 4` draw misses the bar for all modules (25 of 30): its survivors lie in unchanged logic (the packer's watermark check, rewrite's remap read enable twice, and in moc_rx the record-vertex limit's bit 7 and `record_used`'s reset value), and no bench case for them has been written.
+| `--seed 2` | 27 of 30, 20 of 20 | 11: bit 17 of remap bank 7's write data stuck at 0 | as 8 of the default draw | `make rtl-monitors`, kept-flag assertion |
+| | | 23: bit 1 of the ring's token count stuck at 0 | redundant: `token_full` reads bit 2 alone | nothing can |
+| | | 24: bit 1 of bank 3's rank stuck at 0 in the packer's bank-valid compare | an extra write of zeros to a free slot, written again before it is read; at the port only record beats a cycle later at times, which no bench check bounds | `make rtl-monitors`, packer monitor |
+| `--seed 4` | 26 of 30, 20 of 20 | 24, 31: `!q_done[i]` or `q_valid` stuck at 1 in rewrite's remap read clock enable | power only | `make rtl-monitors`, remap read clock monitor |
+| | | 17: bit 8 of the occupancy sum stuck at 0 in the packer's watermark check | redundant: the sum never exceeds 244 (an argument and a probe, no proof) | nothing can |
+| | | 25: bit 7 inverted in the record-vertex limit compare | redundant: a 9-bit value is below 256 exactly when bit 8 is 0; sign-off's proof of it did not finish in its time on the loaded machine | nothing can |
 
 ## Hand-off views
 
@@ -175,11 +174,10 @@ from a clock-only SDC), the pin order and the rule-check report.
 `make check-views` holds the abstract to the database and the models to
 flat timing of the routed block. The LEF and the two Liberty models are
 committed under `views/` (`make views-commit`) and sign-off's rebuilt check
-holds them to the ones just built. Release 1.4's views come from the ECO's
-final database (`make eco-views` into `build/moc_eco/views`) and are
-committed apart, under `views/release-1.4` (`make eco-views-commit`), held
-by `signoff/moc_eco.toml`'s rebuilt check; release 1.3's three files stay
-as they were. `doc/integration.rst` is what the
+holds them to the ones just built. From release 1.5 the mode SDCs list the
+macros' derates in a fixed order (by cell name), so two builds give equal
+files. Release 1.4's views stay under `views/release-1.4` at its release
+commit, 8942f18. `doc/integration.rst` is what the
 cluster's integrator needs.
 
 ## Layout of the repository
@@ -193,9 +191,8 @@ cluster's integrator needs.
 | `constraints/` | SDC for the modes `func`, `capture`, `shift`, and for the flow |
 | `flow/` | ORFS synthesis settings and the own Tcl stages |
 | `scripts/` | own checks and reports (manufacturability rules, L utilization, SLVT share, clock tree and its levels, hold buffers, floorplan targets, scan flush, views, pictures, the drop's split by layer and its map, tracks in the ring channels and the crossing, chained trunk windows and a close-up of a layout spot, pins near the slew limit) |
-| `eco/` | release 1.4: the RTL and test patch, the patched copy (`make_copy.py`), the ECO's cone, edit, route and new-path scripts, its close-up picture |
-| `signoff/` | sign-off configurations (release 1.3 `moc.toml`, release 1.4 `moc_eco.toml`), limits and pending items |
-| `views/` | committed LEF abstract and Liberty models (generated by `make views`); release 1.4's in `views/release-1.4` (`make eco-views`) |
+| `signoff/` | sign-off configuration `moc.toml`, limits and pending items |
+| `views/` | committed LEF abstract and Liberty models (generated by `make views`) |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records |
 
@@ -203,8 +200,8 @@ cluster's integrator needs.
 
 The project needs the tools installed on the build machine: `signoff` (the
 project's sign-off), OpenROAD and OpenROAD-flow-scripts with the asap7
-platform, Yosys, Verilator, Icarus Verilog, KLayout, GNU patch (release 1.4's
-patched copy), Python 3 with pytest.
+platform, Yosys, Verilator, Icarus Verilog, KLayout, GNU patch (the trace comparison
+applies release 1.4's patch to its release commit), Python 3 with pytest.
 `.ci/run` checks for them.
 
 ## Use
@@ -213,17 +210,14 @@ patched copy), Python 3 with pytest.
     make place       # synthesis, floorplan and placement into build/moc
     make finish      # on to the clock tree, routing, ECO, fill and GDS
     make views       # hand-off views into build/moc/views; make check-views checks them
-    make -j2 signoff # release 1.3 (every stage, views, own checks, signoff/moc.toml, make ir-spec), and release 1.4's ECO beside it (below)
-    make eco-src     # the patched copy of release 1.4 in build/moc_eco/src; make eco-src-fault shows a broken patch stopping it
-    make eco-bench   # sign-off's design and bench checks on the patched copy (in make test)
-    make eco-trace-compare  # the patched copy's 11 runs of release 1.1 against 5a6ae30's RTL
-    make eco-views   # the patched copy's synthesis, the ECO on build/moc/6_eco.odb, release 1.3's ECO, finish and views stages, into build/moc_eco
-    make eco-signoff # the ECO's own checks, signoff/moc_eco.toml, make eco-ir-spec
+    make signoff     # every stage, views, own checks, signoff/moc.toml, make ir-spec
     make routed-report-fault  # a final database with a trunk wire on M3 must stop the own checks at the rules
     make ir-spec     # static drop with the requirements' macro powers (after a sign-off run)
     make ir-split    # where sign-off's drop is taken, by layer, at each rail's worst node (after a sign-off run)
-    make rtl-monitors    # the clock-gate and packer monitors and the kept-flag assertion, each seen firing on a broken copy
-    make trace-compare   # every port of every bench run against release 1.1's RTL (5a6ae30), with the compare's self-test
+    make rtl-monitors    # the clock-gate, packer and remap read clock monitors, the kept-flag and head-select copy assertions, each seen firing on a broken copy
+    make trace-compare   # every port of every bench run against release 1.1's RTL (5a6ae30, 11 runs) and release 1.4's patched copy (8942f18, 12 runs), with the compare's self-test
+    make select-levels DB=...  # the record-head select copies of a stage database: one buffer level a select net, no merge, each copy by its slice
+    make group-paths DB=...    # the worst setup path of each endpoint register group at SS, and the pop path (SPEF=... for a routed database)
     make gate-assert     # each macro wrapper's clock-enable assertion fires on a copy with the enable held low
     make enable-rates    # each macro clock gate's enable rate on the workload
     make gate-enables-fault  # the tree stage's gate-enable check fails once an enable is joined to a grant
