@@ -412,3 +412,46 @@ output pins, by up to 9.2 ps at SS (setup and hold of
 traced; the ECO rerouted 363 nets and resized four cells (*Release 1.4*,
 Sign-off). The integrator takes release 1.4's views together with its
 configuration-packet rule above.
+
+Spare cells (release 1.5)
+-------------------------
+
+From release 1.5 the layout carries spare cells for a metal-only change
+(*Specification of moc*, Release 1.5): 50 groups of 22 LVT cells and a
+TIELOx1, placed and fixed in the floorplan stage and never used by the
+function. ``build/moc/reports/floorplan/spares.rpt`` lists each group with
+its kind (grid, hole, open strip) and place; ``runs/release-1.5/a/spares.png``
+shows them on the release layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State in the layout
+     - What a metal-only change does with it
+   * - Gates (NAND2xp5, NOR2xp33, INVx1, XNOR2xp5, AOI22xp5, AO22x1, BUFx2)
+     - every input on the group's tie net ``spare_<group>_low``, output
+       unconnected
+     - cuts the inputs it needs from the tie net and routes them, and
+       routes the output to its load
+   * - Flops (SDFHx1, two a group)
+     - clock on a free-running leaf of the core clock's tree, scan enable
+       on ``scan_en``, data input on the tie net, in a scan chain (QN on a
+       net of its own, ``<flop>_qn``, to the next flop's scan input)
+     - cuts D from the tie and routes it; the clock, the scan enable and
+       the chain stay, so the flop is timed and full scan holds
+   * - Tie (TIELOx1, one a group)
+     - drives every spare input of its group; the tie split of the
+       placement stage leaves it in place (DR-33)
+     - stays; a cut input leaves its tie net shorter
+   * - Names
+     - ``spare_<group>_<cell>_<n>``, ``spare_<group>_tielo``
+     - keeps them, so the next change can still find the group's unused
+       cells by name
+
+A change that takes a spare flop onto a new function keeps its chain
+position: the scan flush and the chain lengths do not change. Sign-off's
+equivalence and RTL checks compare the final netlist with the synthesized
+one and the RTL, in which the spares do not stand; with their outputs open
+and the flops holding 0 under ``scan_en`` = 0, both pass with the spares in
+(tried on a placed netlist before routing, and on the release layout).
