@@ -31,6 +31,8 @@ FILES = [
     "reports/final/slvt_share.txt", "reports/final/rules.txt",
     "reports/place/ties.txt", "reports/drt/trunk_rule.txt", "reports/drt/trunk_windows.txt",
     "reports/final/slew_near_limit.txt",
+    "reports/floorplan/spares.rpt", "reports/final/spares.txt", "reports/final/head_select_eco.txt",
+    "reports/final/head_select.txt",
 ]
 GDS = ["6_final.gds"]
 # the outputs of release 1.4's ECO folder (6_eco_placed.odb, written only when the
