@@ -7,9 +7,7 @@ time the file was written (SPEF *DATE, Liberty date) is left out of the hash.
 The GDS files are compared by KLayout's strmcmp, since a GDS header carries
 the time it was written too. Prints one line a file and exits 1
 when any file differs or is missing in either build.
-Usage: scripts/compare_builds.py [--eco] BUILD_A BUILD_B   (each the folder that holds 1_synth.v)
-With --eco the folders are release 1.4 ECO folders (build/moc_eco), and
-the ECO's own outputs are compared.
+Usage: scripts/compare_builds.py BUILD_A BUILD_B   (each the folder that holds 1_synth.v)
 """
 import hashlib
 import re
@@ -35,20 +33,6 @@ FILES = [
     "reports/final/head_select.txt",
 ]
 GDS = ["6_final.gds"]
-# the outputs of release 1.4's ECO folder (6_eco_placed.odb, written only when the
-# release ECO stage's repair round adds cells, is left out)
-ECO_FILES = [
-    "1_synth.v", "1_synth.sdc", "reports/eco/cones.tcl", "reports/eco/edit.txt", "reports/eco/added.txt",
-    "reports/eco/removed.txt", "reports/eco/nets_to_route.txt", "6_edit.odb", "6_drt.odb", "reports/eco/route.txt",
-    "6_eco.odb", "6_final.odb", "6_final.def", "6_final.v", "6_final_pg.v",
-    "views/moc.lef", "views/moc_ss.lib", "views/moc_ff.lib",
-    "views/moc_func.sdc", "views/moc_capture.sdc", "views/moc_shift.sdc",
-    "reports/cts/scan_chains.csv", "reports/eco/timing.txt", "reports/eco/cut_repair.txt", "reports/eco/cut_check.txt",
-    "reports/final/clock.txt", "reports/final/hold_buffers.txt", "reports/final/l_util.txt",
-    "reports/final/slvt_share.txt", "reports/final/rules.txt", "reports/final/slew_near_limit.txt",
-]
-
-
 # the line that gives the time a file was written, by the kinds that carry one
 DATED = {".spef": re.compile(rb"^\*DATE\b"), ".lib": re.compile(rb"^\s*date\s*:")}
 
@@ -70,9 +54,6 @@ def md5(path: Path) -> str:
 def main() -> int:
     args = sys.argv[1:]
     files = FILES
-    if args[:1] == ["--eco"]:
-        files = ECO_FILES
-        args = args[1:]
     if len(args) != 2:
         sys.exit(__doc__)
     a, b = Path(args[0]), Path(args[1])

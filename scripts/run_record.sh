@@ -2,46 +2,17 @@
 # Copy a finished build's short report excerpts and pictures into runs/NAME/,
 # for the run record that names them. Run from the repository root after
 # make signoff; every excerpt listed must exist, else nothing is written.
-# Usage: scripts/run_record.sh NAME [BUILD], or scripts/run_record.sh --eco NAME [ECO_BUILD]
-# for release 1.4's ECO folder (build/moc_eco), whose global route is the
-# edit's incremental one and has no congestion table of its own.
+# Usage: scripts/run_record.sh NAME [BUILD]
 set -euo pipefail
-eco=0
-if [[ ${1:-} == --eco ]]; then
-  eco=1
-  shift
-fi
 name=${1:?run name}
 build=${2:-${MOC_BUILD:-build/moc}}
 out=runs/$name
 
 # excerpt in the record <- file in the build: the stages' own reports, then
-# those of the final database and its views, which both kinds of build have
-if (( eco )); then
+# those of the final database and its views
 files=(
   stage_times.csv:stamps/times.csv
-  synth_cells.txt:reports/synth/cells.txt
-  cones.txt:reports/eco/cones.txt
-  edit.txt:reports/eco/edit.txt
-  added.txt:reports/eco/added.txt
-  removed.txt:reports/eco/removed.txt
-  nets_to_route.txt:reports/eco/nets_to_route.txt
-  route.txt:reports/eco/route.txt
-  eco_timing.txt:reports/eco/timing.txt
-  worst_setup_ss.txt:reports/eco/setup.rpt
-  worst_hold_ff.txt:reports/eco/hold.rpt
-  cut_check.txt:reports/eco/cut_check.txt
-  new_paths_ss.txt:reports/eco/new_paths_ss.txt
-  new_paths_ff.txt:reports/eco/new_paths_ff.txt
-  new_paths_ss_worst.txt:reports/eco/new_paths_ss_worst.rpt
-  new_paths_ff_worst.txt:reports/eco/new_paths_ff_worst.rpt
-  slew_near_limit.txt:reports/final/slew_near_limit.txt
-  slew_near_limit_bad_input.log:reports/final/slew_near_limit_bad_input.log
-  ir_requirements_x2.txt:reports/final/ir_requirements_x2.txt
-)
-else
-files=(
-  stage_times.csv:stamps/times.csv
+  spares_floorplan.txt:reports/floorplan/spares.rpt
   port_leaves.txt:reports/cts/port_leaves.txt
   cts_clock.txt:reports/cts/clock.txt
   gate_enables.txt:reports/cts/gate_enables.txt
@@ -49,9 +20,13 @@ files=(
   drt_timing.txt:reports/drt/timing.txt
   eco_timing.txt:reports/eco/timing.txt
   cut_repair.txt:reports/eco/cut_repair.txt
-  cut_check.txt:reports/eco/cut_check.txt
+  worst_setup_ss.txt:reports/eco/setup.rpt
+  worst_hold_ff.txt:reports/eco/hold.rpt
+  spares.txt:reports/final/spares.txt
+  head_select_eco.txt:reports/final/head_select_eco.txt
+  head_select.txt:reports/final/head_select.txt
+  spares.png:reports/final/spares.png
 )
-fi
 files+=(
   clock.txt:reports/final/clock.txt
   clock_levels.csv:reports/final/clock_levels.csv
@@ -76,14 +51,11 @@ for entry in "${files[@]}"; do
   fi
 done
 # the global route's last congestion table (an ECO folder has none)
-congestion=
-if (( ! eco )); then
-  congestion=$(awk '/Final congestion report/{found=1; block=""} found{block=block $0 "\n"} /^Total/{if (found) {last=block; found=0}} END{printf "%s", last}' \
-    "$build/logs/5_grt.log")
-  if [[ -z $congestion ]]; then
-    echo "run_record: no congestion report in $build/logs/5_grt.log"
-    missing=1
-  fi
+congestion=$(awk '/Final congestion report/{found=1; block=""} found{block=block $0 "\n"} /^Total/{if (found) {last=block; found=0}} END{printf "%s", last}' \
+  "$build/logs/5_grt.log")
+if [[ -z $congestion ]]; then
+  echo "run_record: no congestion report in $build/logs/5_grt.log"
+  missing=1
 fi
 if (( missing )); then
   exit 1
@@ -92,9 +64,6 @@ mkdir -p "$out"
 for entry in "${files[@]}"; do
   cp "$build/${entry#*:}" "$out/${entry%%:*}"
 done
-if (( eco )); then
-  echo "run_record: ${#files[@]} excerpts in $out"
-else
-  printf '%s\n' "$congestion" > "$out/congestion.txt"
-  echo "run_record: ${#files[@]} excerpts and the congestion table in $out"
-fi
+printf '%s\n' "$congestion" > "$out/congestion.txt"
+echo "run_record: ${#files[@]} excerpts and the congestion table in $out"
+
