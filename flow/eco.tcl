@@ -290,6 +290,51 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   if {!$changed} break
 }
 
+# Buffers that still drive a slew miss after the flavour swaps, one size up
+# in the same flavour. Build A of c87d198 left two record-head select nets
+# (BUFx12f_L into 128 pins and 52 to 60 fF of wire, 320 to 330 ps at the far
+# pins) and a repair wire buffer (HB1xp67_R into 77 um of wire, 389 ps) over
+# the 320 ps limit, which no flavour swap mends and the repair round below,
+# on estimated parasitics, did not see. A select buffer stays the one level
+# of its net (DR-30). A resized cell is left unlocked in the round below, so
+# that legalization finds it a site, and its nets are routed again.
+set buffer_sizes {BUFx2 BUFx4f BUFx3 BUFx4f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx10 BUFx8 BUFx10
+  BUFx10 BUFx12f BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24 HB1xp67 BUFx4f HB2xp67 BUFx4f HB3xp67 BUFx4f HB4xp67 BUFx4f}
+set resized [dict create]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  with_output_to_variable slew_report {report_check_types -max_slew -violators}
+  set changed 0
+  set this_pass {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $slew_report] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set driver [driver_of $pin]
+    if {$driver eq ""} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    # one size a pass, however many of its pins miss
+    if {[$inst getName] in $this_pass} continue
+    lappend this_pass [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match clock_* [$inst getName]] || [string match spare_* [$inst getName]] ||
+        ![regexp {^(\w+)_ASAP7_75t_(SL|L|R)$} $master -> size flavour] || ![dict exists $buffer_sizes $size]} continue
+    set bigger [[ord::get_db] findMaster [dict get $buffer_sizes $size]_ASAP7_75t_$flavour]
+    if {$bigger eq "NULL"} continue
+    if {![dict exists $resized [$inst getName]]} {
+      dict set resized [$inst getName] $master
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $bigger
+    $inst setDoNotTouch $kept
+    incr changed
+  }
+  puts "eco: buffer size pass $pass, [sta::max_slew_violation_count] slew misses, $changed buffers one size up"
+  if {!$changed} break
+}
+dict for {name master} $resized {
+  puts "eco: resized [regsub -all {\\} $name {}] from $master to [[[$block findInst $name] getMaster] getName]"
+}
+
 # Hold target at FF: 6 ps that the cluster's flat timing reads worse than
 # the block alone (the asap7 notes of signoff's closing help give 4 to 6 ps),
 # and 3 ps for the reroute of the nets that hold buffers split. Swaps go
@@ -321,7 +366,7 @@ puts "eco: $hold_misses endpoints under the hold target of $hold_target ps at FF
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set hold_buffers 0
 set repair_buffers 0
-if {$hold_misses || $electrical} {
+if {$hold_misses || $electrical || [dict size $resized]} {
   set_dont_use $dont_use
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
   set_routing_layers -signal M2-M7 -clock M6-M7
@@ -335,6 +380,11 @@ if {$hold_misses || $electrical} {
   set locked {}
   foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    # a buffer resized above keeps its old master here, so that its nets are routed again
+    if {[dict exists $resized [$inst getName]]} {
+      dict set cells [$inst getName] [list [dict get $resized [$inst getName]] {*}[$inst getLocation]]
+      continue
+    }
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -434,6 +484,7 @@ set summary [concat $summary [timing_summary after]]
 set stream [open $reports/timing.txt w]
 puts $stream [join $summary "\n"]
 puts $stream "cells one flavour faster $swaps_setup, one flavour slower $swaps_hold"
+puts $stream "buffers one size up for slew [dict size $resized]"
 puts $stream "hold buffers $hold_buffers, repair cells $repair_buffers"
 puts $stream "repair: [regsub {^cut repair: } $repair_line {}]"
 if {[info exists rewired_line]} {

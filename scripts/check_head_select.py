@@ -46,6 +46,16 @@ def designed_buffer() -> str:
     return match.group(1)
 
 
+def allowed_masters(mapped: str) -> set[str]:
+    """The mapped buffer, and the sizes above it that the ECO stage's slew repair may give a select buffer."""
+    match = re.match(r"^BUFx(\w+)_ASAP7_75t_(\w+)$", mapped)
+    if not match:
+        return {mapped}
+    ladder = ["12f", "16f", "24"]
+    sizes = ladder[ladder.index(match.group(1)):] if match.group(1) in ladder else [match.group(1)]
+    return {f"BUFx{size}_ASAP7_75t_{match.group(2)}" for size in sizes}
+
+
 def driver(net: odb.dbNet | None) -> odb.dbITerm | None:
     """The instance pin that drives a net."""
     if net is None:
@@ -139,8 +149,8 @@ def main() -> int:
         gates = cells["gate"]
         for bit, buffer in sorted(cells["buffer"].items()):
             name = buffer.getName()
-            if buffer.getMaster().getName() != buffer_master:
-                misses.append(f"{name} is {buffer.getMaster().getName()}, not {buffer_master}")
+            if buffer.getMaster().getName() not in allowed_masters(buffer_master):
+                misses.append(f"{name} is {buffer.getMaster().getName()}, not {buffer_master} or a size above it")
             if not args.before_place and not buffer.isDoNotTouch():
                 misses.append(f"{name} is not kept from repair (dont_touch)")
             inputs = [iterm for iterm in buffer.getITerms() if iterm.isInputSignal()]
