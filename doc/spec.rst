@@ -1539,7 +1539,12 @@ pop path read -2.4 ps and ``beat_kept`` +1.1 ps; with the control fields
 alone in slice 0 they read +8.3 and +26.2 ps (the placement runs of the
 select change before it merged with the spares). BUFx12f of LVT was chosen
 from the SS Liberty: 37.4 ps at 46 fF and 58.0 ps at 92 fF, against 56.0
-and 95.6 ps for BUFx6f; SLVT buffers are barred by the Vt plan. The pop therefore gains one gate enable a
+and 95.6 ps for BUFx6f; SLVT buffers are barred by the Vt plan. The ECO
+stage takes a select buffer one size up (BUFx16f, then BUFx24, of the same
+flavour) where its routed net still misses the 320 ps slew limit after the
+flavour swaps, as it does any buffer; the net keeps its one buffer level.
+On build A of c87d198 two of the 54 select nets, with 52 to 60 fF of wire
+to their 128 pins, read 320 to 330 ps at their far pins behind BUFx12f. The pop therefore gains one gate enable a
 copy, not six flop enables (DR-28), and each select net has exactly one
 buffer level (DR-30). The copies hold equal values; an RTL assertion in
 ``moc_xbus`` checks every cycle that each equals the one-hot of
