@@ -90,9 +90,17 @@ unchanged. Release 1.3 changes no RTL; the bench gains a pace check and two
 cases, each killing a mutant that had survived since release 1.0, and
 `make rtl-monitors` a monitor in every macro clock gate
 (`runs/release-1.3.rst`, Mutants). Release 1.4 changes the RTL only through
-`eco/release-1.4.patch`, applied to a copy (`make eco-src`): `rtl/` stays
-release 1.3's, so `make` rebuilds release 1.3, and the patched copy is
-release 1.4's design for synthesis, bench and sign-off.
+`eco/release-1.4.patch`, applied to a copy at its release commit.
+Release 1.5 changes the RTL twice, each for a reason the specification
+names (*Specification of moc*, Release 1.5): it takes release 1.4's patch
+into `rtl/`, the model, the cases and the bench as it is (release 1.4's
+signed-off function), and it splits the record queue's head select into
+nine `moc_head_select` copies of the read pointer, each behind its own
+clock gate and with one buffer a select bit (the worst SS setup path of
+releases 1.3 and 1.4). Every port of all twelve bench runs is
+cycle-identical to release 1.4's patched copy of 8942f18, and of the
+eleven runs of release 1.1 to 5a6ae30 (`make trace-compare`, in the CI
+trial of c87d198). Coverage is 99.42% of lines and 98.56% of branches.
 
 ## Sign-off
 
