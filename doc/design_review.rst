@@ -590,7 +590,11 @@ groups on the grid).
        paths of *Timing budget*, judged at placement with and without the
        copies.
      - the pop path's placed slack with and without the copies
-     - open
+     - open: no worse without spares (+8.3 ps with the copies against
+       +4.5 ps without, builds of 4240257 and a5c0a1b), worse with them
+       (+2.2 ps on build A of c87d198 against +24.7 ps on a placement of
+       the catch-up RTL with the spares); after the ECO stage +23.0 ps
+       (*Release 1.5*, The record-head select)
    * - DR-29
      - The scan swap connects the scan enable only on flops that it swaps,
        so a spare SDFHx1 placed in the floorplan keeps a tied enable;
@@ -599,7 +603,8 @@ groups on the grid).
      - high
      - Spare flops' SE on ``scan_en``; only D tied low.
      - scan flush of all 16 chains with the spares in them
-     - open
+     - closed: build A of c87d198, SCAN FLUSH PASS on the final netlist,
+       16 chains of 950 or 951 flops, 100 spare flops among them
    * - DR-30
      - About 130 select pins are 47 to 68 fF before wire; SDFHx1's QN
        allows 46 fF and reads 535 ps of transition there, over the 320 ps
@@ -608,7 +613,9 @@ groups on the grid).
      - One designed buffer a select bit, at most about 130 pins each.
      - check after the ECO stage that every select net of the copies has
        exactly one buffer level
-     - open
+     - closed: build A, HEAD SELECT PASS on 6_eco.odb and 6_final.odb
+       (54 nets, 39 to 128 loads); the ECO stage took two of the buffers
+       one size up for slew, one level kept
    * - DR-31
      - Groups kept off channels, halos and pin rows leave a cell at the foot
        of an open strip beside a ring bank's pins 35 to 47 um from the
@@ -617,7 +624,9 @@ groups on the grid).
      - One group at mid-height in each of the four open strips.
      - the largest distance from any cell to a spare group, on the placed
        database
-     - open
+     - closed with a change of plan: 50 groups (7 more in the grid's
+       holes), 20.5 um on build A's placed and final databases, bound 21
+       um; the plan's 43 groups left 28.0 um
    * - DR-32
      - The route target cannot be met by the select class alone: build A
        of release 1.3 lost 28 ps from global to detailed route, and the 20
@@ -630,7 +639,10 @@ groups on the grid).
        flow and its ECO stage.
      - the per-group path table at placement, global route and detailed
        route, before and after
-     - open
+     - select class met: +355.1 ps at the detailed route on build A
+       (+16.4 ps on build R14); open: the port-enable class of
+       ``exp_valid`` into the receiver's gate clones was read but not
+       mended, and sets setup at +13.7 ps
    * - DR-33
      - The tie split moves every tie cell to its pins' centre and adds
        ``tie_split_N`` cells, so a fixed spare tie would be unfixed and
@@ -639,4 +651,5 @@ groups on the grid).
      - The tie split leaves spare ties alone.
      - every spare group keeps its one tie, in place, in the final
        database
-     - open
+     - closed: build A, SPARES PASS on 6_final.odb (50 ties, each in its
+       floorplan place)

@@ -8,10 +8,15 @@ one reset, the export port on its west edge, the clip port on the inner
 north-facing edge and sixteen scan chains. ``make views`` writes everything
 the cluster needs into ``build/moc/views``.
 
-The figures below come from the release layout (run record *Release 1.3:
-a grid that holds sign-off's drop*, build A of 6f395fa)
-and from ``make views`` and ``make check-views`` on its final database,
-unless a figure names release 1.2.
+The figures below come from release 1.3's layout (run record *Release
+1.3: a grid that holds sign-off's drop*, build A of 6f395fa) and from
+``make views`` and ``make check-views`` on its final database, unless a
+figure names another release. Release 1.5's views (``views/``, from build
+A of c87d198, run record *Release 1.5: the next base*) keep the outline,
+ports, pins and pin order; their models were checked against flat timing
+on that build (``runs/release-1.5/a/model.txt``: early clock-to-output up
+to 21.3 ps later than flat timing at SS and 11.9 ps at FF), and the
+tables below were not redone for them.
 
 Outline
 -------
@@ -400,18 +405,10 @@ Rebuilding the views
 Sign-off's ``rebuilt`` check holds the committed copies in ``views/`` to
 the ones just built.
 
-Release 1.4's views come from its ECO's final database: ``make eco-views``
-writes ``build/moc_eco/views`` and ``make eco-views-commit`` copies the
-three files into ``views/release-1.4``, held by the ECO configuration's
-``rebuilt`` check. The ports, pins, pin order and outline are release
-1.3's (sign-off's frozen check); release 1.4's abstract differs from
-release 1.3's in its obstructions, and its Liberty models in the area
-(18,548.3 against 18,527.0 um2) and in the tables of 1,438 arcs of input and
-output pins, by up to 9.2 ps at SS (setup and hold of
-``exp_vtx_data[960]``) and 3.0 ps at FF. The cause of those shifts was not
-traced; the ECO rerouted 363 nets and resized four cells (*Release 1.4*,
-Sign-off). The integrator takes release 1.4's views together with its
-configuration-packet rule above.
+Release 1.4's views stay at its release commit, 8942f18
+(``views/release-1.4``), with its configuration-packet rule above; release
+1.5's replace release 1.3's in ``views/`` and carry the same function as
+release 1.4's.
 
 Spare cells (release 1.5)
 -------------------------

@@ -9,69 +9,62 @@ ASAP7 at 1.1 GHz, about 48,000 cells and 14 SRAM macros, on an L-shaped
 outline whose north-east quarter is the clip unit's. The chip carries it
 twelve times, once per geometry cluster.
 
-Status: release 1.4 is signed off: `signoff run signoff/moc_eco.toml --record` on build R14's ECO folder ends SIGNOFF PASS (31 checks passing; `runs/release-1.4/signoff_record.txt`), and `signoff run signoff/moc_eco.toml --release`, run once after it on the same build at a110558, ends SIGNOFF PASS (32 checks passing, the record check 16 of 16; `runs/release-1.4/signoff_release.txt`). Release 1.4 adds degenerate-triangle
-culling, a configuration field (*Interface of moc*, Configuration packets),
-as a functional ECO on release 1.3's ECO-stage database: the RTL and test
-change is one patch, `eco/release-1.4.patch`, that `make eco-src` applies
-to a copy; the patched copy's netlist gives the changed registers' cones,
-which `eco/edit.tcl` brings into the base's database with every start cell
-locked (record `runs/release-1.4.rst`). Its own sign-off configuration is
-`signoff/moc_eco.toml`, with a frozen table that starts at the base's
-`6_eco.odb`. The base (`rtl/`, `flow/`, `constraints/` and release 1.3's
-three files in `views/`) is release 1.3's, byte for byte, and `make`
-rebuilds it; `make signoff`
-signs off both. The release run is build R14 of 8942f18, from an empty
-folder (its base stages ran at 3a02680, whose stage inputs and commands are the release commit's, and `make -j2 signoff` at 8942f18 kept them, built the ECO and ran both sign-offs, exit 0).
+Status: release 1.5, the next base, is built twice from empty folders
+(builds A and B of c87d198, the ECO stage again at 6b560d5), every stage
+output of the two equal (50 of 50, the views' mode SDCs included), and
+`signoff run signoff/moc.toml --record` on build A ends SIGNOFF PASS (30 checks passing; frozen, antenna, levels and record not applicable)
+(`runs/release-1.5/a/signoff_record.txt`). `--release` was not run in
+this session (see Closed and open). Release 1.5 takes release 1.4's
+degenerate-triangle cull into the RTL, splits the record queue's head
+select into nine copies of its read pointer with one buffer level a
+select bit (the worst SS setup path of releases 1.3 and 1.4, now +355 ps
+at the detailed route), and carries 50 groups of spare cells (1,150
+cells) for a later metal-only change (record `runs/release-1.5.rst`).
+Releases 1.3 and 1.4 stay buildable from their release commits:
+`git checkout 6f395fa && make signoff` (release 1.3) and `git checkout
+8942f18 && make -j2 signoff` (release 1.3's base and release 1.4's ECO
+on it); their records are `runs/release-1.3.rst` and
+`runs/release-1.4.rst`.
 
-Release 1.3 is signed off: `signoff run signoff/moc.toml --release` on
-build A of 6f395fa ends SIGNOFF PASS (`runs/release-1.3/a/signoff_release.txt`,
-record `runs/release-1.3.rst`), and on build R14 the base configuration
-ends SIGNOFF PASS too (31 checks passing, the record check 16 of 16 against release 1.3's figures; `runs/release-1.4/signoff_base_r14.txt`), every stage output equal to build A's. Release 1.3 is release 1.2's RTL and constraints on a
-grid with feed landings on M8 and M9, a fourth trunk round and cut repair
-routing through pin windows cut apart, and tie cells split beside their
-loads. Releases 1.2 (record `runs/release-1.2.rst`, SIGNOFF OPEN on the
-drop) and 1.1 stay on record.
+![Spare groups and the record-head select copies on build A's final database](runs/release-1.5/a/spares.png)
 
-![Cells by unit, macros and the L outline](runs/release-1.3/a/units.png)
-
-![Release 1.4's ECO region: new gates green, new registers red, removed gates' places framed](runs/release-1.4/closeup.png)
+![Cells by unit, macros and the L outline](runs/release-1.5/a/units.png)
 
 ## Targets and results
 
-Release 1.4's figures come from build R14 of 8942f18 (record
-`runs/release-1.4.rst`): sign-off's figures from `signoff run
-signoff/moc_eco.toml --record` on its ECO folder unless the row names an
-own script, the functional rows from the patched copy (named runs; the
-CI trial of a110558, whose functional files are 8942f18's, passed). Release 1.3's come from
-build A of 6f395fa (`runs/release-1.3.rst`).
+Release 1.5's figures come from build A (record `runs/release-1.5.rst`):
+sign-off's from `signoff run signoff/moc.toml --record` on it unless the
+row names an own script, the functional rows from the CI trials of
+c87d198 and de031ad (`make test` on clean clones, both passed). Release
+1.4's come from build R14 (`runs/release-1.4.rst`).
 
-| Target | Limit | Release 1.4 | Release 1.3 | State |
+| Target | Limit | Release 1.5 | Release 1.4 | State |
 |---|---|---|---|---|
 | Sustained workgroup time (bench `workload`) | at most 40 cycles | 36.41 cycles | 36.41 | met |
-| Culling off: port behaviour against release 1.1 | cycle-identical | every port of the 11 runs of release 1.1 identical on the patched copy's cases (`make eco-trace-compare`) | 11 runs identical | met |
-| Uncontended triangle, staging read to exit | at most 6 cycles | RTL assertion in every bench run, worst 6 cycles (`make latency` on the patched copy). Not checked on the netlists | the same | met (RTL) |
-| Bench runs on the RTL and on both netlists | all pass | 12 on the RTL (`cull` added); gate-level simulation 24 of 24 | 11; 22 of 22 | met |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.42%, 98.56%; mutants 28 of 30, 17 of 20 | 99.41%, 98.54%; 28 of 30, 17 of 20 | met |
-| Power on the workload at SS | at most 95 mW (own goal) | 78.5 mW | 78.5 mW | met |
-| ECO: cells moved; cells added | 0; at most 400 | 0; 184 added, 31 removed, 4 resized, 363 nets rerouted (sign-off's frozen check) | (no ECO) | met |
-| Cells | about 48,000 (ceiling 96,000) | 58,723 synthesized (patched copy, TL = 4), 66,343 routed (fill aside) | 58,516, 66,190 | over the estimate, reported as it is |
+| Port behaviour against releases 1.1 and 1.4 | cycle-identical | every port of the 11 runs of release 1.1 (5a6ae30) and of the 12 runs of release 1.4's patched copy (8942f18) identical (`make trace-compare`) | 11 runs against release 1.1 | met |
+| Uncontended triangle, staging read to exit | at most 6 cycles | RTL assertion in every bench run, worst 6 cycles (`make latency`). Not checked on the netlists | the same | met (RTL) |
+| Bench runs on the RTL and on both netlists | all pass | 12 on the RTL; gate-level simulation 24 of 24 (12 runs on each netlist, from three random starts and from all ones) | 12; 24 of 24 | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.42%, 98.56%; default draw 28 of 30, 17 of 20 (`--seed 2` 27 of 30, 20 of 20; `--seed 4` 26 of 30, 20 of 20) | 99.42%, 98.56%; 28 of 30, 17 of 20 | met |
+| Power on the workload at SS | at most 95 mW (own goal) | 77.7 mW | 78.5 mW | met |
+| Cells | about 48,000 (ceiling 96,000) | 59,740 synthesized (TL = 4), 69,304 routed (fill aside), of which 1,150 spares: 68,154 without them | 58,723, 66,343 | over the estimate, reported as it is |
+| Spare cells | about 43 groups of 22 cells and a tie, any cell within about 18 um of a group | 50 groups (39 on the grid, 7 in its holes, 4 in the open strips), 1,150 cells, 113.0 um2; largest distance 20.5 um (`scripts/check_spares.py`, bound 21 um) | none | 7 groups more and 2.5 um over the plan's 18 um, as the specification explains |
 | Outline | at most 47,704 um2 | 47,703.4 um2 | the same | met |
-| SLVT share | at most 25% of cells | 21.2% (`scripts/slvt_share.py`) | 21.2% | met |
-| L utilization | 50% at the floorplan | 54.7% routed (`scripts/l_util.py`) | 54.6% | met |
-| Setup, func and capture, SS | release 1.2's +5.7 ps kept | +16.4 ps | +16.4 ps | met |
-| Hold, every mode, FF | 6 ps kept for the cluster's flat timing | +9.0 ps | +8.8 ps | met |
-| Clock insertion over all sinks (extracted) | at most 350 ps | 304.4 ps SS, 201.7 ps FF (`scripts/clock_report.py`, 15,076 sinks) | 304.4, 201.7 | met |
-| Clock skew over all sinks (extracted) | at most 80 ps | 59.7 ps SS, 44.8 ps FF | 59.7, 44.8 | met |
-| Clock-pin slew at TT | at most 60 ps | 52.9 ps | 52.9 ps | met |
-| Port-register skew at SS | at most 45.5 ps | 32.4 ps | 32.4 ps | met |
-| Slew, capacitance | 320 ps, Liberty limits | sign-off's electrical check passes; no cell or macro pin within 5% of 320 ps (`scripts/slew_near_limit.tcl`) | the same | met |
-| Static drop per rail, as sign-off judges it | at most 2% | 1.28% VDD, 1.81% VSS | 1.28%, 1.81% | met |
-| Static drop per rail, requirements' macro powers (own check) | at most 2% | 1.07% VDD, 1.26% VSS (`make eco-ir-spec`) | 1.07%, 1.26% | met |
-| Routing, DRC, LVS | clean | 0 router violations; DRC (sampled windows) and LVS pass; the ECO's global route is the edit's incremental one, which writes no congestion table (the base's is release 1.3's, `runs/release-1.3/a/congestion.txt`, equal by build R14) | clean | met |
-| Manufacturability rules on the routed database | pass | clock trunk, padding and reserved M7 tracks pass; `make routed-report` now stops on a failing rule | pass | met |
-| Scan flush through all 16 chains of the final netlist | pass | pass, 15,052 flops, chain 13 943 long (`make eco-scan-flush`) | pass, 15,050 | met |
-| Repeatability | equal stage outputs | build R14 from an empty folder: 39 of 39 base stage outputs equal to build A's; the ECO run twice (E1 on R14, E2 on build A's database): 29 of 32 ECO outputs byte-equal, the three mode SDCs of the views equal once sorted | builds A and B, 46 of 46 | met, but for the SDCs' line order |
-| Sign-off of the routed block | SIGNOFF PASS | `--record`: SIGNOFF PASS, 31 checks passing (frozen among them); `--release`: SIGNOFF PASS, 32 checks passing | SIGNOFF PASS (`--release`) | met |
+| SLVT share | at most 25% of cells | 16.4% (16.6% without spares; `scripts/slvt_share.py`) | 21.2% | met |
+| L utilization | 50% at the floorplan | 54.6% routed (54.3% without spares; `scripts/l_util.py`) | 54.7% | met |
+| Setup, func and capture, SS | release 1.3's +16.4 ps kept | +13.7 ps | +16.4 ps | sign-off passes; release 1.3's margin is **not met** (the worst class, `exp_valid` into the receiver's clock-gate enable and its clones, an enable fanout not mended; see Closed and open) |
+| Record-head select class at the detailed route | at least +100 ps | +355.1 ps (`u_pack/beat_data`, `scripts/group_paths.tcl` on 6_drt.odb with its SPEF) | +16.4 ps | met |
+| Hold, every mode, FF | 6 ps kept for the cluster's flat timing | +8.0 ps | +9.0 ps | met |
+| Clock insertion over all sinks (extracted) | at most 350 ps | 311.2 ps SS, 206.0 ps FF (`scripts/clock_report.py`, 15,227 sinks, 100 spare flops among them) | 304.4, 201.7 | met |
+| Clock skew over all sinks (extracted) | at most 80 ps | 64.7 ps SS, 51.7 ps FF | 59.7, 44.8 | met |
+| Clock-pin slew at TT, port-register skew at SS | at most 60 ps, 45.5 ps | sign-off's clock check: 50.1 ps, 35.9 ps | 52.9 ps, 32.4 ps | met |
+| Slew, capacitance | 320 ps, Liberty limits | sign-off's electrical check passes (worst 312.4 ps at SS); one cell pin within 5% of 320 ps: `u_ring/_4912_/A` at 312.4 ps, 98.9 um from its BUFx2 (`scripts/slew_near_limit.tcl`) | no pin within 5% | met, one pin within 5% |
+| Static drop per rail, as sign-off judges it | at most 2% | 1.33% VDD, 1.79% VSS | 1.28%, 1.81% | met |
+| Static drop per rail, requirements' macro powers (own check) | at most 2% | 1.03% VDD, 1.22% VSS (`make ir-spec`) | 1.07%, 1.26% | met |
+| Routing, DRC, LVS | clean | 0 router violations; global route without overflow (usage 36.91%, `runs/release-1.5/a/congestion.txt`); sign-off DRC (258 rules, sampled windows) and LVS pass | clean | met |
+| Manufacturability rules on the routed database | pass | clock trunk, padding and reserved M7 tracks pass (`scripts/check_rules.py`); `make trunk-windows` passes on A and B | pass | met |
+| Scan flush through all 16 chains of the final netlist | pass | pass, 15,203 flops (100 spare flops), 950 or 951 a chain (`make scan-flush`) | pass, 15,052 flops | met |
+| Repeatability | equal stage outputs | builds A and B from empty folders: 50 of 50 stage outputs equal, the mode SDCs included (`scripts/compare_builds.py`, `runs/release-1.5/compare_a_b.txt`) | 29 of 32 ECO outputs, SDCs equal once sorted | met |
+| Sign-off of the routed block | SIGNOFF PASS | `--record`: SIGNOFF PASS (30 checks passing; frozen, antenna, levels and record not applicable); `--release` not run | SIGNOFF PASS (`--release`) | met with `--record`; `--release` open |
 
 ## RTL change after freeze
 
@@ -104,26 +97,33 @@ trial of c87d198). Coverage is 99.42% of lines and 98.56% of branches.
 
 ## Sign-off
 
-Release 1.4, build R14 of 8942f18: `make -j2 signoff` ran `signoff run signoff/moc.toml`
-on the base (SIGNOFF PASS, 31 checks passing, the record check 16 of 16;
-`runs/release-1.4/signoff_base_r14.txt`) and `signoff run
-signoff/moc_eco.toml --record` on the ECO (SIGNOFF PASS, 31 checks
-passing; antenna, levels and record not applicable;
-`runs/release-1.4/signoff_record.txt`): setup +16.4 ps at SS, hold +9.0 ps
-at FF in every mode, power 78.5 mW, drop 1.28% VDD and 1.81% VSS,
-gate-level simulation 24 of 24 (the cull run with its idle cycle after a
-packet on the ECO's netlist, DR-25), equivalence with the patched netlist,
-frozen: 184 cells added, 31 removed (listed), 4 resized, 0 moved, 363 nets
-rerouted, the 11 goals of the configuration met. `signoff run signoff/moc_eco.toml --release`, run once after it on the same build at a110558 (8942f18 and the recorded figures), ends SIGNOFF PASS: 32 checks passing, the record check 16 of 16 against `runs/signoff.csv` (`runs/release-1.4/signoff_release.txt`). The own
-checks on the ECO's final database pass: rules, L utilization 54.7%,
-insertion and skew over all 15,076 sinks (304.4 and 59.7 ps at SS), SLVT
-21.2%, no pin within 5% of the slew limit, scan flush of all 16 chains
-(chain 13 now 943 flops), the views against the database and flat timing,
-the drop at the requirements' powers (1.07% and 1.26%, `make
-eco-ir-spec`). The ECO's second run, E2 on build A's database, also ends
-SIGNOFF PASS with `--record` in its own clone.
+Release 1.5, build A (base stages at c87d198, the ECO stage again at
+6b560d5, whose stage inputs are the release commit's): `make signoff
+SIGNOFF_FLAGS=--record` ran the own checks and `signoff run
+signoff/moc.toml --record`, which ends SIGNOFF PASS: 30 checks passing,
+frozen, antenna, levels and record not applicable (the record check wrote
+the 14 figures to `runs/signoff.csv`; `runs/release-1.5/a/signoff_record.txt`).
+Setup +13.7 ps at SS and hold +8.0 ps at FF in every mode, power 77.7 mW
+on the workload at SS, drop 1.33% VDD and 1.79% VSS, gate-level
+simulation 24 of 24, equivalence and the RTL check with the 1,150 spares
+in the netlist (outputs open, flops holding 0 with `scan_en` low), DRC
+and LVS passing, clock-pin slew 50.1 ps at TT and port-register skew 35.9
+ps at SS. `--release` was not run in this session. The own checks on the
+same build pass: rules, L utilization 54.6%, insertion and skew over all
+15,227 sinks (311.2 and 64.7 ps at SS), SLVT 16.4%, the spares on the
+final database (50 groups whole and fixed, one tie each in place, every
+spare flop on the free-running clock, `scan_en` and a chain), the head
+select copies on the ECO-stage and final databases (one buffer level on
+each of the 54 select nets, two of them taken one size up by the ECO
+stage), the scan flush of all 16 chains, the views against the database
+and flat timing, and the drop at the requirements' powers (1.03% and
+1.22%, `make ir-spec`). One cell pin reads 312.4 ps of slew, within 5% of
+the limit. Build B's whole sign-off was not run; its 50 stage outputs equal
+A's.
 
-
+Release 1.4, build R14 of 8942f18: `signoff run signoff/moc_eco.toml
+--record` and then `--release` on the ECO end SIGNOFF PASS, and
+`signoff/moc.toml` on its base SIGNOFF PASS (`runs/release-1.4.rst`).
 
 Release 1.3:
 `signoff run signoff/moc.toml --record` in build A's clone at 6f395fa
@@ -239,54 +239,53 @@ its inputs changes. `make signoff SIGNOFF_FLAGS=--record` renews
 ## Closed and open
 
 Closed: specification, interface and integration notes, review table
-(DR-1 to DR-27); RTL of every unit at full size with the 14 macros and
-their own models; reference model and a bench of 11 runs with a pace check
-and a record-order check, 12 with release 1.4's `cull`; the latency
-assertion's coverage, a port-trace comparison against release 1.1's RTL,
-the wrappers' clock-enable assertions and a monitor in every macro clock
-gate, each seen firing; coverage and mutants; four-state reset check;
-constraints for the three modes; synthesis; floorplan, grid, placement,
-clock tree, routing, ECO, fill, GDS and views of release 1.3, rebuilt from
-an empty folder as build R14 with every stage output equal to build A's,
-and its whole sign-off; release 1.4's degenerate-triangle cull as a patch,
-tested from the specification, built as an ECO on release 1.3's
-ECO-stage database (no start cell moved), its own sign-off (SIGNOFF PASS with `--record`, then `--release`, on build R14) and every own check on it; `make routed-report` stopping on a failing rule, seen on broken copies of both final databases.
+(DR-1 to DR-33); RTL of every unit at full size with the 14 macros and
+their own models, release 1.4's cull in the RTL and the record-head select
+copies; reference model and a bench of 12 runs with a pace check and a
+record-order check; the latency assertion's coverage, port-trace
+comparisons against releases 1.1 and 1.4, the wrappers' clock-enable
+assertions, a monitor in every macro clock gate and the head select copy
+assertion, each seen firing; coverage and three mutant draws; four-state
+reset check; constraints for the three modes; synthesis; floorplan with
+50 spare groups, grid, placement, clock tree, routing, ECO, fill, GDS and
+views of release 1.5, built twice from empty folders with equal stage
+outputs, and `signoff run signoff/moc.toml --record` SIGNOFF PASS on build
+A; every own check on it; the flow clean-ups (one wire copy,
+`moc_trunk_windows` without its cut flag, `tie_reach` one meaning,
+`tests/trunk_procs` removed, the mode SDCs in a fixed order).
 
-Open: Nothing that sign-off or the own checks judge. `make trunk-windows` was not run on build R14. Release 1.4's Liberty models differ from release 1.3's by up to 9.2 ps at SS in the input setup and hold tables of `exp_vtx_data[960]`, a shift whose cause was not traced (`doc/integration.rst`). The views' three mode SDCs list the macros' derates in a different order in the two ECO runs (the same lines). Build B of release 1.3 was never signed off as a whole; build R14 now is. The clean-ups noted at release 1.3 wait for the next
-change to the base's flow scripts, which this job leaves as they are:
-`moc_trunk_windows`' cut flag is always 1 (the flag-0 path is dead),
-`moc_release_nets` in `flow/trunk.tcl` copies wires as `cut_copy_wire`
-in `flow/cut_repair.tcl` does, and `flow/place.tcl`'s procedure
-`tie_reach` shares its name with a variable. Setup at its cause, the
-packer's placement, is not mended: release 1.3's +16.4 ps comes from its
-placement, and the detailed route reads -23.1 ps before the ECO. The cell
-pin that reached 315.5 ps in release 1.2 came from a repair buffer far from
-its load, which is not mended in the repair stage (no pin of release 1.3 or
-1.4 is within 5% of the limit). The trunk's first three rounds still leave
-nets off M6/M7 (four in each build) for the fourth round to clear. The cell
-count is 22% over the estimate at synthesis (38% routed, with the tree, the
-repair and the hold buffers) and is reported as it is.
+Open: `signoff run signoff/moc.toml --release` on build A was not run in
+this session. Setup at SS is +13.7 ps, under release 1.3's kept +16.4 ps:
+the worst class is the input port `exp_valid` into the receiver's
+clock-gate enable and its tree clones, an enable fanout that the
+per-group tables named before the netlist was frozen (DR-32) and that this
+release did not mend in the RTL; the second is the ring's record write
+data from the packer's rotator (+13.7 ps in `func` on the final
+extraction), a placement class, which reads -54.7 ps at the detailed route
+before the ECO stage. DR-28: the pop path's placed slack was no worse with
+the copies than without on builds without spares (+8.3 against +4.5 ps),
+but on the release floorplan with spares it reads +2.2 ps with the copies
+against +24.7 ps without (`runs/release-1.5.rst`). The spare plan's 43
+groups within 18 um became 50 within 21 um. One cell pin reads 312.4 ps of
+slew (`u_ring/_4912_/A`, 98.9 um from its BUFx2): the repair-buffer slew
+cause of release 1.2 is not mended in the repair stage, and the ECO stage
+now sizes such buffers up only when they miss the limit. The trunk's first
+three rounds still leave nets off M6/M7 (11, 2 and 3 on build A) for the
+fourth round. The cell count is 24% over the estimate at synthesis (44%
+routed) and is reported as it is.
 
-Known weaknesses: five mutants of the default draw and four of the
-second survive sign-off's mutation check, on release 1.3's RTL and on the
-patched copy alike, and no mutant of either draw falls in the patch's new
-lines (see Mutants); the new registers sit on `clock_leaf_25_output`, not
-on `cfg_rpv`'s leaf that the plan named, which has 23 sinks and would be
-over the tree builder's 24 with two more; the patched copy's netlist
-differs from the base's in every unit (up to 101 cells), since synthesis
-does not give a unit the same netlist when another changes, so sign-off's
-equivalence, not a netlist diff, shows that only moc_rx's function
-changed; `make rtl-monitors`
-sees all but 108 of the default draw and 22 of the second, but it is not
-one of sign-off's benches. The
+Known weaknesses: five mutants of the default draw, three of `--seed 2`
+and four of `--seed 4` survive sign-off's mutation check (see Mutants);
+`make rtl-monitors` sees the ones that only power shows, but it is not one
+of sign-off's benches, and three are redundant logic that no test can
+reach. Sign-off's proof of one redundant `--seed 4` mutant finishes or not
+with the machine's load. `runs/release-1.5.rst` lists the run's own
+open items. The
 floorplan's stand-in spreads each square's cell power over its loads, so a
 single hot cell reads up to 0.2 points lower than in the command. The
 feed landings cut the other net's straps near each feed, so the M9 pins
 near the feed points are in two pieces, and the landing bars are pins too
-(`doc/integration.rst`). `tests/trunk_procs/run.sh`, which compared the
-trunk procedures moved in release 1.2 with their old copies, no longer
-held for round 4 and the cut repair, whose windows changed on purpose in
-d6d1d73; it was removed at release 1.5. The
+(`doc/integration.rst`). The
 weaknesses recorded for release 1.2 stand (`runs/release-1.2.rst`): the
 four-state reset check cannot see a lost reset on a counter read only
 through an `int'()` cast; the flow constraints drop the core-clock setup
