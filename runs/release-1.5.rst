@@ -278,8 +278,9 @@ figures to ``runs/signoff.csv`` (``release-1.5/a/signoff_record.txt``).
    * - mutants
      - default draw 28 of 30, 17 of 20
 
-``signoff run signoff/moc.toml --release`` on the same build was started
-after it; see the README for whether its verdict landed with this record.
+``signoff run signoff/moc.toml --release``, run once after it on the same
+build, ends SIGNOFF PASS: 31 checks passing, the record check 16 of 16
+against ``runs/signoff.csv`` (``release-1.5/a/signoff_release.txt``).
 
 Release 1.5 against release 1.4
 -------------------------------

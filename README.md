@@ -13,8 +13,10 @@ Status: release 1.5, the next base, is built twice from empty folders
 (builds A and B of c87d198, the ECO stage again at 6b560d5), every stage
 output of the two equal (50 of 50, the views' mode SDCs included), and
 `signoff run signoff/moc.toml --record` on build A ends SIGNOFF PASS (30 checks passing; frozen, antenna, levels and record not applicable)
-(`runs/release-1.5/a/signoff_record.txt`). `--release` was not run in
-this session (see Closed and open). Release 1.5 takes release 1.4's
+(`runs/release-1.5/a/signoff_record.txt`), and `signoff run
+signoff/moc.toml --release`, run once after it on the same build, ends
+SIGNOFF PASS (31 checks passing, the record check 16 of 16;
+`runs/release-1.5/a/signoff_release.txt`). Release 1.5 takes release 1.4's
 degenerate-triangle cull into the RTL, splits the record queue's head
 select into nine copies of its read pointer with one buffer level a
 select bit (the worst SS setup path of releases 1.3 and 1.4, now +355 ps
@@ -64,7 +66,7 @@ c87d198 and de031ad (`make test` on clean clones, both passed). Release
 | Manufacturability rules on the routed database | pass | clock trunk, padding and reserved M7 tracks pass (`scripts/check_rules.py`); `make trunk-windows` passes on A and B | pass | met |
 | Scan flush through all 16 chains of the final netlist | pass | pass, 15,203 flops (100 spare flops), 950 or 951 a chain (`make scan-flush`) | pass, 15,052 flops | met |
 | Repeatability | equal stage outputs | builds A and B from empty folders: 50 of 50 stage outputs equal, the mode SDCs included (`scripts/compare_builds.py`, `runs/release-1.5/compare_a_b.txt`) | 29 of 32 ECO outputs, SDCs equal once sorted | met |
-| Sign-off of the routed block | SIGNOFF PASS | `--record`: SIGNOFF PASS (30 checks passing; frozen, antenna, levels and record not applicable); `--release` not run | SIGNOFF PASS (`--release`) | met with `--record`; `--release` open |
+| Sign-off of the routed block | SIGNOFF PASS | `--record`: SIGNOFF PASS (30 checks passing; frozen, antenna, levels and record not applicable); `--release`: SIGNOFF PASS (31 checks passing, record 16 of 16) | SIGNOFF PASS (`--release`) | met |
 
 ## RTL change after freeze
 
@@ -108,7 +110,10 @@ on the workload at SS, drop 1.33% VDD and 1.79% VSS, gate-level
 simulation 24 of 24, equivalence and the RTL check with the 1,150 spares
 in the netlist (outputs open, flops holding 0 with `scan_en` low), DRC
 and LVS passing, clock-pin slew 50.1 ps at TT and port-register skew 35.9
-ps at SS. `--release` was not run in this session. The own checks on the
+ps at SS. `signoff run signoff/moc.toml --release`, run once after it on
+the same build, ends SIGNOFF PASS: 31 checks passing, the record check 16
+of 16 against `runs/signoff.csv` (`runs/release-1.5/a/signoff_release.txt`).
+The own checks on the
 same build pass: rules, L utilization 54.6%, insertion and skew over all
 15,227 sinks (311.2 and 64.7 ps at SS), SLVT 16.4%, the spares on the
 final database (50 groups whole and fixed, one tie each in place, every
@@ -249,13 +254,12 @@ assertion, each seen firing; coverage and three mutant draws; four-state
 reset check; constraints for the three modes; synthesis; floorplan with
 50 spare groups, grid, placement, clock tree, routing, ECO, fill, GDS and
 views of release 1.5, built twice from empty folders with equal stage
-outputs, and `signoff run signoff/moc.toml --record` SIGNOFF PASS on build
-A; every own check on it; the flow clean-ups (one wire copy,
+outputs, and `signoff run signoff/moc.toml --record`, then `--release`,
+SIGNOFF PASS on build A; every own check on it; the flow clean-ups (one wire copy,
 `moc_trunk_windows` without its cut flag, `tie_reach` one meaning,
 `tests/trunk_procs` removed, the mode SDCs in a fixed order).
 
-Open: `signoff run signoff/moc.toml --release` on build A was not run in
-this session. Setup at SS is +13.7 ps, under release 1.3's kept +16.4 ps:
+Open: setup at SS is +13.7 ps, under release 1.3's kept +16.4 ps:
 the worst class is the input port `exp_valid` into the receiver's
 clock-gate enable and its tree clones, an enable fanout that the
 per-group tables named before the netlist was frozen (DR-32) and that this
