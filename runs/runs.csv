@@ -27,5 +27,5 @@ build-B-6f395fa,d6d1d73 to check-views; views again at 6f395fa,views (from an em
 build-R14-8942f18,3a02680 to views (stage inputs equal to 8942f18's); make -j2 signoff at 8942f18,views (from an empty folder; 39 of 39 stage outputs equal to build A of 6f395fa; signoff/moc.toml SIGNOFF PASS: 78.5 mW; drop 1.28% VDD and 1.81% VSS),+16.4 (sign-off SS),0,+8.8 (FF; sign-off; every mode),0,pass (sign-off DRC and LVS),11247.0,0.546,runs/release-1.4.rst
 eco-E1-8942f18,8942f18,views of the ECO (release 1.4 on build R14's 6_eco.odb; make -j2 signoff; signoff/moc_eco.toml --record SIGNOFF PASS; --release SIGNOFF PASS at a110558),+16.4 (sign-off SS),0,+9.0 (FF; sign-off; every mode),0 (incremental),pass (sign-off DRC and LVS),11268.4,0.547,runs/release-1.4.rst
 eco-E2-81dafd2,81dafd2 (views/release-1.4 as committed in 8942f18),views of the ECO (release 1.4 on build A's 6_eco.odb; 28 of 32 ECO outputs byte-equal to E1's and the 3 mode SDCs equal once sorted; signoff/moc_eco.toml --record SIGNOFF PASS in its clone),+16.4 (sign-off SS),0,+9.0 (FF; sign-off; every mode),0 (incremental),pass (sign-off DRC and LVS),11268.4,0.547,runs/release-1.4.rst
-build-A-release-1.5,c87d198 from an empty folder (ECO stage again at 6b560d5); make signoff SIGNOFF_FLAGS=--record,views (signoff/moc.toml --record SIGNOFF PASS: 77.7 mW; drop 1.33% VDD and 1.79% VSS; 50 spare groups; trunk-windows pass),+13.7 (sign-off SS),0,+8.0 (FF; sign-off; every mode),0,pass (sign-off DRC and LVS),11238.6,0.546,runs/release-1.5.rst
+build-A-release-1.5,c87d198 from an empty folder (ECO stage again at 6b560d5); make signoff SIGNOFF_FLAGS=--record then --release,views (signoff/moc.toml --record SIGNOFF PASS and --release SIGNOFF PASS: 77.7 mW; drop 1.33% VDD and 1.79% VSS; 50 spare groups; trunk-windows pass),+13.7 (sign-off SS),0,+8.0 (FF; sign-off; every mode),0,pass (sign-off DRC and LVS),11238.6,0.546,runs/release-1.5.rst
 build-B-release-1.5,c87d198 from an empty folder beside A (ECO stage again at 6b560d5),views (50 of 50 stage outputs equal to A's; routed report and trunk-windows pass; no sign-off run),+12.4 (ECO stage SS),0,+9.0 (ECO stage FF),0,0 router violations,11238.6,0.546,runs/release-1.5.rst
