@@ -194,15 +194,21 @@ def check_flops(checks: Checks, placed: dict, stitched: bool) -> None:
                   f"{count} spare flops, {len(wrong)} off the free-running clock, scan_en or a chain", wrong)
 
 
-def check_reach(checks: Checks, block: odb.dbBlock, placed: dict) -> None:
-    """Largest distance from any placed standard cell to the nearest group (DR-31)."""
-    scale = float(block.getDbUnitsPerMicron())
+def group_boxes(placed: dict) -> list[tuple[int, int, int, int]]:
+    """Each group's bounding box over its placed cells, in database units."""
     boxes = []
     for cells in placed.values():
         corners = [inst.getBBox() for inst in cells.values() if inst.isPlaced()]
         if corners:
             boxes.append((min(box.xMin() for box in corners), min(box.yMin() for box in corners),
                           max(box.xMax() for box in corners), max(box.yMax() for box in corners)))
+    return boxes
+
+
+def farthest_cell(block: odb.dbBlock, boxes: list[tuple[int, int, int, int]]) -> tuple[tuple[float, str, float, float], int]:
+    """The placed standard cell whose centre lies farthest from every group box, as
+    (distance um, name, x um, y um), and the number of cells measured."""
+    scale = float(block.getDbUnitsPerMicron())
     worst = (0.0, "", 0.0, 0.0)
     cells = 0
     for inst in block.getInsts():
@@ -218,6 +224,13 @@ def check_reach(checks: Checks, block: odb.dbBlock, placed: dict) -> None:
                        default=math.inf) / scale
         if distance > worst[0]:
             worst = (distance, inst.getName(), x / scale, y / scale)
+    return worst, cells
+
+
+def check_reach(checks: Checks, block: odb.dbBlock, placed: dict) -> None:
+    """Largest distance from any placed standard cell to the nearest group (DR-31)."""
+    boxes = group_boxes(placed)
+    worst, cells = farthest_cell(block, boxes)
     ok = bool(boxes) and cells > 0 and worst[0] <= MAX_DISTANCE_UM
     checks.report("spare_reach", ok, f"largest distance from {cells} placed cells to the nearest of {len(boxes)} groups"
                   f" {worst[0]:.1f} um, at {worst[1]} ({worst[2]:.1f}, {worst[3]:.1f}) um; bound {MAX_DISTANCE_UM} um")

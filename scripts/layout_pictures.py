@@ -17,6 +17,7 @@ import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_rules import Unreadable, liberty_files, read_liberty_classes, trace_clock, wire_shapes  # noqa: E402
+from check_spares import farthest_cell, group_boxes, spares_of  # noqa: E402
 
 Colour = tuple[float, float, float]
 Box = tuple[float, float, float, float]
@@ -494,64 +495,53 @@ def clock_picture(layout: Layout, path: Path, clock_port: str = "clk") -> str:
 
 def spares_picture(layout: Layout, path: Path) -> str:
     """Standard cells in grey, the spare groups framed in red with their numbers, the
-    record-head select copies in blue, and the placed cell farthest from any group."""
+    record-head select copies in blue, and the cell that the spare check finds farthest from any group."""
     canvas = Canvas(layout.die, UNITS_WIDTH)
-    groups: dict[str, list[Box]] = {}
+    groups = {name: cells for name, cells in spares_of(layout.block).items() if name != "?"}
+    if not groups:
+        raise Unreadable("no spare cell (spare_<group>_...) in the database")
     copies: list[Box] = []
-    cells: list[tuple[float, float]] = []
+    others = 0
     for inst in layout.block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or not inst.isPlaced():
+        if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or not inst.isPlaced() \
+                or inst.getName().startswith("spare_"):
             continue
         box = layout.box(inst.getBBox())
-        parts = inst.getName().split("_")
-        if parts[0] == "spare" and len(parts) > 2:
-            groups.setdefault(parts[1], []).append(box)
-            continue
         if inst.getName().startswith("u_xbus/g_head") and ".u_select/" in inst.getName() and \
                 ("pointer_n" in inst.getName() or "u_buffer" in inst.getName() or "u_gate" in inst.getName()):
             copies.append(box)
-        cells.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        others += 1
         canvas.fill(box, colour("#d0d0d0"))
-    if not groups:
-        raise Unreadable("no spare cell (spare_<group>_...) in the database")
     if not copies:
         raise Unreadable("no record-head select copy cell (u_xbus/g_head[s].u_select/...) in the database")
     draw_macros(canvas, layout, colour("#f0f0f0"), colour("#000000"), 2, None)
     canvas.polygon(layout.outline, colour("#000000"), 2)
-    frames = []
-    for name, boxes in sorted(groups.items()):
-        frame = (min(b[0] for b in boxes) - 1.5, min(b[1] for b in boxes) - 1.5,
-                 max(b[2] for b in boxes) + 1.5, max(b[3] for b in boxes) + 1.5)
-        frames.append(frame)
+    boxes = group_boxes(groups)
+    for name, box in zip(groups, boxes):
+        x1, y1, x2, y2 = (value / layout.dbu for value in box)
+        frame = (x1 - 1.5, y1 - 1.5, x2 + 1.5, y2 + 1.5)
         canvas.fill(frame, colour("#e15759"))
         c1, r1, _, _ = canvas.box_px(frame)
         canvas.text(c1, r1 - 10, name, colour("#a00000"))
     for box in copies:
-        grown = (box[0] - 0.8, box[1] - 0.8, box[2] + 0.8, box[3] + 0.8)
-        canvas.fill(grown, colour("#1f4fb4"))
-    points = np.asarray(cells)
-    nearest = np.full(len(points), np.inf)
-    for x1, y1, x2, y2 in frames:
-        dx = np.maximum(np.maximum(x1 + 1.5 - points[:, 0], 0), points[:, 0] - x2 + 1.5)
-        dy = np.maximum(np.maximum(y1 + 1.5 - points[:, 1], 0), points[:, 1] - y2 + 1.5)
-        nearest = np.minimum(nearest, np.hypot(dx, dy))
-    far = int(np.argmax(nearest))
-    fx, fy = points[far]
+        canvas.fill((box[0] - 0.8, box[1] - 0.8, box[2] + 0.8, box[3] + 0.8), colour("#1f4fb4"))
+    (distance, far, fx, fy), _ = farthest_cell(layout.block, boxes)
     canvas.frame((fx - 2.5, fy - 2.5, fx + 2.5, fy + 2.5), colour("#000000"), 2)
-    keys = [("box", colour("#e15759"), f"spare group, numbered ({len(groups)} groups, "
-             f"{sum(len(b) for b in groups.values()):,} cells)"),
+    spares = sum(len(cells) for cells in groups.values())
+    keys = [("box", colour("#e15759"), f"spare group, numbered ({len(groups)} groups, {spares:,} cells)"),
             ("box", colour("#1f4fb4"), f"record-head select copies ({len(copies)} cells)"),
-            ("box", colour("#d0d0d0"), f"other standard cells ({len(cells):,})"),
-            ("tile", colour("#000000"), f"cell centre farthest from a group: {nearest[far]:.1f} um")]
+            ("box", colour("#d0d0d0"), f"other standard cells ({others:,})"),
+            ("tile", colour("#000000"), f"cell centre farthest from a group: {distance:.1f} um")]
     legend(canvas, layout, "Spare groups and select copies", keys)
     footer(canvas, layout, "Fill and taps left out")
     canvas.save(path)
-    return (f"{len(groups)} groups, {sum(len(b) for b in groups.values())} spare cells, {len(copies)} copy cells, "
-            f"farthest cell {nearest[far]:.1f} um from a group at ({fx:.1f}, {fy:.1f}) um")
+    return (f"{len(groups)} groups, {spares} spare cells, {len(copies)} copy cells, "
+            f"farthest cell {distance:.1f} um from a group, {far} at ({fx:.1f}, {fy:.1f}) um")
+
 
 def main() -> int:
-    """Read the database and write the three pictures."""
+    """Read the database and write the four pictures."""
     if len(sys.argv) != 3:
         print("usage: layout_pictures.py DATABASE OUTDIR")
         return 2
