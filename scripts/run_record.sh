@@ -20,6 +20,7 @@ files=(
   drt_timing.txt:reports/drt/timing.txt
   eco_timing.txt:reports/eco/timing.txt
   cut_repair.txt:reports/eco/cut_repair.txt
+  cut_check.txt:reports/eco/cut_check.txt
   worst_setup_ss.txt:reports/eco/setup.rpt
   worst_hold_ff.txt:reports/eco/hold.rpt
   spares.txt:reports/final/spares.txt
@@ -50,7 +51,7 @@ for entry in "${files[@]}"; do
     missing=1
   fi
 done
-# the global route's last congestion table (an ECO folder has none)
+# the global route's last congestion table
 congestion=$(awk '/Final congestion report/{found=1; block=""} found{block=block $0 "\n"} /^Total/{if (found) {last=block; found=0}} END{printf "%s", last}' \
   "$build/logs/5_grt.log")
 if [[ -z $congestion ]]; then
