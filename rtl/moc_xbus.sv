@@ -138,13 +138,13 @@ module moc_xbus
   assign head_valid = (store_count != 3'd0);
   assign {head_data, head_vld, head_vertex, head_last, head_seq} = head_entry;
 
-  // every copy holds the one-hot of store_read
+  // shift clocks the copies alone, until a leaf reset loads them again
+  logic select_shifted;
   always_ff @(posedge clk) begin
-    if (rst_leaf_n) begin
-      for (int s = 0; s < HEAD_SLICES; s++) begin
-        assert (head_pointer[s] == STORE'(1) << store_read)
-          else $error("moc_xbus: head select copy %0d differs from the read pointer", s);
-      end
+    if (scan_en) begin
+      select_shifted <= 1'b1;
+    end else if (!rst_leaf_n) begin
+      select_shifted <= 1'b0;
     end
   end
 
@@ -154,6 +154,18 @@ module moc_xbus
       record_credit <= 1'b0;
     end else begin
       record_credit <= head_pop;
+    end
+  end
+
+  // Every copy holds the one-hot of store_read. A scan shift clocks the
+  // copies through their gates' test enable while store_read holds, so the
+  // check waits after a shift until the leaf reset has loaded both.
+  always_ff @(posedge clk) begin
+    if (rst_leaf_n && !select_shifted) begin
+      for (int s = 0; s < HEAD_SLICES; s++) begin
+        assert (head_pointer[s] == STORE'(1) << store_read)
+          else $error("moc_xbus: head select copy %0d differs from the read pointer", s);
+      end
     end
   end
 
