@@ -16,7 +16,7 @@ MACRO_CLOCK_PINS = 24
 OPENROAD ?= setarch $(shell uname -m) -R openroad
 STAGE = $(PYTHON) flow/stage.py
 RTL = rtl/moc_pkg.sv $(filter-out rtl/moc_pkg.sv,$(wildcard rtl/moc*.sv))
-TECH = flow/setup.tcl flow/geometry.json flow/padding.tcl
+TECH = flow/setup.tcl flow/geometry.json flow/padding.tcl flow/orfs/config.mk
 
 .PHONY: select-levels group-paths trunk-windows gate-enables-fault gate-assert rtl-monitors all test model cases bench macros synth floorplan place early-synth early-place check-place faults xcheck latency trace-compare enable-rates scan-flush cts grt drt finish eco views check-views views-commit check-routed routed-report signoff ir-spec ir-split clean
 
@@ -53,7 +53,7 @@ floorplan: synth
 
 place: floorplan
 	$(STAGE) 3_place --inputs $(MOC_BUILD)/2_floorplan.odb constraints $(TECH) flow/scan.tcl flow/place.tcl \
-	  flow/orfs/config.mk scripts/l_util.py scripts/slvt_share.py scripts/check_rules.py \
+	  scripts/l_util.py scripts/slvt_share.py scripts/check_rules.py \
 	  --outputs $(MOC_BUILD)/3_place.odb -- \
 	  $(OPENROAD) -no_init -threads $(MOC_THREADS) -exit flow/place.tcl
 

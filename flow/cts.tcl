@@ -704,12 +704,8 @@ close $stream
 puts "cts: port leaves: $earlier moved ahead, $later delayed; offsets now [offset_range $offsets]"
 
 # cells that repair may not use: the synthesis list
-set config [open flow/orfs/config.mk]
-# a line that ends in a backslash continues on the next
-if {![regexp -line {^\s*(?:override\s+)?(?:export\s+)?DONT_USE_CELLS\s*=\s*(.*)$} [regsub -all {\\\n} [read $config] " "] -> dont_use]} {
-  error "cts: no DONT_USE_CELLS in flow/orfs/config.mk"
-}
-close $config
+set dont_use [moc_dont_use_cells]
+puts "cts: dont-use cells $dont_use"
 set_dont_use $dont_use
 # the kit's hold buffers (HB*xp67), barred with the other fractional sizes,
 # are freed for hold repair: they give more delay per cell than a BUFx2

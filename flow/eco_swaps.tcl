@@ -1,12 +1,8 @@
 # Flavour swaps of the ECO stage, also run by tests/probes/post_route_swaps.tcl.
 
 # cells that may not be used: the synthesis list
-set config [open flow/orfs/config.mk]
-# a line that ends in a backslash continues on the next
-if {![regexp -line {^\s*(?:override\s+)?(?:export\s+)?DONT_USE_CELLS\s*=\s*(.*)$} [regsub -all {\\\n} [read $config] " "] -> dont_use]} {
-  error "eco: no DONT_USE_CELLS in flow/orfs/config.mk"
-}
-close $config
+set dont_use [moc_dont_use_cells]
+puts "eco: dont-use cells $dont_use"
 
 set flavours {SL L R}
 proc flavour_of {master} {

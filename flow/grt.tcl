@@ -78,12 +78,8 @@ global_route -congestion_report_file $reports/congestion_first.rpt -congestion_i
 # a margin, hold repair legalized the whole design after every few buffers,
 # 3,251 endpoints at about six minutes a pass. Slews are held 40% under the
 # limit here as at the tree.
-set config [open flow/orfs/config.mk]
-# a line that ends in a backslash continues on the next
-if {![regexp -line {^\s*(?:override\s+)?(?:export\s+)?DONT_USE_CELLS\s*=\s*(.*)$} [regsub -all {\\\n} [read $config] " "] -> dont_use]} {
-  error "grt: no DONT_USE_CELLS in flow/orfs/config.mk"
-}
-close $config
+set dont_use [moc_dont_use_cells]
+puts "grt: dont-use cells $dont_use"
 set_dont_use $dont_use
 estimate_parasitics -global_routing
 moc_hold_spares 1

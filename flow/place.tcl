@@ -79,11 +79,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # dont-use list of synthesis
-set config [open flow/orfs/config.mk]
-if {![regexp -line {^\s*(?:override\s+)?(?:export\s+)?DONT_USE_CELLS\s*=\s*(.*)$} [read $config] -> dont_use]} {
-  error "no DONT_USE_CELLS in flow/orfs/config.mk"
-}
-close $config
+set dont_use [moc_dont_use_cells]
+puts "place: dont-use cells $dont_use"
 set_dont_use $dont_use
 
 # macros by group

@@ -142,6 +142,21 @@ proc moc_read_feed_points {net} {
   return $feeds
 }
 
+# Cells that no stage may use: the synthesis list, whose definition continues
+# over lines that end in a backslash
+proc moc_dont_use_cells {} {
+  set channel [open flow/orfs/config.mk]
+  set text [regsub -all {\\\n} [read $channel] " "]
+  close $channel
+  if {![regexp -line {^\s*(?:override\s+)?(?:export\s+)?DONT_USE_CELLS\s*=\s*(.*)$} $text -> cells]} {
+    error "no DONT_USE_CELLS in flow/orfs/config.mk"
+  }
+  if {[string first "\\" $cells] >= 0} {
+    error "DONT_USE_CELLS in flow/orfs/config.mk read with a backslash: $cells"
+  }
+  return [string trim $cells]
+}
+
 # the floorplan stage starts from the synthesized netlist
 proc moc_read_netlist {netlist} {
   moc_read_liberty
