@@ -261,10 +261,11 @@ Degenerate-triangle culling
    as release 1.3 in every cycle.
 
 Watermark
-   The watermark applies from the cycle after the packet is taken. The
-   record path takes a beat from its queue only while the ring has at least
-   ``max(WM_MIN, min(watermark, WM_MAX))`` free slots, with ``WM_MIN = 16``
-   and ``WM_MAX = 240``. It changes timing only, never the streams.
+   The watermark applies from the cycle after the packet is taken, clamped
+   to ``W = max(WM_MIN, min(watermark, WM_MAX))`` with ``WM_MIN = 16`` and
+   ``WM_MAX = 240``. ``W`` is the number of ring slots that the record path
+   keeps free (the Ring space row of Requests that meet gives the rule). It
+   changes timing only, never the streams.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -283,11 +284,12 @@ For every workgroup, in workgroup order, the block sends the surviving
 triangles in stream order with each old index replaced by the vertex's new
 index. They fill the lanes of ``clip_tri_*`` in order: every beat of a
 workgroup but its last has four valid lanes, and the last beat has
-``clip_tri_last`` high and lanes 0 to ``k-1`` valid. A workgroup with no
-surviving triangle gives one beat with no valid lane and ``clip_tri_last``
-high. Every workgroup gives exactly one beat with ``clip_tri_last``.
-Triangles of two workgroups never share a beat. Index bits of a lane that is
-not valid are free.
+``clip_tri_last`` high and lanes 0 to ``k-1`` valid, with ``k`` from 1 to 4,
+so a workgroup whose survivors are a multiple of four ends on a full beat.
+Only a workgroup with no surviving triangle gives a beat with no valid lane,
+its one beat with ``clip_tri_last`` high. Every workgroup gives exactly one
+beat with ``clip_tri_last``. Triangles of two workgroups never share a
+beat. Index bits of a lane that is not valid are free.
 
 Record stream
 ~~~~~~~~~~~~~
@@ -314,8 +316,8 @@ The ring holds 256 records. A workgroup may keep more (up to 1,024 at
 ``R = 4``): its records stream through the ring as the clip unit takes them.
 
 Order between the streams is free: the triangle and record beats of a
-workgroup may leave in any order relative to each other, and each stream
-stalls only on its own ready.
+workgroup may leave in any order relative to each other. A valid beat waits
+only for its own ready (see Two output streams in Requests that meet).
 
 Requests that meet
 ------------------
@@ -357,7 +359,8 @@ timing.
        (*Design review*, DR-2).
    * - Remap bank, one cycle of lookups
      - Up to twelve lookups (four triangles, three indices each) on eight
-       banks
+       banks. The row describes ``TL = 4``, the delivered value; at other
+       ``TL`` the timing of the lookups is free
      - Lookups are ordered lane by lane, and index 0, 1, 2 within a
        triangle. In each bank the oldest pending lookup drives the address,
        every pending lookup of the same word (same slot and address) gets
@@ -381,14 +384,23 @@ timing.
        write register.
    * - Ring space
      - The record queue and the ring's free slots
-     - The packer takes a beat from the record queue only while the ring's
-       free slots, less four for the beat that it already holds, stay at
-       the watermark or above. While it waits, the queue fills and
+     - A slot is free from the cycle in which its read is issued until the
+       packer gives it to a kept record, so the ring has ``256 - A`` free
+       slots, where ``A`` is the slots given to kept records less the reads
+       issued. The packer takes a beat from the record queue only while
+       ``A + 4*H + W <= 256``, where ``H`` is 1 while it already holds a
+       beat and 0 otherwise, and ``W`` is the clamped watermark (see
+       Configuration packets). While it waits, the queue fills and
        ``exp_ready`` falls, as in the first row.
    * - Two output streams
      - ``clip_tri_ready`` and ``clip_rec_ready``
-     - Independent. Each stream stalls only on its own ready, and the order
-       between the streams is free.
+     - A valid beat on either stream waits only for its own ready, and the
+       order between the streams is free. Triangles still inside the block
+       can wait for earlier workgroups' records, through the bitmap wait of
+       the Remap slot and bitmap row: a bitmap is freed only once the packer
+       has read it, in record order. So with ``clip_rec_ready`` held low, a
+       workgroup's triangles can stay in the block until records of earlier
+       workgroups have left.
    * - Reset
      - ``rst_n`` and a transfer on any port
      - See Reset. No port takes a transfer while the logic behind it is in
@@ -420,5 +432,18 @@ Performance
 
 * Sustained: one workgroup of 64 vertices and 124 triangles, 20% culled,
   ``R = 1``, every 40 cycles or fewer, with the clip unit always ready.
+  The figure assumes meshlets whose triangles come in strip order over the
+  surface and whose vertices are numbered by first use, as the bench's
+  workload does (a closed 8 by 8 cylinder, its sides walked as strips and
+  its caps as fans). Other index orders can take longer, since a lookup row
+  that names two words of one remap bank retries (Remap bank row).
+* Triangle stream: with ``clip_tri_ready`` high, one beat a cycle while
+  staged rows are ready and no lookup of the row retries. Each retry holds
+  the row one more cycle.
+* Record stream: with ``clip_rec_ready`` high, one beat (two records) a
+  cycle while written records wait in the ring. At the start of a burst,
+  while fewer than 16 written records wait, a read also waits for every
+  full bank write register (Ring bank row), so the first beats can come
+  less often.
 * An uncontended triangle (its workgroup's remap written, no lost bank
   arbitration, output not stalled) leaves within 6 cycles of its staging read.

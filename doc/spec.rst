@@ -1378,6 +1378,11 @@ synthesis against the 25% of Requirements, 6. Mapped apart they give
 21.7% (synthesis of 339ed69, ``reports/synth/cells.txt``). The project's
 own Tcl stages then run floorplan, place, cts, grt, drt, eco and finish,
 each reading the previous stage's database from ``build/moc`` and writing its own.
+Placement, the tree, global route and the ECO apply synthesis's dont-use
+list, read by one procedure (``moc_dont_use_cells`` in ``flow/setup.tcl``),
+so their repairs insert no SLVT buffer. Two exceptions are deliberate: hold
+repair in the tree and ECO stages may use the kit's HB delay cells, and the
+ECO's flavour swaps may take a buffer to SLVT (see below).
 ``flow/stage.py`` reruns a stage only when the content of its inputs changes.
 
 A build repeats: two builds of one commit give the same database at every
@@ -1547,9 +1552,12 @@ On build A of c87d198 two of the 54 select nets, with 52 to 60 fF of wire
 to their 128 pins, read 320 to 330 ps at their far pins behind BUFx12f. The pop therefore gains one gate enable a
 copy, not six flop enables (DR-28), and each select net has exactly one
 buffer level (DR-30). The copies hold equal values; an RTL assertion in
-``moc_xbus`` checks every cycle that each equals the one-hot of
-``store_read``. After global placement each copy's cells go to the centre
-of its slice's select cells, and the placement check holds them there.
+``moc_xbus`` checks every cycle outside reset that each equals the one-hot
+of ``store_read``. A scan shift clocks the copies through their gates' test
+enable while ``store_read`` holds, so from ``scan_en`` high until the leaf
+reset has acted again the check is held off, capture cycles included.
+After global placement each copy's cells go to the centre of its slice's
+select cells, and the placement check holds them there.
 Cycle behaviour at the ports does not change.
 
 **Spare cells.** The base carries groups of spare cells on a regular grid
