@@ -248,19 +248,22 @@ shifts, at ``scan_clk`` (100 MHz) on ``clk``. In ``func`` and ``capture``,
    * - Chains
      - Flops each
      - Output
-   * - 0 to 9
-     - 940
+   * - 0 to 12
+     - 950
      - as shifted in
-   * - 10 to 15
-     - 941
+   * - 13 to 15
+     - 951
      - inverted
 
 Each scan flop passes its inverted output to the next, so a chain of odd
 length delivers the complement of what was shifted in. A bit reaches
-``scan_out[n]`` after as many shift edges as its chain has flops. The chains
-hold 15,050 flops (``reports/cts/scan_chains.csv`` of the build), and the
-flush through all sixteen passes on the final netlist of the release
-layout.
+``scan_out[n]`` after as many shift edges as its chain has flops. The
+chains hold 15,203 flops, 100 spare flops among them
+(``reports/cts/scan_chains.csv`` of the release build), and the flush
+through all sixteen passes on the final netlist of the release layout.
+After scan, ``rst_n`` must be held low for the minimum reset before
+functional traffic, since shift and capture leave every flop in an
+arbitrary state.
 
 Hold inside the block
 ---------------------
