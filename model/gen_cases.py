@@ -7,6 +7,13 @@ $fscanf, one record a line; counts are decimal and data fields hex:
 
     Z seed                          stall pattern seed (+seed=N overrides)
     I cycles                        initial reset length
+    S idle shift capture rounds reset
+                                    before the first segment: 'idle' cycles
+                                    after the initial reset with every input
+                                    low, then 'rounds' times 'shift' edges of
+                                    the scan clock with scan_en high and
+                                    'capture' core clock cycles with it low,
+                                    then a reset of 'reset' cycles
     F name warmup count             figure: mean cycles between completions
     C case name                     case number and name
     Q case cycles                   pace: with clip_tri_ready high, each
@@ -75,6 +82,17 @@ class Stall:
 
 
 @dataclass
+class ScanStretch:
+    """Shift and capture rounds ahead of the first segment, ended by a reset."""
+
+    idle: int
+    shift: int
+    capture: int
+    rounds: int
+    reset: int
+
+
+@dataclass
 class Segment:
     """Workgroups sent between two resets, with their packing and extras.
 
@@ -115,6 +133,7 @@ class CaseFile:
         self.paces: dict[int, int] = {}
         self.segments: list[Segment] = []
         self.initial_reset = 8
+        self.scan: ScanStretch | None = None
         self.figure: tuple[str, int, int] | None = None
 
     def segment(self) -> Segment:
@@ -139,6 +158,9 @@ class CaseFile:
                  f"# run {self.name}: {self.description}",
                  f"Z {self.seed}",
                  f"I {self.initial_reset}"]
+        if self.scan:
+            scan = self.scan
+            lines.append(f"S {scan.idle} {scan.shift} {scan.capture} {scan.rounds} {scan.reset}")
         if self.figure:
             lines.append(f"F {self.figure[0]} {self.figure[1]} {self.figure[2]}")
         for number, name in enumerate(self.cases):
@@ -1046,9 +1068,20 @@ def run_cull() -> CaseFile:
     return cf
 
 
+def run_scan_shift() -> CaseFile:
+    """Rounds of scan shift and capture, then a minimum reset and meshlets checked."""
+    cf = CaseFile("scan_shift", 13, "3 rounds of 20 shift edges and 2 capture cycles, 4-cycle reset, 6 meshlets")
+    cf.scan = ScanStretch(idle=10, shift=20, capture=2, rounds=3, reset=4)
+    seg = cf.segment()
+    case = cf.case("meshlets_after_scan_reset")
+    for _ in range(6):
+        cf.add(seg, case, meshlet(cf.rng, cf.tags))
+    return cf
+
+
 RUNS = [run_workload, run_stalls, run_rpv_config, run_limits, run_adversarial,
         run_short_after_long, run_last_beat_marks, run_reset_sweep, run_short_records,
-        run_reset_mid_triangles, run_full_ring, run_cull]
+        run_reset_mid_triangles, run_full_ring, run_cull, run_scan_shift]
 
 
 def main() -> None:

@@ -5,7 +5,8 @@
 // model, through an exporter model and a clip-unit model, and checks every
 // output beat, the handshake rules and the reset window at the ports, and the
 // pace of the triangle beats and the order of the first record beat where a
-// case sets them.
+// case sets them. A case file may open with rounds of scan shift and capture,
+// which end in a reset.
 // Inputs are driven an eighth of a period after the rising edge and outputs
 // are sampled at the falling edge, so netlists without delays behave alike.
 module moc_tb;
@@ -13,6 +14,7 @@ module moc_tb;
   localparam int WATCHDOG_CYCLES = 3000;
   localparam int MAX_CYCLES = 400000;
   localparam int DRAIN_CYCLES = 64;
+  localparam real SCAN_PERIOD_NS = 10.0;
 
   // reset modes of a segment
   localparam int RESET_NONE = 0;
@@ -143,6 +145,11 @@ module moc_tb;
   int        gap_beat [$];
   int        gap_cycles [$];
   int        initial_reset;
+  int        scan_idle;
+  int        scan_edges;
+  int        scan_capture;
+  int        scan_rounds;
+  int        scan_reset;
   int        stall_seed;
   string     figure_name;
   int        figure_warmup;
@@ -152,6 +159,7 @@ module moc_tb;
 
   // run state
   real         period_ns;
+  real         half_period_ns;
   int          seed;
   int unsigned rnd_state;
   int          cycle;
@@ -287,6 +295,7 @@ module moc_tb;
     fd = $fopen(path, "r");
     if (fd == 0) fail($sformatf("cannot open %s", path));
     initial_reset = 8;
+    scan_rounds = 0;
     stall_seed = 1;
     figure_name = "";
     forever begin
@@ -296,6 +305,7 @@ module moc_tb;
         "#": code = $fgets(text, fd);
         "Z": code = $fscanf(fd, "%d", stall_seed);
         "I": code = $fscanf(fd, "%d", initial_reset);
+        "S": code = $fscanf(fd, "%d %d %d %d %d", scan_idle, scan_edges, scan_capture, scan_rounds, scan_reset);
         "F": code = $fscanf(fd, "%s %d %d", figure_name, figure_warmup, figure_count);
         "C": begin
           code = $fscanf(fd, "%d %s", number, text);
@@ -444,6 +454,58 @@ module moc_tb;
       tri_lasts_sent++;
       wg_waiting++;
     end
+  endtask
+
+  // scan stretch
+
+  task automatic drive_quiet();
+    exp_valid = 0;
+    exp_cfg = 0;
+    exp_tri_idx = '0;
+    exp_tri_vld = '0;
+    exp_tri_cull = '0;
+    exp_tri_last = 0;
+    exp_vtx_data = '0;
+    exp_vtx_vld = '0;
+    exp_vtx_last = 0;
+    clip_tri_ready = 0;
+    clip_rec_ready = 0;
+  endtask
+
+  task automatic stretch_edge(input real period);
+    @(posedge clk);
+    cycle++;
+    #(period / 8.0);
+  endtask
+
+  // The clock generator takes a new half period from its next phase on, so the
+  // cycle in which the clock changes is one fast and one slow phase long.
+  // Outputs are not judged from here until the following reset has acted,
+  // since on a netlist shift loads every flop from its chain.
+  task automatic scan_stretch();
+    drive_quiet();
+    repeat (initial_reset) stretch_edge(period_ns);
+    rst_n = 1;
+    repeat (scan_idle) stretch_edge(period_ns);
+    $display("SCENARIO scan_shift_rounds: %0d rounds of %0d shift edges at %0.1f ns and %0d capture cycles, from cycle %0d",
+             scan_rounds, scan_edges, SCAN_PERIOD_NS, scan_capture, cycle);
+
+    for (int round = 0; round < scan_rounds; round++) begin
+      scan_en = 1;
+      scan_in = 16'(random_word());
+      half_period_ns = SCAN_PERIOD_NS / 2.0;
+      for (int edge_count = 0; edge_count < scan_edges; edge_count++) begin
+        stretch_edge(SCAN_PERIOD_NS);
+        scan_in = 16'(random_word());
+      end
+
+      scan_en = 0;
+      half_period_ns = period_ns / 2.0;
+      repeat (scan_capture) stretch_edge(period_ns);
+    end
+
+    rst_n = 0;
+    scan_in = '0;
   endtask
 
   // segment bookkeeping
@@ -860,15 +922,21 @@ module moc_tb;
 
     start_segment();
     apply_stalls();
-    drive_idle_export();
-    in_reset = 1;
-    reset_left = initial_reset;
-    reset_edge = 1;
-    release_edge = -1;
-
+    half_period_ns = period_ns / 2.0;
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      forever #(half_period_ns) clk = ~clk;
     join_none
+
+    if (scan_rounds > 0) begin
+      scan_stretch();
+      reset_left = scan_reset;
+    end else begin
+      drive_idle_export();
+      reset_left = initial_reset;
+    end
+    in_reset = 1;
+    reset_edge = cycle + 1;
+    release_edge = -1;
 
     forever begin
       @(posedge clk);
