@@ -1555,7 +1555,8 @@ buffer level (DR-30). The copies hold equal values; an RTL assertion in
 ``moc_xbus`` checks every cycle outside reset that each equals the one-hot
 of ``store_read``. A scan shift clocks the copies through their gates' test
 enable while ``store_read`` holds, so from ``scan_en`` high until the leaf
-reset has acted again the check is held off, capture cycles included.
+reset has acted again the check is held off, capture cycles included
+(flag ``select_shifted``; ``reset_sweep`` opens with scan shift).
 After global placement each copy's cells go to the centre of its slice's
 select cells, and the placement check holds them there.
 Cycle behaviour at the ports does not change.
@@ -1791,3 +1792,30 @@ keeps. On that copy the results were these:
      - each fails ``cull``; culling always on also fails seven of the
        other runs (run on the patched copy of 3a02680, whose RTL and
        ``cull`` cases the patch has unchanged)
+
+Release 1.5's bench can open a run with scan shift. A case line ``S idle
+shift capture rounds reset`` makes the bench, after the initial reset, hold
+every input low for ``idle`` cycles and then give ``rounds`` rounds of
+``shift`` edges at ``scan_clk`` (10 ns) with ``scan_en`` high and random
+``scan_in``, each followed by ``capture`` cycles at ``core_clk`` with
+``scan_en`` low. It then holds ``rst_n`` low for ``reset`` cycles and plays
+the first segment. No output is judged before the reset window of that
+reset, because on a netlist shift loads every flop from its chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Run
+     - Shows
+   * - ``scan_shift``
+     - Three rounds of 20 shift edges and 2 capture cycles, a reset of four
+       cycles (the minimum), then six meshlets from the first cycle after
+       it. The head-select copies rotate at every shift edge while
+       ``store_read`` holds, and the copy check of df266ad stops the run at
+       the second shift edge on all nine copies
+
+``make trace-compare`` leaves ``scan_shift`` out, since it runs only the
+runs that the reference's ``design.json`` lists. The RTL of releases 1.1
+and 1.4 has no head-select copies, and on it the run passes with a port
+trace identical to this RTL's.
