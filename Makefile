@@ -218,8 +218,7 @@ latency:
 	$(PYTHON) tests/latency/run_latency.py --work build/latency --threads 4
 
 # port traces of every bench run against the working tree, and the compare's self-test: the eleven runs of
-# release 1.1 (5a6ae30), then all twelve of release 1.4's patched copy (8942f18 with its patch at fuzz 0);
-# scan_shift is in neither release's run list and is left out
+# release 1.1 (5a6ae30), then all twelve of release 1.4's patched copy (8942f18 with its patch at fuzz 0)
 trace-compare:
 	mkdir -p build/trace/compare build/trace/compare-1.4
 	$(PYTHON) tests/trace/run_traces.py --ref 5a6ae30 --work build/trace/compare --threads 4

@@ -1800,22 +1800,13 @@ every input low for ``idle`` cycles and then give ``rounds`` rounds of
 ``scan_in``, each followed by ``capture`` cycles at ``core_clk`` with
 ``scan_en`` low. It then holds ``rst_n`` low for ``reset`` cycles and plays
 the first segment. No output is judged before the reset window of that
-reset, because on a netlist shift loads every flop from its chain.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - Run
-     - Shows
-   * - ``scan_shift``
-     - Three rounds of 20 shift edges and 2 capture cycles, a reset of four
-       cycles (the minimum), then six meshlets from the first cycle after
-       it. The head-select copies rotate at every shift edge while
-       ``store_read`` holds, and the copy check of df266ad stops the run at
-       the second shift edge on all nine copies
-
-``make trace-compare`` leaves ``scan_shift`` out, since it runs only the
-runs that the reference's ``design.json`` lists. The RTL of releases 1.1
-and 1.4 has no head-select copies, and on it the run passes with a port
-trace identical to this RTL's.
+reset, because on a netlist shift loads every flop from its chain. The
+``scan_in`` bits come from a generator of their own, so the rest of the
+run keeps its stall pattern. ``reset_sweep`` opens with three rounds of 20
+shift edges and 2 capture cycles after 10 idle cycles, and a reset of four
+cycles (the minimum), so that its first segment starts from a scan reset;
+sign-off allows no thirteenth run. The head-select copies rotate at every
+shift edge while ``store_read`` holds, and the copy check as it stood in
+df266ad stops ``reset_sweep`` at the second shift edge on all nine copies.
+The RTL of releases 1.1 and 1.4 has no copies, so ``make trace-compare``
+runs ``reset_sweep`` with its scan rounds on both trees.

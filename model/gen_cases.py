@@ -687,9 +687,11 @@ def run_last_beat_marks() -> CaseFile:
 
 
 def run_reset_sweep() -> CaseFile:
-    """Minimum resets at several beats of an overlapped stretch, then 16 workgroups."""
-    cf = CaseFile("reset_sweep", 8, "4-cycle resets across an overlap, a long one, 16 checked")
+    """Scan shift and capture, then minimum resets at several beats of an overlapped stretch, then 16 workgroups."""
+    cf = CaseFile("reset_sweep", 8, "scan shift and capture then a 4-cycle reset, 4-cycle resets across an overlap, "
+                  "a long one, 16 checked")
     cf.initial_reset = 4
+    cf.scan = ScanStretch(idle=10, shift=20, capture=2, rounds=3, reset=4)
     rng = cf.rng
     # beats around wg 0's tri_last (30) and its records (31..46)
     points = [(0, "tri_last", -1, 0), (0, "tri_last", 0, 0), (0, "tri_last", 1, 0),
@@ -1068,20 +1070,9 @@ def run_cull() -> CaseFile:
     return cf
 
 
-def run_scan_shift() -> CaseFile:
-    """Rounds of scan shift and capture, then a minimum reset and meshlets checked."""
-    cf = CaseFile("scan_shift", 13, "3 rounds of 20 shift edges and 2 capture cycles, 4-cycle reset, 6 meshlets")
-    cf.scan = ScanStretch(idle=10, shift=20, capture=2, rounds=3, reset=4)
-    seg = cf.segment()
-    case = cf.case("meshlets_after_scan_reset")
-    for _ in range(6):
-        cf.add(seg, case, meshlet(cf.rng, cf.tags))
-    return cf
-
-
 RUNS = [run_workload, run_stalls, run_rpv_config, run_limits, run_adversarial,
         run_short_after_long, run_last_beat_marks, run_reset_sweep, run_short_records,
-        run_reset_mid_triangles, run_full_ring, run_cull, run_scan_shift]
+        run_reset_mid_triangles, run_full_ring, run_cull]
 
 
 def main() -> None:

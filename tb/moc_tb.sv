@@ -482,21 +482,29 @@ module moc_tb;
   // cycle in which the clock changes is one fast and one slow phase long.
   // Outputs are not judged from here until the following reset has acted,
   // since on a netlist shift loads every flop from its chain.
+  // scan_in comes from a generator of its own, so that the stall pattern of
+  // the segments after the stretch is the one the run had without it
   task automatic scan_stretch();
+    int unsigned scan_state;
+    scan_state = 32'hC2B2AE35 ^ 32'(seed);
+    if (scan_state == 0) scan_state = 1;
     drive_quiet();
     repeat (initial_reset) stretch_edge(period_ns);
     rst_n = 1;
     repeat (scan_idle) stretch_edge(period_ns);
-    $display("SCENARIO scan_shift_rounds: %0d rounds of %0d shift edges at %0.1f ns and %0d capture cycles, from cycle %0d",
+    $display("SCENARIO scan_shift: %0d rounds of %0d shift edges at %0.1f ns and %0d capture cycles, from cycle %0d",
              scan_rounds, scan_edges, SCAN_PERIOD_NS, scan_capture, cycle);
 
     for (int round = 0; round < scan_rounds; round++) begin
       scan_en = 1;
-      scan_in = 16'(random_word());
+      scan_in = scan_state[15:0];
       half_period_ns = SCAN_PERIOD_NS / 2.0;
       for (int edge_count = 0; edge_count < scan_edges; edge_count++) begin
         stretch_edge(SCAN_PERIOD_NS);
-        scan_in = 16'(random_word());
+        scan_state ^= scan_state << 13;
+        scan_state ^= scan_state >> 17;
+        scan_state ^= scan_state << 5;
+        scan_in = scan_state[15:0];
       end
 
       scan_en = 0;
