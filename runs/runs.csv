@@ -29,3 +29,5 @@ eco-E1-8942f18,8942f18,views of the ECO (release 1.4 on build R14's 6_eco.odb; m
 eco-E2-81dafd2,81dafd2 (views/release-1.4 as committed in 8942f18),views of the ECO (release 1.4 on build A's 6_eco.odb; 28 of 32 ECO outputs byte-equal to E1's and the 3 mode SDCs equal once sorted; signoff/moc_eco.toml --record SIGNOFF PASS in its clone),+16.4 (sign-off SS),0,+9.0 (FF; sign-off; every mode),0 (incremental),pass (sign-off DRC and LVS),11268.4,0.547,runs/release-1.4.rst
 build-A-release-1.5,c87d198 from an empty folder (ECO stage again at 6b560d5); make signoff SIGNOFF_FLAGS=--record then --release,views (signoff/moc.toml --record SIGNOFF PASS and --release SIGNOFF PASS: 77.7 mW; drop 1.33% VDD and 1.79% VSS; 50 spare groups; trunk-windows pass),+13.7 (sign-off SS),0,+8.0 (FF; sign-off; every mode),0,pass (sign-off DRC and LVS),11238.6,0.546,runs/release-1.5.rst
 build-B-release-1.5,c87d198 from an empty folder beside A (ECO stage again at 6b560d5),views (50 of 50 stage outputs equal to A's; routed report and trunk-windows pass; no sign-off run),+12.4 (ECO stage SS),0,+9.0 (ECO stage FF),0,0 router violations,11238.6,0.546,runs/release-1.5.rst
+build-A-release-1.5.1,69cf2fd from an empty folder; make signoff SIGNOFF_FLAGS=--record then --release,views (signoff/moc.toml --record SIGNOFF PASS: 77.6 mW; drop 1.36% VDD and 1.80% VSS; trunk-windows pass),+6.2 (sign-off SS),0,+9.0 (FF; sign-off; every mode),0,pass (sign-off DRC and LVS),11265.2,0.547,runs/release-1.5.1.rst
+build-B-release-1.5.1,69cf2fd from an empty folder beside A,views (49 of 50 stage outputs equal to A's; routed report passes; no sign-off run),+11.3 (ECO stage SS),0,+8.7 (ECO stage FF),0,0 router violations,11265.2,0.547,runs/release-1.5.1.rst

@@ -9,64 +9,68 @@ ASAP7 at 1.1 GHz, about 48,000 cells and 14 SRAM macros, on an L-shaped
 outline whose north-east quarter is the clip unit's. The chip carries it
 twelve times, once per geometry cluster.
 
-Status: release 1.5, the next base, is built twice from empty folders
-(builds A and B of c87d198, the ECO stage again at 6b560d5), every stage
-output of the two equal (50 of 50, the views' mode SDCs included), and
-`signoff run signoff/moc.toml --record` on build A ends SIGNOFF PASS (30 checks passing; frozen, antenna, levels and record not applicable)
-(`runs/release-1.5/a/signoff_record.txt`), and `signoff run
-signoff/moc.toml --release`, run once after it on the same build, ends
-SIGNOFF PASS (31 checks passing, the record check 16 of 16;
-`runs/release-1.5/a/signoff_release.txt`). Release 1.5 takes release 1.4's
-degenerate-triangle cull into the RTL, splits the record queue's head
-select into nine copies of its read pointer with one buffer level a
-select bit (the worst SS setup path of releases 1.3 and 1.4, now +355 ps
-at the detailed route), and carries 50 groups of spare cells (1,150
-cells) for a later metal-only change (record `runs/release-1.5.rst`).
-Releases 1.3 and 1.4 stay buildable from their release commits:
-`git checkout 6f395fa && make signoff` (release 1.3) and `git checkout
-8942f18 && make -j2 signoff` (release 1.3's base and release 1.4's ECO
-on it); their records are `runs/release-1.3.rst` and
-`runs/release-1.4.rst`.
+Status: release 1.5.1 repairs two faults of release 1.5 (the head-select
+copy assertion fired in scan shift, and placement's repairs could use the
+SLVT buffers that the Vt plan bars) and is built twice from empty folders
+(builds A and B of 69cf2fd, 49 of 50 stage outputs equal and the fiftieth
+written only in A). `signoff run signoff/moc.toml --record` on build A
+ends SIGNOFF PASS (30 checks passing; frozen, antenna, levels and record
+not applicable; `runs/release-1.5.1/a/signoff_record.txt`), and `signoff
+run signoff/moc.toml --release`, run once after it on the same build,
+ends SIGNOFF PASS (31 checks passing, the record check 16 of 16;
+`runs/release-1.5.1/a/signoff_release.txt`). Setup at
+SS is +6.2 ps, down from release 1.5's +13.7 ps and under release 1.3's
+kept +16.4 ps (record `runs/release-1.5.1.rst`). Release 1.5 (record
+`runs/release-1.5.rst`) took release 1.4's degenerate-triangle cull into
+the RTL, split the record queue's head select into nine copies of its
+read pointer with one buffer level a select bit, and added 50 groups of
+spare cells (1,150 cells) for a later metal-only change. Releases 1.3,
+1.4 and 1.5 stay buildable from their release commits: `git checkout
+6f395fa && make signoff` (release 1.3), `git checkout 8942f18 && make -j2
+signoff` (release 1.3's base and release 1.4's ECO on it) and `git
+checkout df266ad && make signoff` (release 1.5; its ECO-stage script as
+signed off); their records are `runs/release-1.3.rst`,
+`runs/release-1.4.rst` and `runs/release-1.5.rst`.
 
-![Spare groups and the record-head select copies on build A's final database](runs/release-1.5/a/spares.png)
+![Spare groups and the record-head select copies on build A's final database](runs/release-1.5.1/a/spares.png)
 
-![Cells by unit, macros and the L outline](runs/release-1.5/a/units.png)
+![Cells by unit, macros and the L outline](runs/release-1.5.1/a/units.png)
 
 ## Targets and results
 
-Release 1.5's figures come from build A (record `runs/release-1.5.rst`):
-sign-off's from `signoff run signoff/moc.toml --record` on it unless the
-row names an own script, the functional rows from the CI trials of
-c87d198 and de031ad (`make test` on clean clones, both passed). Release
-1.4's come from build R14 (`runs/release-1.4.rst`).
+Release 1.5.1's figures come from build A of 69cf2fd (record
+`runs/release-1.5.1.rst`): sign-off's from `signoff run signoff/moc.toml
+--record` on it unless the row names an own script, the functional rows
+from the CI trial of 465ec5d (`make test` on a clean clone, passed).
+Release 1.5's come from its build A of c87d198 (`runs/release-1.5.rst`).
 
-| Target | Limit | Release 1.5 | Release 1.4 | State |
+| Target | Limit | Release 1.5.1 | Release 1.5 | State |
 |---|---|---|---|---|
 | Sustained workgroup time (bench `workload`) | at most 40 cycles | 36.41 cycles | 36.41 | met |
-| Port behaviour against releases 1.1 and 1.4 | cycle-identical | every port of the 11 runs of release 1.1 (5a6ae30) and of the 12 runs of release 1.4's patched copy (8942f18) identical (`make trace-compare`) | 11 runs against release 1.1 | met |
+| Port behaviour against releases 1.1 and 1.4 | cycle-identical | every port of the 11 runs of release 1.1 (5a6ae30) and of the 12 runs of release 1.4's patched copy (8942f18) identical, `reset_sweep` with its scan rounds included (`make trace-compare`) | the same, without scan rounds | met |
 | Uncontended triangle, staging read to exit | at most 6 cycles | RTL assertion in every bench run, worst 6 cycles (`make latency`). Not checked on the netlists | the same | met (RTL) |
-| Bench runs on the RTL and on both netlists | all pass | 12 on the RTL; gate-level simulation 24 of 24 (12 runs on each netlist, from three random starts and from all ones) | 12; 24 of 24 | met |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.42%, 98.56%; default draw 28 of 30, 17 of 20 (`--seed 2` 27 of 30, 20 of 20; `--seed 4` 26 of 30, 20 of 20) | 99.42%, 98.56%; 28 of 30, 17 of 20 | met |
-| Power on the workload at SS | at most 95 mW (own goal) | 77.7 mW | 78.5 mW | met |
-| Cells | about 48,000 (ceiling 96,000) | 59,740 synthesized (TL = 4), 69,304 routed (fill aside), of which 1,150 spares: 68,154 without them | 58,723, 66,343 | over the estimate, reported as it is |
-| Spare cells | about 43 groups of 22 cells and a tie, any cell within about 18 um of a group | 50 groups (39 on the grid, 7 in its holes, 4 in the open strips), 1,150 cells, 113.0 um2; largest distance 20.5 um (`scripts/check_spares.py`, bound 21 um) | none | 7 groups more and 2.5 um over the plan's 18 um, as the specification explains |
+| Bench runs on the RTL and on both netlists | all pass | 12 on the RTL, `reset_sweep` opening with scan shift and capture; gate-level simulation 24 of 24 (12 runs on each netlist, from three random starts and from all ones) | 12; 24 of 24 | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.43%, 98.58%; default draw 28 of 30, 17 of 20 | 99.42%, 98.56%; 28 of 30, 17 of 20 (`--seed 2` 27 of 30, 20 of 20; `--seed 4` 26 of 30, 20 of 20) | met |
+| Power on the workload at SS | at most 95 mW (own goal) | 77.6 mW | 77.7 mW | met |
+| Cells | about 48,000 (ceiling 96,000) | 59,740 synthesized (TL = 4), 69,428 routed (fill aside), of which 1,150 spares: 68,278 without them | 59,740, 69,304 | over the estimate, reported as it is |
+| Spare cells | about 43 groups of 22 cells and a tie, any cell within about 18 um of a group | 50 groups (39 on the grid, 7 in its holes, 4 in the open strips), 1,150 cells, 113.0 um2; largest distance 20.7 um (`scripts/check_spares.py`, bound 21 um) | 50 groups, 20.5 um | 7 groups more and 2.7 um over the plan's 18 um, as the specification explains |
 | Outline | at most 47,704 um2 | 47,703.4 um2 | the same | met |
-| SLVT share | at most 25% of cells | 16.4% (16.6% without spares; `scripts/slvt_share.py`) | 21.2% | met |
-| L utilization | 50% at the floorplan | 54.6% routed (54.3% without spares; `scripts/l_util.py`) | 54.7% | met |
-| Setup, func and capture, SS | release 1.3's +16.4 ps kept | +13.7 ps | +16.4 ps | sign-off passes; release 1.3's margin is **not met** (the worst class, `exp_valid` into the receiver's clock-gate enable and its clones, an enable fanout not mended; see Closed and open) |
-| Record-head select class at the detailed route | at least +100 ps | +355.1 ps (`u_pack/beat_data`, `scripts/group_paths.tcl` on 6_drt.odb with its SPEF) | +16.4 ps | met |
-| Hold, every mode, FF | 6 ps kept for the cluster's flat timing | +8.0 ps | +9.0 ps | met |
-| Clock insertion over all sinks (extracted) | at most 350 ps | 311.2 ps SS, 206.0 ps FF (`scripts/clock_report.py`, 15,227 sinks, 100 spare flops among them) | 304.4, 201.7 | met |
-| Clock skew over all sinks (extracted) | at most 80 ps | 64.7 ps SS, 51.7 ps FF | 59.7, 44.8 | met |
-| Clock-pin slew at TT, port-register skew at SS | at most 60 ps, 45.5 ps | sign-off's clock check: 50.1 ps, 35.9 ps | 52.9 ps, 32.4 ps | met |
-| Slew, capacitance | 320 ps, Liberty limits | sign-off's electrical check passes (worst 312.4 ps at SS); one cell pin within 5% of 320 ps: `u_ring/_4912_/A` at 312.4 ps, 98.9 um from its BUFx2 (`scripts/slew_near_limit.tcl`) | no pin within 5% | met, one pin within 5% |
-| Static drop per rail, as sign-off judges it | at most 2% | 1.33% VDD, 1.79% VSS | 1.28%, 1.81% | met |
-| Static drop per rail, requirements' macro powers (own check) | at most 2% | 1.03% VDD, 1.22% VSS (`make ir-spec`) | 1.07%, 1.26% | met |
-| Routing, DRC, LVS | clean | 0 router violations; global route without overflow (usage 36.91%, `runs/release-1.5/a/congestion.txt`); sign-off DRC (258 rules, sampled windows) and LVS pass | clean | met |
-| Manufacturability rules on the routed database | pass | clock trunk, padding and reserved M7 tracks pass (`scripts/check_rules.py`); `make trunk-windows` passes on A and B | pass | met |
-| Scan flush through all 16 chains of the final netlist | pass | pass, 15,203 flops (100 spare flops), 950 or 951 a chain (`make scan-flush`) | pass, 15,052 flops | met |
-| Repeatability | equal stage outputs | builds A and B from empty folders: 50 of 50 stage outputs equal, the mode SDCs included (`scripts/compare_builds.py`, `runs/release-1.5/compare_a_b.txt`) | 29 of 32 ECO outputs, SDCs equal once sorted | met |
-| Sign-off of the routed block | SIGNOFF PASS | `--record`: SIGNOFF PASS (30 checks passing; frozen, antenna, levels and record not applicable); `--release`: SIGNOFF PASS (31 checks passing, record 16 of 16) | SIGNOFF PASS (`--release`) | met |
+| SLVT share | at most 25% of cells | 16.3% (16.5% without spares; `scripts/slvt_share.py`); every repair stage now bars SLVT buffers | 16.4% | met |
+| L utilization | 50% at the floorplan | 54.7% routed (54.3% without spares; `scripts/l_util.py`) | 54.6% | met |
+| Setup, func and capture, SS | release 1.3's +16.4 ps kept | +6.2 ps | +13.7 ps | sign-off passes; release 1.3's margin is **not met** (the worst class, the input `clip_tri_ready` into rewrite's clock-gate enables and their clones, an enable fanout not mended; see Closed and open) |
+| Record-head select class at the detailed route | at least +100 ps | +199.4 ps (`u_pack/beat_data`, whose worst path now starts at `scan_in[1]`; `scripts/group_paths.tcl` on 6_drt.odb with its SPEF) | +355.1 ps | met |
+| Hold, every mode, FF | 6 ps kept for the cluster's flat timing | +9.0 ps | +8.0 ps | met |
+| Clock insertion over all sinks (extracted) | at most 350 ps | 313.5 ps SS, 206.9 ps FF (`scripts/clock_report.py`, 15,227 sinks, 100 spare flops among them) | 311.2, 206.0 | met |
+| Clock skew over all sinks (extracted) | at most 80 ps | 66.7 ps SS, 51.9 ps FF | 64.7, 51.7 | met |
+| Clock-pin slew at TT, port-register skew at SS | at most 60 ps, 45.5 ps | sign-off's clock check: 46.2 ps, 33.9 ps | 50.1 ps, 35.9 ps | met |
+| Slew, capacitance | 320 ps, Liberty limits | sign-off's electrical check passes (worst 311.7 ps at SS); 14 cell pins within 5% of 320 ps, all on one select net behind BUFx16f_L (`u_xbus/g_head[3].u_select/g_select[2]`, `scripts/slew_near_limit.tcl`) | one pin within 5% (312.4 ps) | met, 14 pins within 5% |
+| Static drop per rail, as sign-off judges it | at most 2% | 1.36% VDD, 1.80% VSS | 1.33%, 1.79% | met |
+| Static drop per rail, requirements' macro powers (own check) | at most 2% | 1.04% VDD, 1.25% VSS (`make ir-spec`) | 1.03%, 1.22% | met |
+| Routing, DRC, LVS | clean | 0 router violations; global route without overflow (usage 36.82%, `runs/release-1.5.1/a/congestion.txt`); sign-off DRC (258 rules, sampled windows) and LVS pass | clean | met |
+| Manufacturability rules on the routed database | pass | clock trunk, padding and reserved M7 tracks pass (`scripts/check_rules.py`); `make trunk-windows` passes on A (not run on B) | pass; on A and B | met |
+| Scan flush through all 16 chains of the final netlist | pass | pass, 15,203 flops (100 spare flops), 950 or 951 a chain (`make scan-flush`) | the same | met |
+| Repeatability | equal stage outputs | builds A and B from empty folders: 49 of 50 stage outputs equal, the GDS and mode SDCs included; the trunk-window report was written only in A (`scripts/compare_builds.py`, `runs/release-1.5.1/compare_a_b.txt`) | 50 of 50 | met for the 49 compared |
+| Sign-off of the routed block | SIGNOFF PASS | `--record`: SIGNOFF PASS (30 checks passing; frozen, antenna, levels and record not applicable); `--release`: SIGNOFF PASS (31 checks passing, record 16 of 16) | SIGNOFF PASS (`--record`, `--release`) | met |
 
 ## RTL change after freeze
 
@@ -96,8 +100,37 @@ releases 1.3 and 1.4). Every port of all twelve bench runs is
 cycle-identical to release 1.4's patched copy of 8942f18, and of the
 eleven runs of release 1.1 to 5a6ae30 (`make trace-compare`, in the CI
 trial of c87d198). Coverage is 99.42% of lines and 98.56% of branches.
+Release 1.5.1 changes only an assertion: the check that every head select
+copy equals the one-hot of the read pointer waits after a scan shift until
+the leaf reset has acted (2e1f354), since shift clocks the copies through
+their gates' test enable and not the pointer. The flag behind it drives
+only the assertion, and synthesis gives the same cells.
 
 ## Sign-off
+
+Release 1.5.1, build A of 69cf2fd (the commits after it change no stage
+input): `make signoff SIGNOFF_FLAGS=--record` ran the own checks and
+`signoff run signoff/moc.toml --record`, which ends SIGNOFF PASS: 30
+checks passing, frozen, antenna, levels and record not applicable (the
+record check wrote the 14 figures to `runs/signoff.csv`;
+`runs/release-1.5.1/a/signoff_record.txt`). Setup +6.2 ps at SS
+(`clip_tri_ready` into a clone of rewrite's output clock gate) and hold
++9.0 ps at FF in every mode, power 77.6 mW on the workload at SS, drop
+1.36% VDD and 1.80% VSS, gate-level simulation 24 of 24 (`reset_sweep`
+with its scan rounds on both netlists), equivalence and the RTL check
+with the 1,150 spares, DRC and LVS passing, clock-pin slew 46.2 ps at TT
+and port-register skew 33.9 ps at SS. `signoff run signoff/moc.toml
+--release`, run once after it on the same build, ends SIGNOFF PASS: 31
+checks passing, the record check 16 of 16 against `runs/signoff.csv`
+(`runs/release-1.5.1/a/signoff_release.txt`). The own checks on the same
+build pass: rules, L utilization 54.7%, insertion and skew over all
+15,227 sinks (313.5 and 66.7 ps at SS), SLVT 16.3%, the spares, the head
+select copies on the ECO-stage and final databases, the scan flush of all
+16 chains (15,203 flops), the views against the database and flat timing,
+`make trunk-windows`, and the drop at the requirements' powers (1.04% and
+1.25%, `make ir-spec`). Fourteen pins of one select net read 310 to
+311.7 ps of slew, within 5% of the limit. Build B's whole sign-off was
+not run.
 
 Release 1.5, build A (base stages at c87d198, the ECO stage again at
 6b560d5, whose stage inputs are the release commit's): `make signoff
@@ -151,6 +184,9 @@ Build B's whole sign-off was not run; its stage outputs equal A's.
 
 ## Mutants
 
+On release 1.5.1 (CI trial of 465ec5d, `reset_sweep` with its scan
+rounds) the default draw catches 28 of 30 and 17 of 20, the same five
+survivors as below; `--seed 2` and `--seed 4` were not run again.
 Sign-off's mutation check passes on all three draws run on release 1.5's
 RTL (c87d198, the release build's): the default draw in the CI trial's
 `make test`, `--seed 2` and `--seed 4` with `signoff run signoff/moc.toml
@@ -246,44 +282,44 @@ its inputs changes. `make signoff SIGNOFF_FLAGS=--record` renews
 Closed: specification, interface and integration notes, review table
 (DR-1 to DR-33); RTL of every unit at full size with the 14 macros and
 their own models, release 1.4's cull in the RTL and the record-head select
-copies; reference model and a bench of 12 runs with a pace check and a
-record-order check; the latency assertion's coverage, port-trace
-comparisons against releases 1.1 and 1.4, the wrappers' clock-enable
-assertions, a monitor in every macro clock gate and the head select copy
-assertion, each seen firing; coverage and three mutant draws; four-state
-reset check; constraints for the three modes; synthesis; floorplan with
-50 spare groups, grid, placement, clock tree, routing, ECO, fill, GDS and
-views of release 1.5, built twice from empty folders with equal stage
-outputs, and `signoff run signoff/moc.toml --record`, then `--release`,
-SIGNOFF PASS on build A; every own check on it; the flow clean-ups (one wire copy,
-`moc_trunk_windows` without its cut flag, `tie_reach` one meaning,
-`tests/trunk_procs` removed, the mode SDCs in a fixed order).
+copies, whose copy assertion now holds in scan shift and capture; reference
+model and a bench of 12 runs with a pace check, a record-order check and
+scan shift and capture at the start of `reset_sweep`; the latency
+assertion's coverage, port-trace comparisons against releases 1.1 and 1.4,
+the wrappers' clock-enable assertions, a monitor in every macro clock gate
+and the head select copy assertion, each seen firing; coverage and three
+mutant draws; four-state reset check; constraints for the three modes;
+synthesis; floorplan with 50 spare groups, grid, placement, clock tree,
+routing, ECO, fill, GDS and views of release 1.5.1, with every repair
+stage applying synthesis's dont-use list, built twice from empty folders
+with equal stage outputs, and `signoff run signoff/moc.toml --record`
+SIGNOFF PASS on build A, then `--release` SIGNOFF PASS; every own check
+on it.
 
-Open: setup at SS is +13.7 ps, under release 1.3's kept +16.4 ps:
-the worst class is the input port `exp_valid` into the receiver's
-clock-gate enable and its tree clones, an enable fanout that the
-per-group tables named before the netlist was frozen (DR-32) and that this
-release did not mend in the RTL; the second is the ring's record write
-data from the packer's rotator (+13.7 ps in `func` on the final
-extraction), a placement class, which reads -54.7 ps at the detailed route
-before the ECO stage. DR-28: the pop path's placed slack was no worse with
-the copies than without on builds without spares (+8.3 against +4.5 ps),
-but on the release floorplan with spares it reads +2.2 ps with the copies
-against +24.7 ps without (`runs/release-1.5.rst`). The spare plan's 43
-groups within 18 um became 50 within 21 um. One cell pin reads 312.4 ps of
-slew (`u_ring/_4912_/A`, 98.9 um from its BUFx2): the repair-buffer slew
-cause of release 1.2 is not mended in the repair stage, and the ECO stage
-now sizes such buffers up only when they miss the limit. The trunk's first
-three rounds still leave nets off M6/M7 (11, 2 and 3 on build A) for the
-fourth round. The cell count is 24% over the estimate at synthesis (44%
-routed) and is reported as it is.
+Open: setup at SS is +6.2 ps, under release 1.3's kept +16.4 ps and
+7.5 ps below release 1.5's: the worst class is the input port
+`clip_tri_ready` into rewrite's output clock-gate enables and their tree
+clones (in release 1.5 the same kind of path from `exp_valid` into the
+receiver's clones), a port's enable fanout onto gate clones that the RTL
+has not mended (DR-32). The pop class reads -14.2 ps at the detailed route
+before the ECO stage and the ring's record write data -13.6 ps. DR-28: on
+release 1.5's floorplan with spares the pop path read +2.2 ps with the
+copies against +24.7 ps without (`runs/release-1.5.rst`). The spare plan's
+43 groups within 18 um became 50 within 21 um. Fourteen pins of one
+select net read 310 to 311.7 ps of slew behind a select buffer that the
+ECO stage took one size up; the repair-buffer slew cause of release 1.2
+is not mended in the repair stage. The trunk's first round still leaves
+nets off M6/M7 (10 on build A) for the later rounds. Build B's trunk-window check was not
+run and its detailed-route stamp was lost to a mistaken rerun at four
+threads (`runs/release-1.5.1.rst`). The cell count is 24% over the
+estimate at synthesis (45% routed) and is reported as it is.
 
 Known weaknesses: five mutants of the default draw, three of `--seed 2`
 and four of `--seed 4` survive sign-off's mutation check (see Mutants);
 `make rtl-monitors` sees the ones that only power shows, but it is not one
 of sign-off's benches, and three are redundant logic that no test can
 reach. Sign-off's proof of one redundant `--seed 4` mutant finishes or not
-with the machine's load. `runs/release-1.5.rst` lists the run's own
+with the machine's load. `runs/release-1.5.rst` and `runs/release-1.5.1.rst` list the runs' own
 open items. The
 floorplan's stand-in spreads each square's cell power over its loads, so a
 single hot cell reads up to 0.2 points lower than in the command. The
